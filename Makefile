@@ -1,0 +1,17 @@
+# Jinsha-BCH build entry points
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+.PHONY: all model bench test ci flow-ci signoff clean
+
+all: bench
+
+include model/model.mk
+include tb/bench.mk
+include flow/flow.mk
+
+# what CI runs
+test: ci
+
+clean:
+	rm -rf build/*
