@@ -4,6 +4,7 @@ import random
 import sys
 
 import bch
+import gf
 from block import Block, frames
 
 PARITY_POSITIONS = range(bch.PARITY_BITS)
@@ -63,9 +64,22 @@ def case_t24(rng):
     return [sector(rng, rng.sample(ALL_POSITIONS, 24), "24 errors over the codeword") for _ in range(4)]
 
 
+def product_positions(last_root, shift):
+    # error pattern divisible by the minimal polynomials up to alpha^last_root, so the first syndromes are zero
+    pattern = 1
+    for j, m in zip(gf.ODD_ROOTS, gf.MINIMAL):
+        if j <= last_root:
+            pattern = gf.poly_mul_gf2(pattern, m)
+    pattern <<= shift
+    return [p for p in ALL_POSITIONS if (pattern >> p) & 1]
+
+
 def case_t25(rng):
-    return [sector(rng, rng.sample(ALL_POSITIONS, n), f"{n} errors, beyond t")
-            for n in (25, 26, 32, 100, 25, 26, 32, 100)]
+    items = [sector(rng, rng.sample(ALL_POSITIONS, n), f"{n} errors, beyond t")
+             for n in (25, 26, 32, 100, 25, 26, 32, 100)]
+    items.append(sector(rng, product_positions(45, 4000), "S1 to S46 zero, L = 47"))
+    items.append(sector(rng, product_positions(29, 7000), "S1 to S30 zero, L = 31"))
+    return items
 
 
 def case_parity(rng):
@@ -136,7 +150,7 @@ CASES = [
     ("clean", 1001, case_clean, "Clean sectors: verdicts clean, data unchanged, count 0."),
     ("single", 1002, case_single, "One error per sector at the ends of the data field and in the worked example."),
     ("t24", 1003, case_t24, "Exactly t = 24 errors, all corrected."),
-    ("t25", 1004, case_t25, "More errors than t. Each sector is decoded as the locator and root count decide."),
+    ("t25", 1004, case_t25, "More errors than t. Each sector is decoded as the locator and root count decide, and the last two have L above 24."),
     ("parity", 1005, case_parity, "Errors in the parity field only: located, counted toward L, no data changed."),
     ("dense", 1006, case_dense, "Errors packed into one byte, one word or a few words, and data with parity errors."),
     ("workload", 1007, case_workload, "Every sector dirty, for the throughput and verdict latency run."),
@@ -194,6 +208,8 @@ def describe_outcome(item):
     parts = []
     for s in item.sectors:
         verdict = "dirty" if s.dirty else "clean"
+        if s.decoded and s.dirty:
+            verdict += f", L {s.decoded.length}"
         status = "uncorrectable" if s.uncorrectable else f"count {s.count}"
         parts.append(f"{verdict}, {status}")
     parts += ["fragment discarded"] * item.fragments

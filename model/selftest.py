@@ -133,6 +133,13 @@ def check_solver_forms(results, count):
         results.check(f"solver forms agree on word {trial}", same and length == binary_length,
                       f"L {length} and {binary_length}")
 
+    for last_root, expected in ((45, 47), (29, 31)):
+        received = bch.inject(bch.encode(bytes(bch.DATA_BYTES)), cases.product_positions(last_root, 1000))
+        decoded = bch.decode(received)
+        binary_length = bch.berlekamp_massey_binary(bch.syndromes(decoded.remainders))[1]
+        results.check(f"locator length {expected} flagged", decoded.length == binary_length == expected
+                      and decoded.uncorrectable and decoded.count == 0, f"L {decoded.length}")
+
 
 def check_framing(results):
     rng = random.Random(14)
