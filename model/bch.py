@@ -12,7 +12,7 @@ BEATS = CODE_BYTES // 2
 DATA_BEATS = DATA_BYTES // 2
 WORDS = DATA_BYTES // 4
 
-# The self-test sets this to swap the bit order inside a byte, to show that its checks catch a wrong position rule.
+# set by the self-test to swap the bit order inside a byte, so that its checks can be seen to fail
 position_fault = False
 
 
@@ -25,10 +25,6 @@ def byte_and_bit(pos):
     if position_fault:
         return index // 8, index % 8
     return index // 8, 7 - index % 8
-
-
-def data_index(pos):
-    return CODE_BITS - 1 - pos
 
 
 # encoder
@@ -163,7 +159,7 @@ def berlekamp_massey_binary(s):
     return locator, length
 
 
-# Chien search: a strided slice of a repeated EXP table gives alpha^(l - i p) for p = 0..8527 in one step
+# a strided slice of this repeated table gives alpha^(l - i p) for p = 0..8527 in one step
 SEARCH_TABLE = gf.EXP[:gf.ORDER] * (gf.T + 2)
 
 
