@@ -1,0 +1,136 @@
+Integration
+===========
+
+Jinsha-BCH is placed once per NAND channel, next to that channel's flash sequencer. It takes the sequencer's sector stream, returns a clean or dirty verdict within 5 cycles of each sector's last beat, and sends the corrected sectors across the die to the host side. These notes give the chip team what it needs to place, connect and time the block. The ports and registers are specified in Interface, and the sizes behind the figures below are derived in the Specification.
+
+Outline and neighbour
+---------------------
+
+The block is an L, a rectangle of about 1.6:1 (east-west to north-south) with its southwest quarter left out. The flash sequencer sits in that notch, against the two inner edges of the L. The notch contains no rows, cells, wires or straps of the block, so the sequencer may use every layer there.
+
+The outline is fixed at RTL freeze. Until then its size is an estimate, about 2.26 mm by 1.41 mm with a notch of about 1.13 mm by 0.71 mm (Specification, Outline).
+
+Over the block the chip may route only on TopMetal2. The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid, and the SRAMs in the northwest quarter obstruct Metal1 to Metal4.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - side
+     - ports
+   * - notch, north inner edge, near the inner corner
+     - flash stream (``fs_tdata``, ``fs_tvalid``, ``fs_tlast``, ``fs_tready``)
+   * - notch, east inner edge, near the inner corner
+     - verdict (``fs_verdict_valid``, ``fs_verdict_dirty``)
+   * - east edge
+     - host stream (``hs_*``)
+   * - north edge
+     - register port (``rp_*``), clocks, resets and scan ports
+
+The pin counts are in the Specification, section Pins. Pin positions along each edge are set by the floorplan script, which is not yet written.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - functional mode
+     - scan shift mode
+   * - ``core_clk``
+     - the channel clock shared with the flash sequencer and the host-side logic
+     - 7.6 ns, 7.3 ns in the ECO revision
+     - 40 ns
+   * - ``reg_clk``
+     - the controller's register bus clock, asynchronous to ``core_clk``
+     - 25 ns
+     - 40 ns
+
+Both streams and the verdict are synchronous to ``core_clk`` with no crossing inside the block, so the flash sequencer and the host-side logic must run on the same clock. The port budgets below assume that the chip's clock tree delivers ``core_clk`` to the block's pin and to the neighbours' registers with matched insertion delay. The block's own insertion delay is reported after the clock tree is built (not yet built).
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted asynchronously, together or each alone. The block synchronizes their release in its own domains, so the chip needs no reset synchronizer of its own for them. Each reset must be held low for at least 4 cycles of ``reg_clk`` and at least 8 cycles of ``core_clk``, with both clocks running. What each reset alone does to the streams and the register port is given in Interface, section Resets.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - use
+   * - ``scan_en``
+     - shift enable, and the test enable of every clock gate
+   * - ``scan_mode``
+     - test mode, in which the reset pins drive the flip-flops directly
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - eight chains, 0 to 6 on ``core_clk`` and 7 on ``reg_clk``
+
+Both are held at 0 in functional operation. Shift runs at 25 MHz on both clocks. The chains are stitched during layout, and their lengths are not known until then (not yet built).
+
+Power
+-----
+
+The block's supply pins (``VDD`` and ``VSS``) are its TopMetal1 straps, which run north-south across the block. The chip's TopMetal2 straps, running east-west, should cross every TopMetal1 pin and connect to it by vias. The static drop inside the block is held within 3% of the supply on each rail, analysed with feed points at those crossings. The chip's own drop down to TopMetal2 adds to this figure, so the chip's budget must leave the block its 3%. The strap pitch and the pitch at which the TopMetal2 straps must cross are set with the grid (not yet built).
+
+I/O budgets
+-----------
+
+The block's constraints give the outside a fixed share of each clock period, for the neighbour's logic and the wiring to the pin. The block closes its own paths in the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside share of the period
+     - driver assumed at inputs
+     - load assumed at outputs
+   * - ``fs_*``, flash stream and verdict
+     - 40%
+     - ``sg13g2_buf_4``
+     - 10 fF
+   * - ``hs_*``, host stream and status
+     - 50%
+     - ``sg13g2_buf_4``
+     - 20 fF
+   * - ``rp_*``, register port
+     - 45%
+     - ``sg13g2_buf_4``
+     - 10 fF
+
+The shares hold in both revisions, so the outside time shrinks with the clock in the ECO revision (Specification, Port budgets). Every output is driven by a flip-flop and every input except ``hs_tready`` is sampled by a flip-flop. ``hs_tready`` drives the flip-flops of the output skid buffer.
+
+Hand-off views
+--------------
+
+The Makefile builds the views below from a clean checkout, for the base revision at 7.6 ns and the ECO revision at 7.3 ns. None is built yet, and the Makefile has no target for them yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - layout of the block with the SRAMs
+   * - LEF
+     - outline, pins and obstructions for placement
+   * - Liberty
+     - timing model of the block at the slow and fast corners
+   * - netlist
+     - final Verilog netlist with scan
+   * - SPEF
+     - extracted parasitics of the block
+   * - SDC
+     - constraints by mode (functional and scan shift)
+
+SRAM model caveat
+-----------------
+
+Every timing figure that involves the SRAMs rests on the kit's timing views of ``RM_IHPSG13_1P_256x32_c2_bm_bist``. These include the read path margin of about 1.2 ns at 7.3 ns and the hold of about 0.9 ns at the SRAM inputs. The SRAM fast view is characterized at -55 C while the standard-cell fast corner is at -40 C, so fast-corner hold at the SRAM pins pairs two different temperatures. Figures that depend on these views are estimates until the SRAM timing is confirmed for the chip.

@@ -1,0 +1,476 @@
+Specification
+=============
+
+Jinsha-BCH corrects up to 24 bit errors in each 1 KB sector read from one NAND channel of an SSD controller. It sits between the flash sequencer, which sends each sector as it is read, and the host side of the controller, which takes the corrected data. The controller carries two copies of the block, one per channel.
+
+The block is built in IHP SG13G2 as one flat level, ``jinsha_bch``, with eight 256x32 single-port SRAMs and about 32,000 standard cells. The base database runs ``core_clk`` at 7.6 ns (131.6 MHz). A timing ECO on the routed base database raises the clock to 7.3 ns (137 MHz), at which a channel with errors in every sector keeps up with a 133 MT/s NAND part. Both revisions are delivered.
+
+What is seen at the ports and registers, cycle by cycle, is specified in Interface. This chapter describes the structure behind the ports, derives the sizes and budgets, and gives the floorplan and the targets.
+
+Code
+----
+
+The code is a binary BCH code over GF(2^14) with the primitive polynomial x^14 + x^10 + x^6 + x + 1 and t = 24. The generator is the product of the minimal polynomials of alpha^1, alpha^3, ..., alpha^47. These are 24 distinct polynomials of degree 14, so 8,192 data bits carry 336 parity bits and a codeword has 8,528 bits, sent as 533 beats of 16 bits.
+
+The first bit sent is the coefficient of x^8527. Data bits hold positions 8527 down to 336 and parity bits positions 335 down to 0. Bytes follow the AXI4-Stream lane order, with the earlier byte of a beat on ``fs_tdata[7:0]`` and bit 7 of each byte as its higher-degree coefficient. Interface, section Code and bit order, gives the position of every bit with a worked example, and the reference model and the testbench follow it.
+
+Pipeline
+--------
+
+Every sector passes the stages below in order, so the host receives sectors in the order in which the flash side sent them. The cycle counts are for one sector with ``fs_tvalid`` and ``hs_tready`` held at 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 50 20
+
+   * - stage
+     - module
+     - work
+     - cycles per sector
+   * - input
+     - ``stream_in``
+     - accepts the beats, closes the frame, writes the 512 data beats into a sector buffer
+     - 533
+   * - syndrome
+     - ``syndrome_unit``
+     - divides the stream by the 24 minimal polynomials as it arrives, gives the verdict, queues the remainders and maps them to the odd syndromes
+     - runs with the input, verdict 3 cycles after the closing beat
+   * - solver
+     - ``bm_solver``
+     - finds the error locator and its degree L
+     - at most 200
+   * - search
+     - ``chien_search``
+     - tests the data positions, P per cycle, and the parity positions, one per cycle
+     - 8192/P (1,024 at P = 8)
+   * - error list
+     - ``error_list``
+     - holds the located error groups of two sectors
+     -
+   * - output
+     - ``stream_out``
+     - reads the sector back, inverts the located bits, sends 256 words with the sector status
+     - 256
+
+Two further units serve every stage. ``sector_buffers`` holds the data of eight sectors, and ``reg_port`` holds the enables and counters on ``reg_clk``.
+
+A clean sector, and a sector with a framing error, passes the solver and the search as a token in a few cycles. A sector with errors is solved while the previous sector is searched, and its locator waits in a holding register until the search is free.
+
+Throughput
+~~~~~~~~~~
+
+A stream of clean sectors runs at the input rate of 533 cycles per sector. In a stream in which every sector has errors the search sets the rate, and each sector takes 8192/P + h cycles, where h is the handover from the holding register to the search (a few cycles). A mixed stream lies between the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - P
+     - search cycles per sector
+     - data positions in the last search cycle
+   * - 8
+     - 1,024
+     - 8 of 8
+   * - 9
+     - 911
+     - 2 of 9
+   * - 10
+     - 820
+     - 2 of 10
+   * - 11
+     - 745
+     - 8 of 11
+   * - 12
+     - 683
+     - 8 of 12
+
+Keep-up limit
+~~~~~~~~~~~~~
+
+The NAND part moves one byte per transfer, and a sector is 1,066 bytes (1,024 of data and 42 of parity). At 133 MT/s one transfer takes 7.5 ns, so the part can deliver a sector every 7,995 ns. That is 1,095 cycles of 7.3 ns, rounded down. A channel with errors in every sector therefore keeps up when 8192/P + h is at most 1,095 cycles. P = 7 would need 1,171 search cycles, so P must be 8 or more. The limit applies to the ECO revision. At 7.6 ns the same sector time is 1,052 cycles, which P = 8 meets while h is below 28 cycles.
+
+Latency
+~~~~~~~
+
+The verdict is launched 3 edges after the edge that accepts the closing beat, against a limit of 5 (see Timing budgets). In an empty pipeline the first word of a sector with errors leaves about 3 + 200 + 8192/P + h cycles after the closing beat, about 1,240 cycles at P = 8. This figure is an estimate from the stage limits, and only the order of sectors, not this latency, is part of the interface.
+
+Units
+-----
+
+The units below are described as far as the interface and the pipeline fix them. Their internal structure is documented in the RTL.
+
+Input and framing
+~~~~~~~~~~~~~~~~~
+
+``stream_in`` accepts a beat at every edge at which ``fs_tvalid`` and ``fs_tready`` are both 1 and registers it in the input register. A frame closes at its 533rd beat or at an earlier beat with ``fs_tlast``, whichever comes first. A frame that closes early, or closes at beat 533 without ``fs_tlast``, is a framing error, and a short frame that directly follows a frame closed at beat 533 without ``fs_tlast`` is a fragment. The outcome of each case is given in Interface, section Flash-side stream. The fragment rule keeps the sector count aligned with the flash side when a frame has an extra beat.
+
+At the first beat of a frame the unit takes a free sector buffer and latches the core copy of CTRL into the sector tag, which travels with the sector to its last output word. The tag holds the buffer number, the framing error bit, the number of data half-words received, and the latched CORRECT_EN and COUNT_EN.
+
+Beats 0 to 511 are written into the buffer as 16-bit half-words with a byte mask. The parity beats 512 to 532 go to the syndrome unit only.
+
+Syndrome unit
+~~~~~~~~~~~~~
+
+``syndrome_unit`` holds 24 remainder units, one for each minimal polynomial. Each keeps a 14-bit remainder and replaces it in one cycle by the remainder of (old remainder times x^16 plus the 16 new bits) divided by its polynomial. The new bits enter in order of decreasing degree, ``fs_tdata[7]`` down to ``fs_tdata[0]`` and then ``fs_tdata[15]`` down to ``fs_tdata[8]``. The update is a one-cycle loop that cannot be pipelined, and every next-state bit is an XOR of at most 16 inputs.
+
+Each of the 16 beat bits has about 170 loads across the 24 units. The accepted beat is therefore copied from the input register into several copy registers, each driving a group of units placed around it.
+
+At the closing beat the next-state remainders are written into the remainder queue at the same edge, and the units restart from zero, so frames can arrive back to back. The 24 zero flags of the same next state are registered at that edge and reduced to the verdict at the next. The verdict does not wait for the queue, the solver or the host. ``fs_verdict_dirty`` is 1 when any remainder is nonzero or the frame had a framing error.
+
+The odd syndromes S1, S3, ..., S47 are computed from the head of the queue, each as S_j = r_j(alpha^j) through a fixed 14x14 GF(2) matrix. The solver forms the even syndromes by squaring.
+
+Remainder queue
+~~~~~~~~~~~~~~~
+
+The queue holds the remainders of sectors that have been received but not yet taken by the solver. It has five entries, each of 336 remainder bits, the sector tag and the clean bit. A frame reserves an entry at its first beat. The reservation ends when the solver takes the entry, or when the frame closes as a fragment.
+
+The depth follows from the case in which the search limits the rate, with P = 8, the host always ready and every sector dirty. Each sector then takes 533 cycles to receive and about 1,028 to search. The output sends sector n-1 in 256 cycles once its search has ended, so its buffer is freed about 260 cycles into the search of sector n, and the input refills that buffer at once. At that moment the eight buffers hold these sectors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sector
+     - place
+   * - n
+     - search
+   * - n+1
+     - holding register of the solver
+   * - n+2
+     - solver
+   * - n+3 to n+7
+     - remainder queue, n+7 being received
+
+So five entries are needed. With the host stalled the output and the error list hold sectors as well, and fewer entries are in use.
+
+Between frames ``fs_tready`` is 1 only when a buffer is free and fewer than five entries are reserved. Full-length frames take 533 cycles each to arrive, longer than the solver needs, so the queue fills only behind a stalled search, and then every buffer is taken before the fifth entry is reserved. Only a burst of short frames can make the queue guard hold ``fs_tready`` low while a buffer is free. Inside a frame ``fs_tready`` stays at 1, because the frame already holds its buffer and its entry.
+
+Solver
+~~~~~~
+
+``bm_solver`` runs a folded, inversion-free Berlekamp-Massey algorithm over the 48 syndromes. A binary code needs 24 iterations, and the fold is chosen so that the solver uses about a dozen GF(2^14) multipliers (about 400 cells each) and takes at most 200 cycles per sector. Its working registers are separate from the holding register that passes the locator to the search, so the solver takes the next sector while the holding register waits. The locator coefficients lambda_0 to lambda_24 may carry any nonzero scale. A degree L above 24 makes the sector uncorrectable.
+
+Search
+~~~~~~
+
+``chien_search`` tests the data positions from 8527 downward, P per cycle, so errors are found in output order. Search cycle g tests positions 8527 - gP - p for p = 0 to P-1, and a found root sets bit p of the cycle's mask. In the last cycle, positions below 336 are masked off because the parity evaluator owns them.
+
+The search keeps one register per locator coefficient and multiplies each by a constant power of alpha every cycle. The constants for the P positions of a cycle are grouped per coefficient, so that the multipliers of one register share their partial products. The P sums of 25 terms of 14 bits are registered (112 flip-flops at P = 8) before the P zero detectors, because only the register update is a loop. The multiplier outputs are not registered, as that would cost 24 x P x 14 flip-flops (2,688 at P = 8).
+
+The parity evaluator has its own 24 registers and tests the 336 parity positions one per cycle while the data positions are searched. It finishes within the search at every P up to 12, since 336 is below 683.
+
+A sector is uncorrectable when L is above 24, when the roots found in the data and parity positions together differ in number from L, or when its frame had a framing error. The error count of a correctable sector is the number of roots in the data positions, and 0 otherwise. Without the parity evaluator, every sector with an error in its parity field would be reported uncorrectable.
+
+Error list
+~~~~~~~~~~
+
+``error_list`` has two slots, one written by the search and one read by the output. An entry is the search cycle (the group) and the P-bit mask of that cycle, so any number of roots in one cycle takes one entry. The locator held has degree 24 at most, so a slot never needs more than 24 entries.
+
+The output compares the head entries of the list with each 32-bit word. A word covers 32 data bits, so it spans as many groups as the table shows, and as many head entries are compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - P
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - groups spanned by one word, at most
+     - 4
+     - 5
+     - 4
+     - 4
+     - 4
+
+At P = 8 a group is exactly one byte of a word.
+
+Output
+~~~~~~
+
+``stream_out`` starts a sector when its error list slot is complete and reads one word per cycle from the sector buffer. It inverts the located bits of a correctable sector whose latched CORRECT_EN is 1, and sends every other sector as stored. Half-words that a short frame did not deliver are sent as 0. The error count and the uncorrectable flag go in ``hs_tuser`` on every word of the sector, and the sector buffer is freed once the last word has been taken.
+
+The SRAM gives its read data about 5.3 ns after the clock at the slow corner, so each SRAM's read data is registered beside its pins before the 8-to-1 selection. The output stream ends in a registered skid buffer, so ``hs_tready`` drives only flip-flops.
+
+Sector buffers
+~~~~~~~~~~~~~~
+
+``sector_buffers`` contains eight ``RM_IHPSG13_1P_256x32_c2_bm_bist`` macros behind the wrapper ``sram_256x32``. Each holds exactly one sector of 256 words, so two 4 KB pages can be in flight. A sector takes a free buffer at its first beat and frees it after its last output word. A buffer is written only while its sector is received and read only while it is sent, so one port is enough. ``A_DLY`` is tied to 1 and the BIST inputs are tied inactive.
+
+Registers
+~~~~~~~~~
+
+``reg_port`` serves the request and acknowledge port on ``reg_clk``. CTRL, ID and the reserved numbers are answered on the ``reg_clk`` side. STATUS and the counters live in the core and are reached through a synchronized request and acknowledge. A CTRL write loads a core copy of the whole register through its own handshake, never bit by bit, and each sector latches that copy at its first beat. Counter values return as a snapshot taken at one core edge.
+
+The data of each crossing is held in payload registers that have no reset and are loaded only while their handshake is idle, so a reset of the sending domain cannot change a word that the other domain is capturing. The register map and the outcome of requests that meet on one register are in Interface, section Register port.
+
+Sizing
+------
+
+P, the number of positions searched per cycle, is the parameter ``P`` of ``bch_pkg``. It may lie between 8 and 12 and is planned at 8. After the first synthesis of the whole block, P is set to the value in that range whose cell count comes nearest 32,000, and the RTL is correct at every value in the range. A larger P shortens the search and adds constant multipliers and zero detectors.
+
+The area below is the estimate on which the floorplan rests. It counts scan flip-flops at 63.5 um2 each and is taken before repair buffers, apart from the delay cells budgeted for the SRAM hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+     - measured
+   * - scan flip-flops
+     - about 5,700, 362,000 um2
+     - not yet measured
+   * - other logic
+     - about 330,000 um2
+     - not yet measured
+   * - hold delay cells at the SRAM inputs
+     - about 600
+     - not yet measured
+   * - standard cells in all
+     - about 32,000, 700,000 um2
+     - not yet measured
+   * - SRAM macros
+     - 8 x 49,488.5 um2 = 395,908 um2
+     - 395,908 um2
+   * - P
+     - 8
+     - not yet chosen
+
+Note that the kit's scan flip-flop with an asynchronous reset (``sg13g2_sdfrbp_1``) is 68.9 um2. If the flow uses it, the flip-flops add about 31,000 um2 and the core area about 67,000 um2 at 46% utilization.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional mode
+     - scan shift mode
+     - setup uncertainty
+     - hold uncertainty
+   * - ``core_clk``
+     - 7.6 ns, 7.3 ns after the ECO
+     - 40 ns
+     - 0.25 ns
+     - 0.05 ns
+   * - ``reg_clk``
+     - 25 ns, asynchronous to ``core_clk``
+     - 40 ns
+     - 0.75 ns
+     - 0.05 ns
+
+Both clocks enter on the north edge and come from the chip. Every crossing between them goes through a two-flop synchronizer behind the wrapper ``sync_2ff``, and every clock gate is an ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with its test enable on ``scan_en``.
+
+``core_rst_n`` and ``reg_rst_n`` are active low. Each is asserted asynchronously and released through a two-stage reset synchronizer (``reset_sync``) in its own domain. What each reset alone does, and the outcome of a reset in every cycle of a register access, is given in Interface, section Resets.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held for at least 4 cycles of ``reg_clk`` and at least 8 cycles of ``core_clk``, with both clocks running. A level that crosses between the domains is seen by the receiver within 3 of its own cycles (up to one cycle to the first capture and two synchronizer stages). When one domain is reset, its handshake outputs return to idle at once, and the other domain must see that, finish any capture of a payload word and return its own handshake to idle before the reset domain leaves reset and may load the payload again. That takes 3 cycles of the receiving clock and one more to register the idle state, which gives 4 cycles of ``reg_clk``. On the core side the 3 cycles of the synchronizer are followed by the core's own handshake and snapshot stages, and 8 cycles cover them with margin. At the functional periods the ``reg_clk`` term is the longer, 100 ns.
+
+Modes
+~~~~~
+
+The block has two modes, functional (``func``) and scan shift (``shift``), with one set of constraints each. In functional operation ``scan_en`` and ``scan_mode`` are 0. Every flip-flop is on a scan chain. Chains 0 to 6 hold the ``core_clk`` flip-flops and chain 7 the ``reg_clk`` flip-flops, and no chain ends on the first stage of a synchronizer. With ``scan_mode`` at 1 the reset pins drive the flip-flops directly, bypassing the reset synchronizers. The chains are stitched during layout.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is an L, a rectangle of about 1.6:1 (east-west to north-south) whose southwest quarter is left out for the flash sequencer. The notch has no rows, cells, wires or straps. The core area A follows from the standard-cell area at floorplan (scan flip-flops included, repair buffers not) and the eight macros at a utilization of 46%, which is low because the XOR logic is bound by wiring. With W the width and H the height of the bounding box:
+
+   A = (cell area + 8 x 49,488.5 um2) / 0.46, 0.75 W H = A, W = 1.6 H
+
+With the estimated 700,000 um2 of cells, A = 1,095,908 / 0.46 = 2.38 mm2, taken as 2.40 mm2. Then H = sqrt(A / 1.2) = 1.41 mm and W = 2.26 mm, and each quarter is 1.13 mm wide and 0.71 mm tall. These figures are estimates until the first synthesis gives the cell area, and the outline is fixed at RTL freeze.
+
+SRAM bank
+~~~~~~~~~
+
+The eight SRAMs (416.64 um by 118.78 um, pins along one long edge on Metal2) are placed in the northwest quarter as 2 columns by 4 rows. The rows are paired so that each pair faces a shared pin channel of 80 um, and the channel mouths open to the east. In each pair the upper row keeps its pins on the south edge (orientation R0) and the lower row is mirrored (MX). Each SRAM's read register and the write drivers sit in its channel.
+
+The bank height is built up from the north edge of the core as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - height (um)
+   * - margin to the north core edge
+     - 10
+   * - row 1, channel, row 2
+     - 118.78 + 80 + 118.78
+   * - gap between rows 2 and 3 (back edges, shared halo)
+     - 10
+   * - row 3, channel, row 4
+     - 118.78 + 80 + 118.78
+   * - margin above the notch
+     - 10
+   * - bank
+     - 665.12
+
+Every macro has a halo of 10 um on the edges that do not face a channel. The bank must fit the quarter with at least 20 um to spare. At the estimated height of 707 um the spare is 42 um. If a later area leaves less than 20 um, the aspect ratio is moved within about 1.6:1 or the bank is rearranged, and the choice is recorded with the run that forced it. The two columns are separated by 10 um and kept 10 um from the west core edge, so the bank is 853 um wide and leaves about 270 um of the quarter east of it for the channel-mouth registers.
+
+Regions
+~~~~~~~
+
+Data flows from the inner corner of the L eastward to the host pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - region
+     - contents
+   * - northwest quarter, above the notch
+     - the SRAM bank, with each channel's read registers and write drivers
+   * - around the inner corner
+     - ``stream_in`` and ``syndrome_unit``, fed from the flash pins on both inner edges, with the write bus running west into the bank
+   * - north centre
+     - ``reg_port``, the synchronizers and the clock entry, under the north pins
+   * - east half, centre
+     - ``bm_solver``, then ``chien_search`` and ``error_list``
+   * - east edge
+     - ``stream_out`` and the host pins, fed by the read bus from the channel mouths through one register stage
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - side
+     - ports
+     - count
+   * - notch, north inner edge, near the corner
+     - ``fs_tdata[15:0]``, ``fs_tvalid``, ``fs_tlast``, ``fs_tready``
+     - 19
+   * - notch, east inner edge, near the corner
+     - ``fs_verdict_valid``, ``fs_verdict_dirty``
+     - 2
+   * - east edge
+     - ``hs_tdata[31:0]``, ``hs_tvalid``, ``hs_tlast``, ``hs_tuser[5:0]``, ``hs_tready``
+     - 41
+   * - north edge
+     - ``rp_req``, ``rp_write``, ``rp_addr[5:0]``, ``rp_wdata[31:0]``, ``rp_ack``, ``rp_rdata[31:0]``
+     - 73
+   * - north edge
+     - ``core_clk``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``
+     - 4
+   * - north edge
+     - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 18
+
+Power grid and layers
+---------------------
+
+Signals are routed on Metal1 to Metal5. The grid has Metal1 rails along the rows, Metal5 straps running east-west and TopMetal1 straps running north-south. The TopMetal1 straps are the block's supply pins (``VDD`` and ``VSS``). TopMetal2 is left to the chip, whose east-west straps cross the block's TopMetal1 pins and feed the block there.
+
+The Metal5 straps cross the SRAMs' Metal4 supply stripes (``VDD!``, ``VDDARRAY!`` and ``VSS!``), which run north-south across each macro, and connect to them by vias. The strap pitch leaves Metal5 tracks free for signals. The static drop must stay within 3% of the supply on each rail, measured with the feed points where the chip's TopMetal2 straps cross the block's pins.
+
+Timing budgets
+--------------
+
+Verdict latency
+~~~~~~~~~~~~~~~
+
+The verdict path is counted in rising edges of ``core_clk`` from the edge that accepts the closing beat (edge 0, which loads the input register).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register loaded
+   * - 0
+     - input register
+   * - 1
+     - copy registers of the beat
+   * - 2
+     - remainders (written into the queue) and the 24 zero flags of their next state
+   * - 3
+     - ``fs_verdict_valid`` and ``fs_verdict_dirty``
+
+The limit is 5 edges. The plan uses 3, which leaves room for a second level of copy registers and one edge of margin. The reduction over all 336 remainder bits lies in edges 2 and 3 and cannot be pipelined further, because the verdict must not wait for the queue.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The kit's slow view gives the SRAM read data 5.1 ns to 5.4 ns after the clock, depending on slew and load. With the read register beside the pins, at 7.3 ns the path keeps 7.3 - 0.25 (uncertainty) - 5.3 (read) - 0.27 (5% OCV on the read) - about 0.25 (register setup and wire) = about 1.2 ns. At 7.6 ns it keeps about 1.5 ns. Any logic between the SRAM and its read register would eat this margin, so the 8-to-1 selection follows the read registers.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+The kit's slow view asks for about 0.9 ns of hold at the SRAM address, data and mask inputs. A register beside the pins would leave about -0.61 ns of hold slack on each of the 576 such pins (8 SRAMs of 8 address, 32 data and 32 mask pins). The write address, data and mask of each channel are therefore shared nets, driven from registers at the channel mouth, and the channel wire with one delay cell a net supplies the hold. About 600 delay cells are budgeted in the area. The hold at every SRAM input is reported at both corners after the clock tree. Both hold figures rest on the kit's SRAM timing views and are estimates.
+
+Port budgets
+~~~~~~~~~~~~
+
+The share of the period given to the outside of the block is fixed, so the outside delay moves with the clock in the ECO revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - share of the period
+     - at 7.6 ns
+     - at 7.3 ns
+   * - ``fs_*``, flash stream and verdict
+     - 40%
+     - 3.04 ns
+     - 2.92 ns
+   * - ``hs_*``, host stream and status
+     - 50%
+     - 3.80 ns
+     - 3.65 ns
+   * - ``rp_*``, register port
+     - 45% of 25 ns
+     - 11.25 ns
+     - 11.25 ns
+
+Targets
+-------
+
+Every target holds at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner, in both modes and for both revisions, with nothing relaxed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - target
+     - figure
+     - where it is measured
+   * - ``core_clk`` 7.6 ns, then 7.3 ns by ECO
+     - setup and hold slack in both modes, slow and fast corners
+     - ``signoff run``
+   * - ``reg_clk`` 25 ns
+     - setup and hold slack
+     - ``signoff run``
+   * - port budgets of 40%, 50% and 45%
+     - constraints and clock checks
+     - ``signoff run``
+   * - verdict within 5 cycles
+     - ``verdict_latency``, the worst over the workload run
+     - testbench, goal of ``signoff run``
+   * - sector with errors within 1,095 cycles
+     - ``sector_cycles``, the mean cycles per sector at steady state in the workload run, every sector with errors, host always ready
+     - testbench, goal of ``signoff run``
+   * - static IR drop within 3% per rail
+     - drop on each supply net
+     - ``signoff run``
+   * - signals on Metal1 to Metal5
+     - top routing layer
+     - ``signoff run``
+   * - utilization 46% over the L, pin sides, macro orientation, keep-outs, scan chains, routing layers
+     - floorplan check
+     - project script in CI
+   * - bank spare height of 20 um or more
+     - spare height
+     - project script in CI
+   * - clock skew and insertion delay
+     - report
+     - project script
+   * - ECO touches at most 5% of instances and is equivalent to the frozen netlist
+     - touched instances, equivalence
+     - ECO sign-off configuration and the ECO script's record
