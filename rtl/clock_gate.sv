@@ -1,0 +1,16 @@
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // kit cell, so that simulation and the netlist share its latch
+  sg13g2_slgcp_1 gate_cell (
+    .CLK(clk),
+    .GATE(enable),
+    .SCE(test_enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule
