@@ -187,14 +187,30 @@ At P = 8 a group is exactly one byte of a word.
 Output
 ~~~~~~
 
-``stream_out`` starts a sector when its error list slot is complete and reads one word per cycle from the sector buffer. It inverts the located bits of a correctable sector whose latched CORRECT_EN is 1, and sends every other sector as stored. Half-words that a short frame did not deliver are sent as 0. The error count and the uncorrectable flag go in ``hs_tuser`` on every word of the sector, and the sector buffer is freed once the last word has been taken.
+``stream_out`` starts a sector when its error list slot is complete and reads one word per cycle from the sector buffer. Reads are issued ahead of the host against credit for a return FIFO of eight words, which covers the read latency, so the stream runs at one word per cycle while the host is ready and stops without loss when it is not. It inverts the located bits of a correctable sector whose latched CORRECT_EN is 1, and sends every other sector as stored. Half-words that a short frame did not deliver are sent as 0. The error count and the uncorrectable flag go in ``hs_tuser`` on every word of the sector, and the sector buffer is freed once the last word has been taken.
 
-The SRAM gives its read data about 5.3 ns after the clock at the slow corner, so each SRAM's read data is registered beside its pins before the 8-to-1 selection. The output stream ends in a registered skid buffer, so ``hs_tready`` drives only flip-flops.
+The words leave through an output register loaded from the head of the FIFO, so ``hs_tready`` only enables that register and the FIFO's read pointers.
 
 Sector buffers
 ~~~~~~~~~~~~~~
 
-``sector_buffers`` contains eight ``RM_IHPSG13_1P_256x32_c2_bm_bist`` macros behind the wrapper ``sram_256x32``. Each holds exactly one sector of 256 words, so two 4 KB pages can be in flight. A sector takes a free buffer at its first beat and frees it after its last output word. A buffer is written only while its sector is received and read only while it is sent, so one port is enough. ``A_DLY`` is tied to 1 and the BIST inputs are tied inactive.
+``sector_buffers`` contains eight ``RM_IHPSG13_1P_256x32_c2_bm_bist`` macros behind the wrapper ``sram_256x32``. Each holds exactly one sector of 256 words, so two 4 KB pages can be in flight. A sector takes a free buffer at its first beat and frees it after its last output word. A buffer is written only while its sector is received and read only while it is sent, so one port is enough. Buffers are taken round robin, starting from the one after the buffer last taken. ``A_DLY`` is tied to 1 and the BIST inputs are tied inactive.
+
+The SRAMs are grouped in two channels of four. Every SRAM input of a channel is driven from registers at the channel mouth (see SRAM input hold). A half-word write drives the same 16 bits on both halves of ``A_DIN`` and selects the half with ``A_BM``. A read passes four registers, which sets the read latency (``RD_LATENCY``) at 4 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge after the request
+     - register loaded
+   * - 1
+     - channel-mouth address and enable
+   * - 2
+     - SRAM access (read data valid about 5.3 ns later at the slow corner)
+   * - 3
+     - read register beside the SRAM
+   * - 4
+     - selection register after the 8-to-1 selection
 
 Registers
 ~~~~~~~~~
@@ -402,7 +418,7 @@ The kit's slow view gives the SRAM read data 5.1 ns to 5.4 ns after the clock, d
 SRAM input hold
 ~~~~~~~~~~~~~~~
 
-The kit's slow view asks for about 0.9 ns of hold at the SRAM address, data and mask inputs. A register beside the pins would leave about -0.61 ns of hold slack on each of the 576 such pins (8 SRAMs of 8 address, 32 data and 32 mask pins). The write address, data and mask of each channel are therefore shared nets, driven from registers at the channel mouth, and the channel wire with one delay cell a net supplies the hold. About 600 delay cells are budgeted in the area. The hold at every SRAM input is reported at both corners after the clock tree. Both hold figures rest on the kit's SRAM timing views and are estimates.
+The kit's slow view asks for about 0.9 ns of hold at the SRAM address, data and mask inputs. A register beside the pins would leave about -0.61 ns of hold slack on each of the 576 such pins (8 SRAMs of 8 address, 32 data and 32 mask pins). The write address, data and mask of each channel are therefore shared nets, driven from registers at the channel mouth, and the channel wire with one delay cell a net supplies the hold. Because the half-word is copied to both halves of ``A_DIN`` and the mask comes from one register, a channel drives its 256 data and mask pins from 17 registers, and the address of each SRAM passes one multiplexer between the write and read address. About 600 delay cells are budgeted in the area, which is an upper figure for this structure. The hold at every SRAM input and the number of delay cells are reported at both corners after the clock tree. The hold figures rest on the kit's SRAM timing views and are estimates.
 
 Port budgets
 ~~~~~~~~~~~~
