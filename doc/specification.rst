@@ -59,7 +59,7 @@ A clean sector, and a sector with a framing error, passes the solver and the sea
 Throughput
 ~~~~~~~~~~
 
-A stream of clean sectors runs at the input rate of 533 cycles per sector. In a stream in which every sector has errors the search sets the rate, and each sector takes 8192/P + h cycles, where h is the handover from the holding register to the search (a few cycles). A mixed stream lies between the two.
+A stream of clean sectors runs at the input rate of 533 cycles per sector. In a stream in which every sector has errors the search sets the rate, and each sector takes 8192/P + h cycles. Here h is the handover from the holding register to the search together with the search's result stages, 3 cycles in the RTL, so a sector takes 1,027 cycles at P = 8. A mixed stream lies between the two.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +86,7 @@ A stream of clean sectors runs at the input rate of 533 cycles per sector. In a 
 Keep-up limit
 ~~~~~~~~~~~~~
 
-The NAND part moves one byte per transfer, and a sector is 1,066 bytes (1,024 of data and 42 of parity). At 133 MT/s one transfer takes 7.5 ns, so the part can deliver a sector every 7,995 ns. That is 1,095 cycles of 7.3 ns, rounded down. A channel with errors in every sector therefore keeps up when 8192/P + h is at most 1,095 cycles. P = 7 would need 1,171 search cycles, so P must be 8 or more. The limit applies to the ECO revision. At 7.6 ns the same sector time is 1,052 cycles, which P = 8 meets while h is below 28 cycles.
+The NAND part moves one byte per transfer, and a sector is 1,066 bytes (1,024 of data and 42 of parity). At 133 MT/s one transfer takes 7.5 ns, so the part can deliver a sector every 7,995 ns. That is 1,095 cycles of 7.3 ns, rounded down. A channel with errors in every sector therefore keeps up when 8192/P + h is at most 1,095 cycles. P = 7 would need 1,171 search cycles, so P must be 8 or more. At P = 8 the margin is 68 cycles. The limit applies to the ECO revision. At 7.6 ns the same sector time is 1,052 cycles, which P = 8 also meets.
 
 Latency
 ~~~~~~~
@@ -123,7 +123,7 @@ Remainder queue
 
 The queue holds the remainders of sectors that have been received but not yet taken by the solver. It has five entries, each of 336 remainder bits, the sector tag and the clean bit. A frame reserves an entry at its first beat. The reservation ends when the solver takes the entry, or when the frame closes as a fragment.
 
-The depth follows from the case in which the search limits the rate, with P = 8, the host always ready and every sector dirty. Each sector then takes 533 cycles to receive and about 1,028 to search. The output sends sector n-1 in 256 cycles once its search has ended, so its buffer is freed about 260 cycles into the search of sector n, and the input refills that buffer at once. At that moment the eight buffers hold these sectors:
+The depth follows from the case in which the search limits the rate, with P = 8, the host always ready and every sector dirty. Each sector then takes 533 cycles to receive and 1,027 to search. The output sends sector n-1 in 256 cycles once its search has ended, so its buffer is freed about 260 cycles into the search of sector n, and the input refills that buffer at once. At that moment the eight buffers hold these sectors:
 
 .. list-table::
    :header-rows: 1
@@ -153,9 +153,9 @@ Search
 
 ``chien_search`` tests the data positions from 8527 downward, P per cycle, so errors are found in output order. Search cycle g tests positions 8527 - gP - p for p = 0 to P-1, and a found root sets bit p of the cycle's mask. In the last cycle, positions below 336 are masked off because the parity evaluator owns them.
 
-The search keeps one register per locator coefficient and multiplies each by a constant power of alpha every cycle. The constants for the P positions of a cycle are grouped per coefficient, so that the multipliers of one register share their partial products. The P sums of 25 terms of 14 bits are registered (112 flip-flops at P = 8) before the P zero detectors, because only the register update is a loop. The multiplier outputs are not registered, as that would cost 24 x P x 14 flip-flops (2,688 at P = 8).
+The search keeps one register per locator coefficient lambda_j. When a locator is taken the register is loaded with lambda_j alpha^(-8527 j), and every search cycle multiplies it by alpha^(P j). Position p of the cycle uses the register times alpha^(p j). The P + 1 constants of one coefficient share a single multiplier block, in which the operand is cut into groups of 4 bits and the XOR of every subset of a group is formed once for all of the constants. The first search cycle follows the edge that takes the locator. The P sums of 25 terms of 14 bits are registered (112 flip-flops at P = 8) before the P zero detectors, because only the register update is a loop. The multiplier outputs are not registered, as that would cost 24 x P x 14 flip-flops (2,688 at P = 8).
 
-The parity evaluator has its own 24 registers and tests the 336 parity positions one per cycle while the data positions are searched. It finishes within the search at every P up to 12, since 336 is below 683.
+The parity evaluator (``chien_parity``) has its own 24 registers and tests the 336 parity positions one per cycle, upward from position 0, while the data positions are searched. Only its root count is used, so the direction does not matter. It finishes within the search at every P up to 12, since 336 is below 683.
 
 A sector is uncorrectable when L is above 24, when the roots found in the data and parity positions together differ in number from L, or when its frame had a framing error. The error count of a correctable sector is the number of roots in the data positions, and 0 otherwise. Without the parity evaluator, every sector with an error in its parity field would be reported uncorrectable.
 
