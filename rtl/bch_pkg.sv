@@ -93,4 +93,7 @@ package bch_pkg;
     return result;
   endfunction
 
+  // sector buffer read, rd_valid to rd_data in cycles
+  localparam int RD_LATENCY = 4;
+
 endpackage
