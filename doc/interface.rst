@@ -230,7 +230,7 @@ Each sector that is not discarded is sent as 256 words, in the order of the fram
      - uncorrectable
      - the sector could not be corrected, or had a framing error
 
-A sector is uncorrectable when the locator degree L exceeds 24, when the roots found in the data and parity positions together differ in number from L, or when its frame had a framing error. An uncorrectable sector is sent as stored, with no bit changed. A correctable sector is sent with every located data bit inverted if its CTRL.CORRECT_EN was 1, and as stored otherwise. The error count does not depend on CORRECT_EN. Errors in the parity field are located and counted toward L but not in the error count, and change no data.
+A sector is uncorrectable when L, the register length that Berlekamp-Massey gives for the error locator, exceeds 24, when the roots found in the data and parity positions together differ in number from L, or when its frame had a framing error. An uncorrectable sector is sent as stored, with no bit changed. A correctable sector is sent with every located data bit inverted if its CTRL.CORRECT_EN was 1, and as stored otherwise. The error count does not depend on CORRECT_EN. Errors in the parity field are located and counted toward L but not in the error count, and change no data.
 
 Each sector uses the CTRL value that the core held when the sector's first beat was accepted.
 
