@@ -6,9 +6,9 @@ export TMPDIR ?= /tmp
 
 all: bench
 
-include model/model.mk
-include tb/bench.mk
-include flow/flow.mk
+-include model/model.mk
+-include tb/bench.mk
+-include flow/flow.mk
 
 # what CI runs
 test: ci
