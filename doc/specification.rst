@@ -112,7 +112,7 @@ Syndrome unit
 
 ``syndrome_unit`` holds 24 remainder units, one for each minimal polynomial. Each keeps a 14-bit remainder and replaces it in one cycle by the remainder of (old remainder times x^16 plus the 16 new bits) divided by its polynomial. The new bits enter in order of decreasing degree, ``fs_tdata[7]`` down to ``fs_tdata[0]`` and then ``fs_tdata[15]`` down to ``fs_tdata[8]``. The update is a one-cycle loop that cannot be pipelined, and every next-state bit is an XOR of at most 16 inputs.
 
-Each of the 16 beat bits has about 170 loads across the 24 units. The accepted beat is therefore copied from the input register into several copy registers, each driving a group of units placed around it.
+Each of the 16 beat bits has about 170 loads across the 24 units. The accepted beat is therefore copied from the input register into four copy registers, each driving a group of six units placed around it.
 
 At the closing beat the next-state remainders are written into the remainder queue at the same edge, and the units restart from zero, so frames can arrive back to back. The 24 zero flags of the same next state are registered at that edge and reduced to the verdict at the next. The verdict does not wait for the queue, the solver or the host. ``fs_verdict_dirty`` is 1 when any remainder is nonzero or the frame had a framing error.
 
@@ -121,7 +121,7 @@ The odd syndromes S1, S3, ..., S47 are computed from the head of the queue, each
 Remainder queue
 ~~~~~~~~~~~~~~~
 
-The queue holds the remainders of sectors that have been received but not yet taken by the solver. It has five entries, each of 336 remainder bits, the sector tag and the clean bit. A frame reserves an entry at its first beat. The reservation ends when the solver takes the entry, or when the frame closes as a fragment.
+The queue (``remainder_queue``) holds the remainders of sectors that have been received but not yet taken by the solver. It has five entries, each of 336 remainder bits, the sector tag and the clean bit. The entries have no reset and each is clocked through its own clock gate only when it is written. A frame reserves an entry at its first beat. The reservation ends when the solver takes the entry, or when the frame closes as a fragment. A write into a full queue is therefore impossible, and the RTL asserts this.
 
 The depth follows from the case in which the search limits the rate, with P = 8, the host always ready and every sector dirty. Each sector then takes 533 cycles to receive and 1,027 to search. The output sends sector n-1 in 256 cycles once its search has ended, so its buffer is freed about 260 cycles into the search of sector n, and the input refills that buffer at once. At that moment the eight buffers hold these sectors:
 
@@ -146,7 +146,7 @@ Between frames ``fs_tready`` is 1 only when a buffer is free and fewer than five
 Solver
 ~~~~~~
 
-``bm_solver`` runs a folded, inversion-free Berlekamp-Massey algorithm over the 48 syndromes. A binary code needs 24 iterations, and the fold is chosen so that the solver uses about a dozen GF(2^14) multipliers (about 400 cells each) and takes at most 200 cycles per sector. Its working registers are separate from the holding register that passes the locator to the search, so the solver takes the next sector while the holding register waits. The locator coefficients lambda_0 to lambda_24 may carry any nonzero scale. A degree L above 24 makes the sector uncorrectable.
+``bm_solver`` runs a folded, inversion-free Berlekamp-Massey algorithm over the 48 syndromes, forming the even syndromes by squaring. A binary code needs 24 iterations, and the fold keeps the solver to about a dozen GF(2^14) multipliers (about 400 cells each) within 200 cycles per sector. The RTL uses 12 multipliers and 7 cycles an iteration, about 170 cycles per sector. Its working registers are separate from the holding register that passes the locator to the search, so the solver takes the next sector while the holding register waits. A clean sector or one with a framing error goes straight to the holding register as a token. The locator coefficients lambda_0 to lambda_24 may carry any nonzero scale. L is the register length that the algorithm gives for the locator, and an L above 24 makes the sector uncorrectable.
 
 Search
 ~~~~~~
@@ -215,9 +215,9 @@ The SRAMs are grouped in two channels of four. Every SRAM input of a channel is 
 Registers
 ~~~~~~~~~
 
-``reg_port`` serves the request and acknowledge port on ``reg_clk``. CTRL, ID and the reserved numbers are answered on the ``reg_clk`` side. STATUS and the counters live in the core and are reached through a synchronized request and acknowledge. A CTRL write loads a core copy of the whole register through its own handshake, never bit by bit, and each sector latches that copy at its first beat. Counter values return as a snapshot taken at one core edge.
+``reg_port`` serves the request and acknowledge port on ``reg_clk``. Reads of CTRL, ID and the reserved numbers are answered on the ``reg_clk`` side. A CTRL write, and every access to STATUS and the counters, crosses to the core through one four-phase handshake, a request level synchronized into ``core_clk`` and an acknowledge level synchronized back. The core copy of CTRL is loaded whole by that handshake, never bit by bit, and each sector latches the copy at its first beat. After a reset of either side, the register side sends its CTRL value to the core again before it serves the host. A counter read returns a snapshot taken at one core edge. The counters are ``saturating_counter`` instances.
 
-The data of each crossing is held in payload registers that have no reset and are loaded only while their handshake is idle, so a reset of the sending domain cannot change a word that the other domain is capturing. The register map and the outcome of requests that meet on one register are in Interface, section Register port.
+The data of each crossing is held in payload registers that have no reset. The register-side payload (the access type, register number and write data) is loaded only while the handshake is idle, and the core-side payload (the read snapshot) only at the edge at which the core takes the request. Each load enable is a single flip-flop, so the asynchronous assertion of a reset cannot cause a partial load. Each side acts on a level from the other only after seeing it at two edges in a row, which filters a pulse cut short by a reset of the sending side. The register map and the outcome of requests that meet on one register are in Interface, section Register port.
 
 Sizing
 ------
@@ -282,7 +282,25 @@ Both clocks enter on the north edge and come from the chip. Every crossing betwe
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-Each reset must be held for at least 4 cycles of ``reg_clk`` and at least 8 cycles of ``core_clk``, with both clocks running. A level that crosses between the domains is seen by the receiver within 3 of its own cycles (up to one cycle to the first capture and two synchronizer stages). When one domain is reset, its handshake outputs return to idle at once, and the other domain must see that, finish any capture of a payload word and return its own handshake to idle before the reset domain leaves reset and may load the payload again. That takes 3 cycles of the receiving clock and one more to register the idle state, which gives 4 cycles of ``reg_clk``. On the core side the 3 cycles of the synchronizer are followed by the core's own handshake and snapshot stages, and 8 cycles cover them with margin. At the functional periods the ``reg_clk`` term is the longer, 100 ns.
+Each reset must be held for at least 4 cycles of ``reg_clk`` and at least 8 cycles of ``core_clk``, with both clocks running. The length is set by the payload registers of the handshake, which have no reset. At the assertion of one reset, its own side of the handshake returns to idle at once, while the other side may still be about to capture the payload. Once the reset side leaves reset it may load the payload again, so the reset must outlast every capture that the other side can still make.
+
+A level that crosses between the domains is seen within 3 cycles of the receiving clock, one to the first capture and two synchronizer stages, and is acted on one cycle later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - reset alone
+     - last capture by the other side
+     - minimum length
+   * - ``core_rst_n``
+     - the register side takes the read snapshot when it has seen the acknowledge at two edges in a row, at most 3 + 1 cycles of ``reg_clk`` after the acknowledge fell
+     - 4 cycles of ``reg_clk``
+   * - ``reg_rst_n``
+     - the core acts on the payload at the edge after its take register is set, at most 3 + 2 cycles of ``core_clk`` after the request fell
+     - 5 cycles of ``core_clk``, held at 8
+
+The core term is rounded up to 8 cycles for margin. At the functional periods the ``reg_clk`` term is the longer, 100 ns, and in scan shift, with both clocks at 40 ns, the two terms are 160 ns and 320 ns.
 
 Modes
 ~~~~~
