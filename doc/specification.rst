@@ -96,7 +96,72 @@ The verdict is launched 3 edges after the edge that accepts the closing beat, ag
 Units
 -----
 
-The units below are described as far as the interface and the pipeline fix them. Their internal structure is documented in the RTL.
+The units below are described as far as the interface and the pipeline fix them. Their internal structure is documented in the RTL. Every module is in its own file under ``rtl/``, and the shared constants, the sector tag and the GF(2^14) constant functions are in ``bch_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - module
+     - instantiated in
+     - function
+   * - ``jinsha_bch``
+     -
+     - top level, reset synchronizers and unit wiring
+   * - ``stream_in``
+     - ``jinsha_bch``
+     - input register, framing, buffer allocation and queue reservations
+   * - ``syndrome_unit``
+     - ``jinsha_bch``
+     - copy registers, verdict and odd syndromes
+   * - ``remainder_unit``
+     - ``syndrome_unit``
+     - one 14-bit remainder, 24 instances
+   * - ``remainder_queue``
+     - ``syndrome_unit``
+     - five remainder entries
+   * - ``bm_solver``
+     - ``jinsha_bch``
+     - error locator and its holding register
+   * - ``gf_multiplier``
+     - ``bm_solver``
+     - GF(2^14) multiplier of two variables
+   * - ``chien_search``
+     - ``jinsha_bch``
+     - data positions, roots and sector result
+   * - ``chien_parity``
+     - ``chien_search``
+     - parity positions
+   * - ``gf_const_mul``
+     - ``chien_search``, ``chien_parity``
+     - multiplication by constants with shared partial products
+   * - ``error_list``
+     - ``jinsha_bch``
+     - two slots of error groups and the flip mask of each word
+   * - ``stream_out``
+     - ``jinsha_bch``
+     - read-ahead, correction and host stream
+   * - ``sector_buffers``
+     - ``jinsha_bch``
+     - channel-mouth registers, read registers and selection
+   * - ``sram_256x32``
+     - ``sector_buffers``
+     - wrapper of one SRAM macro
+   * - ``reg_port``
+     - ``jinsha_bch``
+     - register port, CTRL copy, STATUS and counters
+   * - ``saturating_counter``
+     - ``reg_port``
+     - 32-bit counter that stops at its maximum
+   * - ``sync_2ff``
+     - ``reg_port``
+     - two-flop synchronizer
+   * - ``reset_sync``
+     - ``jinsha_bch``
+     - reset synchronizer with the scan bypass
+   * - ``clock_gate``
+     - ``remainder_queue``, ``bm_solver``
+     - wrapper of ``sg13g2_slgcp_1``
 
 Input and framing
 ~~~~~~~~~~~~~~~~~
