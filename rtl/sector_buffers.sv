@@ -85,10 +85,10 @@ module sector_buffers
       );
 
       // read register beside the macro
+      // It loads every cycle so that the late read data meets no enable multiplexer. The macro
+      // holds its output between reads, and read_hold selects the one valid cycle.
       always_ff @(posedge clk) begin
-        if (read_done[c*CHANNEL_BUFFERS + s]) begin
-          read_data <= dout;
-        end
+        read_data <= dout;
       end
 
       assign read_bus[c*CHANNEL_BUFFERS + s] = read_data;

@@ -52,8 +52,17 @@ module stream_in
   logic [2:0]              alloc_buffer;
   logic [2:0]              buffer;
   logic                    in_frame_next;
+  logic [BUFFERS-1:0]      free_idle;
+  logic [BUFFERS-1:0]      free_keep;
+  logic [BUFFERS-1:0]      free_drop;
   logic [BUFFERS-1:0]      free_next;
+  logic [RESERVE_BITS-1:0] reserved_idle;
+  logic [RESERVE_BITS-1:0] reserved_keep;
+  logic [RESERVE_BITS-1:0] reserved_drop;
   logic [RESERVE_BITS-1:0] reservations_next;
+  logic                    ready_idle;
+  logic                    ready_keep;
+  logic                    ready_drop;
   logic                    ready_next;
   sector_tag_t             tag;
 
@@ -80,25 +89,51 @@ module stream_in
 
   assign buffer = in_frame ? frame_buffer : alloc_buffer;
 
-  // buffers and queue reservations
+  // next state after no beat, a kept beat or a discarded closing beat
+  // The beat inputs arrive late in the cycle, so every outcome is prepared from registers and
+  // fs_tvalid and fs_tlast only select one.
   always_comb begin
-    free_next = free;
-    if (take) begin
-      free_next[alloc_buffer] = 1'b0;
-    end
+    free_idle = free;
     if (release_valid) begin
-      free_next[release_buffer] = 1'b1;
+      free_idle[release_buffer] = 1'b1;
     end
-    if (accept & discard) begin
-      free_next[buffer] = 1'b1;
+    free_keep = free_idle;
+    if (!in_frame) begin
+      free_keep[alloc_buffer] = 1'b0;
+    end
+    free_drop = free_keep;
+    free_drop[buffer] = 1'b1;
+  end
+
+  assign reserved_idle = reservations - RESERVE_BITS'(queue_pop);
+  assign reserved_keep = reserved_idle + RESERVE_BITS'(!in_frame);
+  assign reserved_drop = reserved_keep - RESERVE_BITS'(1);
+
+  assign ready_idle = in_frame | ((|free_idle) & (reserved_idle < RESERVE_BITS'(QUEUE_DEPTH)));
+  assign ready_keep = (|free_keep) & (reserved_keep < RESERVE_BITS'(QUEUE_DEPTH));
+  assign ready_drop = (|free_drop) & (reserved_drop < RESERVE_BITS'(QUEUE_DEPTH));
+
+  always_comb begin
+    if (!accept) begin
+      free_next = free_idle;
+      reservations_next = reserved_idle;
+      ready_next = ready_idle;
+    end else if (!closing) begin
+      free_next = free_keep;
+      reservations_next = reserved_keep;
+      ready_next = 1'b1;
+    end else if (discard) begin
+      free_next = free_drop;
+      reservations_next = reserved_drop;
+      ready_next = ready_drop;
+    end else begin
+      free_next = free_keep;
+      reservations_next = reserved_keep;
+      ready_next = ready_keep;
     end
   end
 
-  assign reservations_next = reservations + RESERVE_BITS'(take) - RESERVE_BITS'(queue_pop) - RESERVE_BITS'(accept & discard);
-
-  assign ready_next = in_frame_next | ((|free_next) & (reservations_next < RESERVE_BITS'(QUEUE_DEPTH)));
-
-  // sector tag at the closing beat
+  // sector tag, valid with beat_close
   always_comb begin
     tag.buffer = buffer;
     tag.frame_err = ~(fs_tlast & final_beat);
@@ -163,11 +198,9 @@ module stream_in
       wr_valid <= accept & (beat_count < 10'(DATA_BEATS));
       fragment_event <= accept & discard;
       fragment_count_en <= tag.count_en;
-      if (accept) begin
-        beat_tag <= tag;
-        wr_buffer <= buffer;
-        wr_halfword <= beat_count[8:0];
-      end
+      beat_tag <= tag;
+      wr_buffer <= buffer;
+      wr_halfword <= beat_count[8:0];
     end
   end
 

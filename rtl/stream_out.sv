@@ -52,6 +52,9 @@ module stream_out
   logic [FIFO_BITS:0]               write_pointer;
   logic [FIFO_BITS:0]               read_pointer;
   logic [7:0]                       pop_index;
+  logic                             skid_valid;
+  logic [31:0]                      skid_data;
+  logic                             skid_last;
 
   logic                             start;
   logic                             issue;
@@ -59,8 +62,10 @@ module stream_out
   logic                             arrive;
   logic [31:0]                      corrected;
   logic                             nonempty;
-  logic                             load;
   logic                             pop;
+  logic [31:0]                      head_data;
+  logic                             head_last;
+  logic                             load;
   logic                             take_last;
 
   // sector start, after the error list has dropped the previous head
@@ -77,10 +82,13 @@ module stream_out
   assign arrive = pipe_valid[RD_LATENCY];
   assign corrected = (rd_data ^ (flip_mask & {32{flip_enable}})) & {{16{pipe_keep[RD_LATENCY][1]}}, {16{pipe_keep[RD_LATENCY][0]}}};
 
-  // output register
+  // fifo head moves on while the skid register is empty, whatever hs_tready does
   assign nonempty = write_pointer != read_pointer;
+  assign pop = nonempty & ~skid_valid;
+  assign head_data = fifo[read_pointer[FIFO_BITS-1:0]];
+  assign head_last = pop_index == 8'hff;
+
   assign load = ~hs_tvalid | hs_tready;
-  assign pop = load & nonempty;
   assign take_last = hs_tvalid & hs_tready & hs_tlast;
 
   // sector control
@@ -176,18 +184,39 @@ module stream_out
     end
   end
 
-  // host stream skid register, loaded from the fifo head
+  // skid buffer
+  // hs_tready only chooses between the output and skid registers, so it drives flip-flops alone.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hs_tvalid <= 1'b0;
       hs_tdata <= '0;
       hs_tlast <= 1'b0;
       hs_tuser <= '0;
+      skid_valid <= 1'b0;
+      skid_data <= '0;
+      skid_last <= 1'b0;
     end else if (load) begin
-      hs_tvalid <= nonempty;
-      hs_tdata <= nonempty ? fifo[read_pointer[FIFO_BITS-1:0]] : '0;
-      hs_tlast <= nonempty & (pop_index == 8'hff);
-      hs_tuser <= nonempty ? status : '0;
+      skid_valid <= 1'b0;
+      if (skid_valid) begin
+        hs_tvalid <= 1'b1;
+        hs_tdata <= skid_data;
+        hs_tlast <= skid_last;
+        hs_tuser <= status;
+      end else if (pop) begin
+        hs_tvalid <= 1'b1;
+        hs_tdata <= head_data;
+        hs_tlast <= head_last;
+        hs_tuser <= status;
+      end else begin
+        hs_tvalid <= 1'b0;
+        hs_tdata <= '0;
+        hs_tlast <= 1'b0;
+        hs_tuser <= '0;
+      end
+    end else if (pop) begin
+      skid_valid <= 1'b1;
+      skid_data <= head_data;
+      skid_last <= head_last;
     end
   end
 
