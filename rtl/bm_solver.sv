@@ -19,10 +19,9 @@ module bm_solver
   input  logic                loc_ready
 );
 
-  // Each iteration takes 7 steps on 12 multipliers. Steps 0 to 4 walk lambda in rows of six, forming
-  // the discrepancy and scaling lambda by gamma in place. Step 5 (high) adds delta times the
-  // correction polynomial into lambda_13..24, step 6 (low) into lambda_2..12 and forms gamma delta
-  // on the spare multiplier. This split uses all 24 slots of the two steps only for t = 24.
+  // An iteration takes 7 steps. Steps 0 to 4 take lambda in rows of six for the discrepancy and scale
+  // it by gamma in place. Step 5 adds delta times the correction into lambda_13..24 and step 6 into
+  // lambda_2..12, with gamma delta on its spare multiplier. The split fills both steps only at t = 24.
   localparam int LANES = 6;
   localparam int ROWS = T / LANES + 1;
   localparam int MULTIPLIERS = 2 * LANES;
@@ -31,8 +30,7 @@ module bm_solver
   localparam int STEPS = ROWS + 2;
   localparam int HIGH_BASE = T + 1 - MULTIPLIERS;
 
-  // The odd syndromes S5..S25 ride in the unused top of the window until they are due, the rest wait in
-  // the store. RING_ITERATIONS is the last iteration that takes its next odd syndrome from the ring.
+  // S5..S25 wait in the unused top of the window, S27..S47 in the store
   localparam int RING_ITERATIONS = (T - 2) / 2;
   localparam int STORE_BASE = RING_ITERATIONS + 2;
   localparam int STORE_DEPTH = T - STORE_BASE;
@@ -103,7 +101,7 @@ module bm_solver
   assign finish = (state == DONE) & hold_free;
   assign hold_load = pass | finish;
 
-  // one-hot step, all zero outside a run, because each step bit selects several hundred operand bits
+  // one-hot step, zero outside a run
   assign row_phase = |step[ROWS-1:0];
   assign high_step = step[STEP_HIGH];
   assign low_step = step[STEP_LOW];
@@ -158,7 +156,7 @@ module bm_solver
     end
   end
 
-  // multipliers, with operands picked by one-hot selects so that each is a single AND-OR level
+  // multipliers
   for (genvar p = 0; p < MULTIPLIERS; p++) begin : g_multiplier
     logic [M-1:0] row_operand_a;
     logic [M-1:0] low_operand;
