@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by reviewers who had no part in it. Each finding is a failing case worked through the plan step by step. The plan and the Specification carry every fix below, and each case names the testbench run or flow run that covers it. A run marked not yet written does not exist in the repository yet.
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in it. Each finding is a failing case worked through the plan step by step. The plan and the Specification carry every fix below, and each case names the testbench run or flow run that covers it. Testbench runs are named by their plusargs, as the sign-off command names them, and test cases by their names in the test vectors. A check marked not yet written does not exist in the repository yet.
 
 First review
 ------------
@@ -19,37 +19,37 @@ First review
      - Bit 15 of a beat taken as its first bit. AXI4-Stream puts the earlier NAND byte on bits 7:0, so a sector encoded in NAND byte order left 24 nonzero remainders and 4,260 wrong output bits, and every clean sector was reported dirty.
      - high
      - The byte-lane order and the bit order within a byte are stated once, with a worked example (Interface, Code and bit order).
-     - The reference model encodes in NAND byte order and packs by lanes. Testbench run not yet written (clean verdict, exact output, and one flipped bit in byte 0).
+     - ``test=cases,seed=1``, cases ``clean`` (clean verdicts, exact output) and ``single`` (byte 0 bit 7, and the worked example with byte 0 bit 4). The reference model encodes in NAND byte order and packs by lanes.
    * - R2
      - All sectors dirty at full input rate. The verdict was reduced from a hold register that stalled the last beat when full, so verdicts came 86 and then 498 edges late against a limit of 5.
      - high
      - The zero flags come from the remainders' next state at the edge of the last update, and the verdict never waits for the queue, the solver or the host.
-     - Workload run, not yet written (at least 20 dirty sectors at full rate, figure ``verdict_latency`` as the worst over all sectors).
+     - ``test=workload`` (every sector dirty, at least 20 at full rate, figure ``verdict_latency`` as the worst over all sectors, limit 5).
    * - R3
      - Host stalled and eight sectors sent back to back. Sectors waited in the output, a list slot, the locator hold, the solver and a single hold register, so the sixth closing beat stalled with two buffers free and only six SRAMs ever held data.
      - high
      - The hold register became a remainder queue, deep enough that the input stalls only when no buffer is free (see S1 for the depth).
-     - Testbench run not yet written (``hs_tready`` low, eight sectors accepted with verdicts, the ninth stalls).
+     - ``test=stall`` (``hs_tready`` low, eight frames closed with verdicts, exactly eight started, the ninth only after the first sector has left).
    * - R4
      - ``fs_tlast`` on beat 532 or 534, ``fs_tlast`` missing, or ``core_rst_n`` at beat 300. Framing by count shifted every later frame, and the last frame waited for its verdict for ever.
      - high
      - A frame closes at beat 533 or at ``fs_tlast``, whichever is first. A mismatched frame gets a dirty verdict, the uncorrectable flag and a sticky framing error (see S3 for beat 534).
-     - Testbench run not yet written (each case followed by four good sectors that decode with verdicts in time).
+     - ``test=framing``, cases ``framing_short``, ``framing_long``, ``framing_notlast`` and ``framing_one``, each followed by four good sectors. ``test=core_reset`` resets the core at beat 300.
    * - R5
      - P of 9 to 12. The last search cycle also tested parity positions, so an error at position 330 was counted twice and a correctable sector flagged. At P = 9 a word spans five groups, so a fifth error in one word was counted but not inverted.
      - medium
      - The RTL is correct at every P from 8 to 12. The last cycle masks positions below 336, and the output compares as many head entries as one word can span.
-     - Testbench run not yet written (errors at positions 330 and 335, and five errors at data offsets 35, 36, 45, 54 and 63, at the chosen P).
+     - ``test=cases,seed=1``, cases ``parity`` (errors at 330 and 335) and ``dense`` (data bit indices 35, 36, 45, 54 and 63). These run only at the chosen P.
    * - R6
      - ``core_rst_n`` alone falls while the acknowledge of a counter snapshot is in the ``reg_clk`` synchronizer, so ``rp_ack`` returned 0 or a mix of old and new bits.
      - medium
      - A reset of either domain in the middle of an access completes it with the true value or drops it with a defined response, stated for every cycle of the handshake (Interface, Resets).
-     - Testbench run not yet written (``core_rst_n`` alone in every core cycle of a counter read, ``reg_rst_n`` alone in every cycle of a write, then an access in the first cycle after release).
+     - ``test=core_reset`` (``core_rst_n`` alone in every core cycle of a counter read) and ``test=reg_reset`` (``reg_rst_n`` alone in every cycle of a CTRL write), each with an access in the first cycle after release.
    * - R7
      - Enables crossed bit by bit and acted on arrival, so a write or a ``reg_rst_n`` in mid-sector corrected words 0 to 99 and not 100 to 255 while the count claimed all.
      - medium
      - A core copy of CTRL is loaded whole through the write handshake and latched per sector at its first beat.
-     - Testbench run not yet written (CTRL write and ``reg_rst_n`` swept across every cycle of a sector, each sector checked under one setting).
+     - ``test=enables`` (CORRECT_EN toggled throughout traffic, each sector checked under one setting) and ``test=reg_reset`` (a sector started before the write stays under the old setting).
    * - R8
      - At the estimated area the northwest quarter was 678 um tall, and the bank with two 80 um channels, default margins and a 40 um halo needed 710 um.
      - medium
@@ -69,7 +69,7 @@ First review
      - The keep-up limit of 1,098 cycles had been rounded up, and a 133 MT/s part moves one transfer per 7.5 ns, which allows 1,095 cycles.
      - low
      - The limit is 1,095 cycles.
-     - Workload run, not yet written (figure ``sector_cycles`` against the goal of 1,095).
+     - ``test=workload`` (figure ``sector_cycles`` against the goal of 1,095).
 
 The review also recomputed points that held. The polynomial is primitive and has 24 distinct minimal polynomials of degree 14. The SRAM read path keeps about 1.2 ns at 7.3 ns with the read register beside the pins. The remainder loop has at most 16 inputs to each bit. A long host stall causes no deadlock.
 
@@ -91,14 +91,14 @@ A second reading of the plan, after the fixes above, found the cases below.
      - A remainder queue of three or four entries overflows when the search limits the rate. With P = 8, the host always ready and every sector dirty, the eight buffers hold the sector being searched, the one in the holding register, the one in the solver and five more that have been received.
      - high
      - The queue has five entries, and between frames the input holds ``fs_tready`` low while all five are reserved (Specification, Remainder queue).
-     - Workload run, not yet written (every sector dirty, host always ready).
+     - ``test=workload`` and ``test=stall``. Both fail if ``fs_tready`` is low between frames while fewer than eight buffers hold sectors, and ``remainder_queue`` asserts that no write finds it full.
    * - S2
      - An asynchronous reset of one domain corrupts a word that the other domain is capturing. The core's enable register resets while the core captures it, or ``core_rst_n`` clears a counter snapshot while ``reg_clk`` captures it. Zero-delay simulation shows only whole words, and timing analysis does not cover these paths.
      - medium
      - Every crossing passes through payload registers that have no reset and are loaded only while their handshake is idle. The minimum reset length lets the receiver finish its capture before the sending domain leaves reset (Specification, Minimum reset length).
-     - Testbench run not yet written (each reset at its minimum length, alone and together, in each cycle of a transfer between the clocks).
+     - ``test=reset_min,seed=1`` and ``test=reset_min,seed=2`` (each reset at its minimum length, alone and together, from a random start state, in every core cycle of a CTRL write, a counter read and a counter clear). Zero-delay simulation shows only whole words, so the runs check the outcome and not the capture itself.
    * - S3
      - An overlong frame (``fs_tlast`` on beat 534) created an extra verdict and an extra host sector, so every later verdict and sector was matched to the wrong sector.
      - high
      - A short frame that directly follows a frame closed at beat 533 without ``fs_tlast`` is a fragment and is discarded with no verdict and no output (Interface, Flash-side stream).
-     - Testbench run not yet written (``fs_tlast`` on beat 534 followed by good sectors).
+     - ``test=framing``, case ``framing_long`` (``fs_tlast`` on beat 534, then four good sectors).

@@ -211,7 +211,7 @@ Between frames ``fs_tready`` is 1 only when a buffer is free and fewer than five
 Solver
 ~~~~~~
 
-``bm_solver`` runs a folded, inversion-free Berlekamp-Massey algorithm over the 48 syndromes, forming the even syndromes by squaring. A binary code needs 24 iterations, and the fold keeps the solver to about a dozen GF(2^14) multipliers (about 400 cells each) within 200 cycles per sector. The RTL uses 12 multipliers and 7 cycles an iteration, about 170 cycles per sector. Its working registers are separate from the holding register that passes the locator to the search, so the solver takes the next sector while the holding register waits. A clean sector or one with a framing error goes straight to the holding register as a token. The locator coefficients lambda_0 to lambda_24 may carry any nonzero scale. L is the register length that the algorithm gives for the locator, and an L above 24 makes the sector uncorrectable.
+``bm_solver`` runs a folded, inversion-free Berlekamp-Massey algorithm over the 48 syndromes, forming the even syndromes by squaring. A binary code needs 24 iterations, and the fold keeps the solver to about a dozen GF(2^14) multipliers (about 400 cells each) within 200 cycles per sector. The RTL uses 12 multipliers and 7 cycles an iteration, 163 cycles per sector. Its working registers are separate from the holding register that passes the locator to the search, so the solver takes the next sector while the holding register waits. A clean sector or one with a framing error goes straight to the holding register as a token. The locator coefficients lambda_0 to lambda_24 may carry any nonzero scale. L is the register length that the algorithm gives for the locator, and an L above 24 makes the sector uncorrectable.
 
 Search
 ~~~~~~
@@ -254,7 +254,7 @@ Output
 
 ``stream_out`` starts a sector when its error list slot is complete and reads one word per cycle from the sector buffer. Reads are issued ahead of the host against credit for a return FIFO of eight words, which covers the read latency, so the stream runs at one word per cycle while the host is ready and stops without loss when it is not. It inverts the located bits of a correctable sector whose latched CORRECT_EN is 1, and sends every other sector as stored. Half-words that a short frame did not deliver are sent as 0. The error count and the uncorrectable flag go in ``hs_tuser`` on every word of the sector, and the sector buffer is freed once the last word has been taken.
 
-The words leave through an output register loaded from the head of the FIFO, so ``hs_tready`` only enables that register and the FIFO's read pointers.
+The words leave through an output register backed by a skid register. The head of the FIFO moves into whichever of the two is empty, so ``hs_tready`` only chooses between them and drives flip-flop enables alone.
 
 Sector buffers
 ~~~~~~~~~~~~~~
@@ -496,7 +496,7 @@ The limit is 5 edges. The plan uses 3, which leaves room for a second level of c
 SRAM read path
 ~~~~~~~~~~~~~~
 
-The kit's slow view gives the SRAM read data 5.1 ns to 5.4 ns after the clock, depending on slew and load. With the read register beside the pins, at 7.3 ns the path keeps 7.3 - 0.25 (uncertainty) - 5.3 (read) - 0.27 (5% OCV on the read) - about 0.25 (register setup and wire) = about 1.2 ns. At 7.6 ns it keeps about 1.5 ns. Any logic between the SRAM and its read register would eat this margin, so the 8-to-1 selection follows the read registers.
+The kit's slow view gives the SRAM read data 5.1 ns to 5.4 ns after the clock, depending on slew and load. With the read register beside the pins, at 7.3 ns the path keeps 7.3 - 0.25 (uncertainty) - 5.3 (read) - 0.27 (5% OCV on the read) - about 0.25 (register setup and wire) = about 1.2 ns. At 7.6 ns it keeps about 1.5 ns. Any logic between the SRAM and its read register would eat this margin, so the 8-to-1 selection follows the read registers, and each read register loads at every edge with no enable multiplexer. The macro holds its output between reads, and the selection takes the one valid cycle.
 
 SRAM input hold
 ~~~~~~~~~~~~~~~
