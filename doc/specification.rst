@@ -37,7 +37,7 @@ Every sector passes the stages below in order, so the host receives sectors in t
      - runs with the input, verdict 3 cycles after the closing beat
    * - solver
      - ``bm_solver``
-     - finds the error locator and its degree L
+     - finds the error locator and its register length L
      - at most 200
    * - search
      - ``chien_search``
@@ -91,7 +91,7 @@ The NAND part moves one byte per transfer, and a sector is 1,066 bytes (1,024 of
 Latency
 ~~~~~~~
 
-The verdict is launched 3 edges after the edge that accepts the closing beat, against a limit of 5 (see Timing budgets). In an empty pipeline the first word of a sector with errors leaves about 3 + 200 + 8192/P + h cycles after the closing beat, about 1,240 cycles at P = 8. This figure is an estimate from the stage limits, and only the order of sectors, not this latency, is part of the interface.
+The verdict is launched 3 edges after the edge that accepts the closing beat, against a limit of 5 (see Timing budgets). In an empty pipeline the first word of a sector with errors leaves after the verdict stages, the solver, the search and about 10 cycles of list and read pipeline, about 3 + 163 + 1,027 + 10 = 1,200 cycles after the closing beat at P = 8. This figure is counted from the RTL and has not been measured. Only the order of sectors, not this latency, is part of the interface.
 
 Units
 -----
@@ -206,7 +206,7 @@ The depth follows from the case in which the search limits the rate, with P = 8,
 
 So five entries are needed. With the host stalled the output and the error list hold sectors as well, and fewer entries are in use.
 
-Between frames ``fs_tready`` is 1 only when a buffer is free and fewer than five entries are reserved. Full-length frames take 533 cycles each to arrive, longer than the solver needs, so the queue fills only behind a stalled search, and then every buffer is taken before the fifth entry is reserved. Only a burst of short frames can make the queue guard hold ``fs_tready`` low while a buffer is free. Inside a frame ``fs_tready`` stays at 1, because the frame already holds its buffer and its entry.
+Between frames ``fs_tready`` is 1 only when a buffer is free and fewer than five entries are reserved. Full-length frames take 533 cycles each to arrive, longer than the solver needs, so the queue can fill only while the solver waits behind a full holding register and a busy search. The three sectors there and the five in the queue then take all eight buffers. Only a burst of short frames can make the queue guard hold ``fs_tready`` low while a buffer is free. Inside a frame ``fs_tready`` stays at 1, because the frame already holds its buffer and its entry.
 
 Solver
 ~~~~~~
@@ -340,7 +340,7 @@ Clocks, resets and modes
      - 0.75 ns
      - 0.05 ns
 
-Both clocks enter on the north edge and come from the chip. Every crossing between them goes through a two-flop synchronizer behind the wrapper ``sync_2ff``, and every clock gate is an ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with its test enable on ``scan_en``.
+Both clocks enter on the north edge and come from the chip. Every control level that crosses between them goes through a two-flop synchronizer behind the wrapper ``sync_2ff``. The data words cross as payload that the handshake holds still while it is captured (see Registers). Every clock gate is an ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with its test enable on ``scan_en``.
 
 ``core_rst_n`` and ``reg_rst_n`` are active low. Each is asserted asynchronously and released through a two-stage reset synchronizer (``reset_sync``) in its own domain. What each reset alone does, and the outcome of a reset in every cycle of a register access, is given in Interface, section Resets.
 
@@ -491,7 +491,7 @@ The verdict path is counted in rising edges of ``core_clk`` from the edge that a
    * - 3
      - ``fs_verdict_valid`` and ``fs_verdict_dirty``
 
-The limit is 5 edges. The plan uses 3, which leaves room for a second level of copy registers and one edge of margin. The reduction over all 336 remainder bits lies in edges 2 and 3 and cannot be pipelined further, because the verdict must not wait for the queue.
+The limit is 5 edges. The RTL uses 3, which leaves room for a second level of copy registers and one edge of margin. The reduction over all 336 remainder bits is split between edges 2 and 3. Its first half, the 24 zero flags, follows the remainder update in the same cycle, so the path from the copy registers through the remainder logic to the zero flags is the longest of the syndrome unit.
 
 SRAM read path
 ~~~~~~~~~~~~~~
