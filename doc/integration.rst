@@ -8,7 +8,7 @@ Outline and neighbour
 
 The block is an L, a rectangle of about 1.6:1 (east-west to north-south) with its southwest quarter left out. The flash sequencer sits in that notch, against the two inner edges of the L. The notch contains no rows, cells, wires or straps of the block, so the sequencer may use every layer there.
 
-The outline is fixed at RTL freeze. Until then its size is an estimate, about 2.26 mm by 1.41 mm with a notch of about 1.13 mm by 0.71 mm (Specification, Outline).
+The outline is fixed at RTL freeze and follows the synthesized area until then (Specification, Outline). With the first synthesis the die is 2,499.84 um by 1,572.48 um and the notch 1,239.84 um by 774.90 um. The plan's estimate was about 2.26 mm by 1.41 mm for the core, and the difference comes from a cell area 31% above the estimate.
 
 Over the block the chip may route only on TopMetal2. The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid, and the SRAMs in the northwest quarter obstruct Metal1 to Metal4.
 
@@ -30,7 +30,7 @@ Pins
    * - north edge
      - register port (``rp_*``), clocks, resets and scan ports
 
-The pin counts are in the Specification, section Pins. Pin positions along each edge are set by the floorplan script, which is not yet written.
+The pin counts, layers and positions along each edge are in the Specification, section Pins. The flash stream and verdict pins start 20 um from the inner corner, so the sequencer's own pins should sit opposite them.
 
 Clocks
 ------
@@ -78,7 +78,7 @@ Both are held at 0 in functional operation. Shift runs at 25 MHz on both clocks.
 Power
 -----
 
-The block's supply pins (``VDD`` and ``VSS``) are its TopMetal1 straps, which run north-south across the block. The chip's TopMetal2 straps, running east-west, should cross every TopMetal1 pin and connect to it by vias. The static drop inside the block is held within 3% of the supply on each rail, analysed with feed points at those crossings. The chip's own drop down to TopMetal2 adds to this figure, so the chip's budget must leave the block its 3%. The strap pitch and the pitch at which the TopMetal2 straps must cross are set with the grid (not yet built).
+The block's supply pins (``VDD`` and ``VSS``) are its TopMetal1 straps, 2.2 um wide, which run north-south across the block with a pair every 75.6 um. The chip's TopMetal2 straps, running east-west, should cross every TopMetal1 pin and connect to it by vias. The static drop inside the block is held within 3% of the supply on each rail, analysed with the supply applied over the block's TopMetal1 pins. The chip's own drop, down to and along those pins between its TopMetal2 crossings, adds to this figure, so the chip's budget must leave the block its 3%. The drop has not yet been analysed on a routed block.
 
 I/O budgets
 -----------

@@ -289,34 +289,31 @@ Sizing
 
 P, the number of positions searched per cycle, is the parameter ``P`` of ``bch_pkg``. It may lie between 8 and 12 and is planned at 8. After the first synthesis of the whole block, P is set to the value in that range whose cell count comes nearest 32,000, and the RTL is correct at every value in the range. A larger P shortens the search and adds constant multipliers and zero detectors.
 
-The area below is the estimate on which the floorplan rests. It counts scan flip-flops at 63.5 um2 each and is taken before repair buffers, apart from the delay cells budgeted for the SRAM hold.
+The area below is the estimate on which the plan rests, beside the first synthesis of the whole RTL at P = 8. Both count every flip-flop as the kit's scan flip-flop with reset (``sg13g2_sdfrbpq_1``, 63.5 um2) and leave out the buffers that synthesis inserts, since placement repairs the nets again.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - estimate
-     - measured
-   * - scan flip-flops
+     - first synthesis
+   * - flip-flops
      - about 5,700, 362,000 um2
-     - not yet measured
+     - 6,745, 428,300 um2
    * - other logic
      - about 330,000 um2
-     - not yet measured
+     - 490,400 um2
    * - hold delay cells at the SRAM inputs
      - about 600
      - not yet measured
    * - standard cells in all
      - about 32,000, 700,000 um2
-     - not yet measured
+     - 57,214, 918,700 um2
    * - SRAM macros
      - 8 x 49,488.5 um2 = 395,908 um2
      - 395,908 um2
-   * - P
-     - 8
-     - not yet chosen
 
-Note that the kit's scan flip-flop with an asynchronous reset (``sg13g2_sdfrbp_1``) is 68.9 um2. If the flow uses it, the flip-flops add about 31,000 um2 and the core area about 67,000 um2 at 46% utilization.
+The first synthesis has 79% more cells than the estimate. Every P above 8 adds cells, so P = 8 is the value of the range nearest 32,000 cells. The area by module is kept with the run records.
 
 Clocks, resets and modes
 ------------------------
@@ -382,7 +379,9 @@ The outline is an L, a rectangle of about 1.6:1 (east-west to north-south) whose
 
    A = (cell area + 8 x 49,488.5 um2) / 0.46, 0.75 W H = A, W = 1.6 H
 
-With the estimated 700,000 um2 of cells, A = 1,095,908 / 0.46 = 2.38 mm2, taken as 2.40 mm2. Then H = sqrt(A / 1.2) = 1.41 mm and W = 2.26 mm, and each quarter is 1.13 mm wide and 0.71 mm tall. These figures are estimates until the first synthesis gives the cell area, and the outline is fixed at RTL freeze.
+With the estimated 700,000 um2 of cells, A = 1,095,908 / 0.46 = 2.38 mm2, taken as 2.40 mm2. Then H = sqrt(A / 1.2) = 1.41 mm and W = 2.26 mm, and each quarter is 1.13 mm wide and 0.71 mm tall.
+
+The outline script computes A from the synthesis cell report in the same way and snaps H to two row heights and W to two site widths. With the first synthesis (918,691 um2 of cells) the core is 2.86 mm2, the box is 2.48 mm by 1.55 mm, and each quarter is 1.24 mm wide and 0.77 mm tall. The core is kept 10.08 um from the die edge on the east and west and 11.34 um on the north and south. The outline follows the synthesis until RTL freeze and is fixed from then on.
 
 SRAM bank
 ~~~~~~~~~
@@ -409,7 +408,7 @@ The bank height is built up from the north edge of the core as follows.
    * - bank
      - 665.12
 
-Every macro has a halo of 10 um on the edges that do not face a channel. The bank must fit the quarter with at least 20 um to spare. At the estimated height of 707 um the spare is 42 um. If a later area leaves less than 20 um, the aspect ratio is moved within about 1.6:1 or the bank is rearranged, and the choice is recorded with the run that forced it. The two columns are separated by 10 um and kept 10 um from the west core edge, so the bank is 853 um wide and leaves about 270 um of the quarter east of it for the channel-mouth registers.
+Every macro has a halo of 10 um on the edges that do not face a channel. Each row is snapped down to the row grid. The bank must fit the quarter with at least 20 um to spare, and the macro placement script stops with an error otherwise. At the estimated height of 707 um the spare is 42 um, and with the first synthesis it is 107.18 um. If a later area leaves less than 20 um, the aspect ratio is moved within about 1.6:1 or the bank is rearranged, and the choice is recorded with the run that forced it. The two columns are separated by 10 um and kept 10 um from the west core edge, so the bank is 853 um wide. That leaves about 270 um of the quarter east of it for the channel-mouth registers at the estimated size, and 387 um with the first synthesis.
 
 Regions
 ~~~~~~~
@@ -462,12 +461,14 @@ Pins
      - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
 
+Pins on the north edge and on the notch's north inner edge are on Metal2, and pins on the east edge and on the notch's east inner edge on Metal3, each 10 routing tracks from the next. The flash stream pins start 20 um west of the inner corner and the verdict pins 20 um south of it. The host pins are centred on the east edge and the register port, clock, reset and scan control pins on the north edge. The pins of scan chains 0 to 6 are spread along the north edge, each pair above the column of the die that its chain covers.
+
 Power grid and layers
 ---------------------
 
 Signals are routed on Metal1 to Metal5. The grid has Metal1 rails along the rows, Metal5 straps running east-west and TopMetal1 straps running north-south. The TopMetal1 straps are the block's supply pins (``VDD`` and ``VSS``). TopMetal2 is left to the chip, whose east-west straps cross the block's TopMetal1 pins and feed the block there.
 
-The Metal5 straps cross the SRAMs' Metal4 supply stripes (``VDD!``, ``VDDARRAY!`` and ``VSS!``), which run north-south across each macro, and connect to them by vias. The strap pitch leaves Metal5 tracks free for signals. The static drop must stay within 3% of the supply on each rail, measured with the feed points where the chip's TopMetal2 straps cross the block's pins.
+The TopMetal1 straps are 2.2 um wide, with a pair every 75.6 um (20 rows). The Metal5 straps of the core are 1.2 um wide, also a pair every 75.6 um, and each lies midway between two rails, because a wider strap or one over a rail leaves no room for the rail's via stack up to TopMetal1. They take about 5% of the Metal5 tracks, which leaves the rest for signals. Over the SRAMs, Metal5 straps 2.0 um wide every 10 um cross the macros' Metal4 supply stripes (``VDD!``, ``VDDARRAY!`` and ``VSS!``), which run north-south across each macro, and connect to them by vias. ``VDD!`` and ``VDDARRAY!`` both join ``VDD``. The static drop must stay within 3% of the supply on each rail. It is measured with the supply applied at the block's TopMetal1 pins, where the chip's TopMetal2 straps will cross them.
 
 Timing budgets
 --------------
