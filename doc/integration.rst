@@ -73,7 +73,7 @@ Scan
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - eight chains, 0 to 6 on ``core_clk`` and 7 on ``reg_clk``
 
-Both are held at 0 in functional operation. Shift runs at 25 MHz on both clocks. The chains are stitched during layout, and their lengths are not known until then (not yet built).
+``scan_en`` and ``scan_mode`` are held at 0 in functional operation. Shift runs at 25 MHz on both clocks, and the constraints leave half of the shift period to the tester side of ``scan_in`` and ``scan_out``. The chains are stitched during layout, and their lengths are not known until then (not yet built).
 
 Power
 -----

@@ -337,7 +337,7 @@ Clocks, resets and modes
      - 0.75 ns
      - 0.05 ns
 
-Both clocks enter on the north edge and come from the chip. Every control level that crosses between them goes through a two-flop synchronizer behind the wrapper ``sync_2ff``. The data words cross as payload that the handshake holds still while it is captured (see Registers). Every clock gate is an ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with its test enable on ``scan_en``.
+Both clocks enter on the north edge and come from the chip. Every control level that crosses between them goes through a two-flop synchronizer behind the wrapper ``sync_2ff``. The data words cross as payload that the handshake holds still while it is captured (see Registers). Every path between the domains, and every path from a reset pin, is bounded by a maximum delay of one ``core_clk`` period and has no hold check, because the handshake and the reset synchronizers leave at least that time before the value is used. Every clock gate is an ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with its test enable on ``scan_en``.
 
 ``core_rst_n`` and ``reg_rst_n`` are active low. Each is asserted asynchronously and released through a two-stage reset synchronizer (``reset_sync``) in its own domain. What each reset alone does, and the outcome of a reset in every cycle of a register access, is given in Interface, section Resets.
 
