@@ -110,7 +110,7 @@ The shares hold in both revisions, so the outside time shrinks with the clock in
 Hand-off views
 --------------
 
-The Makefile builds the views below from a clean checkout, for the base revision at 7.6 ns and the ECO revision at 7.3 ns. None is built yet, and the Makefile has no target for them yet.
+The Makefile will build the views below from a clean checkout, for the base revision at 7.6 ns and the ECO revision at 7.3 ns. None is built yet, and the Makefile has no target for them yet.
 
 .. list-table::
    :header-rows: 1
