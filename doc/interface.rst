@@ -237,7 +237,7 @@ Each sector uses the CTRL value that the core held when the sector's first beat 
 Register port
 -------------
 
-The register port runs on ``reg_clk``. An access is requested by ``rp_req`` at 1 with ``rp_write``, ``rp_addr`` and ``rp_wdata`` valid, and the host holds them unchanged until it samples ``rp_ack`` at 1. ``rp_ack`` is 1 for exactly one cycle and completes the access; for a read, ``rp_rdata`` carries the data in that cycle. At the edge at which the host samples ``rp_ack``, it may leave ``rp_req`` at 1 and change the other inputs to start the next access. The port does not accept a request at the edge that ends an acknowledge cycle.
+The register port runs on ``reg_clk``. An access is requested by ``rp_req`` at 1 with ``rp_write``, ``rp_addr`` and ``rp_wdata`` valid, and the host holds them unchanged until it samples ``rp_ack`` at 1. ``rp_ack`` is 1 for exactly one cycle and completes the access, and for a read ``rp_rdata`` carries the data in that cycle. At the edge at which the host samples ``rp_ack`` it may leave ``rp_req`` at 1 and change the other inputs to start the next access. The port does not accept a request at the edge that ends an acknowledge cycle.
 
 .. list-table::
    :header-rows: 1
@@ -313,15 +313,116 @@ Where requests meet on one register:
    * - CTRL write during a sector
      - the sector keeps the CTRL value latched at its first beat; the next sector to start after the acknowledge uses the new value
 
-A CTRL write updates the register at once for reads, and the acknowledge comes only after the core's copy holds the whole new value. Reads of CTRL, ID and reserved numbers are answered on the ``reg_clk`` side. Reads and writes of STATUS and the counters cross to ``core_clk`` through a synchronized request and acknowledge, and the read value is a snapshot taken at one core edge.
+Reads of CTRL, ID and the reserved numbers, and writes to ID and the reserved numbers, are answered on the ``reg_clk`` side. Bits of ``rp_wdata`` that no register holds are ignored. A CTRL write updates the register at once for reads and is then sent to the core, and ``rp_ack`` comes only after the core's copy holds the whole new value. Reads and writes of STATUS and the counters cross to ``core_clk``. A read returns a snapshot of the register taken at one core edge, and a write is applied at one core edge.
+
+Crossing to the core
+~~~~~~~~~~~~~~~~~~~~
+
+CTRL writes and the accesses to STATUS and the counters reach ``core_clk`` through a four-phase handshake of two levels, request and acknowledge, each seen by the other side through a two-flop synchronizer. The register side loads a payload word (write flag, register number and two data bits) at the edge that raises the request. Once the core has seen the request at two edges in a row, it acts at one edge: it loads its CTRL copy, applies the write, or loads a snapshot of the register into a read payload word, and it raises the acknowledge. Once the register side has seen the acknowledge at two edges in a row, it launches ``rp_ack`` with the read payload and lowers the request. The core then lowers the acknowledge, and the handshake is idle when the register side has seen it low at two edges.
+
+The two payload words have no reset. Each is loaded only while its handshake is idle, and only by a flip-flop that is 1 for one cycle, so that an asynchronous reset on either side can neither change a word while the other side reads it nor glitch its load enable. Because a level is used only after it has been seen at two edges, a pulse that a reset cuts to less than one cycle is ignored. A payload word that such a pulse might have caught half loaded is therefore never used.
+
+The same handshake carries CTRL to the core when the host has not asked for it. The core holds a flag, cleared by ``core_rst_n``, that is set when its copy is loaded from the register side, and the register side sees it through a third synchronizer, which ``reg_rst_n`` sets to 0. Whenever the handshake is idle and the flag reads 0, the register side sends its current CTRL value, ahead of any waiting host access. This happens after every core reset and at the first edge after every register reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 18 40
+
+   * - crossing
+     - from
+     - to
+     - scheme
+   * - request
+     - ``request`` (``reg_clk``)
+     - ``request_sync`` (``core_clk``)
+     - two-flop synchronizer, then a second sample in ``request_seen``
+   * - request payload
+     - ``request_write``, ``request_register``, ``request_data`` (``reg_clk``, no reset)
+     - CTRL copy, STATUS, counters and the snapshot selection (``core_clk``)
+     - held word, read only at the core edge that ``take`` selects, which follows from ``request_sync``
+   * - acknowledge
+     - ``ack`` (``core_clk``)
+     - ``ack_sync`` (``reg_clk``)
+     - two-flop synchronizer, then a second sample in ``ack_seen``
+   * - read payload
+     - ``read_payload`` (``core_clk``, no reset)
+     - ``rp_rdata`` (``reg_clk``)
+     - held word, captured when ``ack_sync`` and ``ack_seen`` are both 1
+   * - copy loaded
+     - ``ctrl_loaded`` (``core_clk``)
+     - ``ctrl_loaded_sync`` (``reg_clk``)
+     - two-flop synchronizer, a status level
+
+The instance names are those inside ``reg_port``. A payload word is loaded at the edge that raises its request or acknowledge and is read at the fourth edge of the reader's clock or later, so its paths are bounded by a maximum delay of one ``core_clk`` period in place of a false path.
+
+Latency
+~~~~~~~
+
+Latency is counted in ``reg_clk`` cycles, from the edge that first samples ``rp_req`` at 1 to the edge at which the host samples ``rp_ack`` at 1. The figures hold at the functional periods (``core_clk`` 7.6 ns, ``reg_clk`` 25 ns) and at any phase between the clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - access
+     - latency
+   * - read of CTRL, ID or a reserved number, write to ID or a reserved number
+     - 1
+   * - the same, requested in the first cycle after ``reg_rst_n`` is released
+     - 2
+   * - CTRL write, or read or write of STATUS or a counter, with the handshake idle
+     - 7
+   * - the same, directly after another such access
+     - at most 10
+   * - the same, requested in the first cycle after ``reg_rst_n`` is released
+     - at most 19
+   * - the same, requested in the first cycle after ``core_rst_n`` is released
+     - at most 17
+
+The core acts 4 or 5 ``core_clk`` cycles after it first samples the request, and the register side launches ``rp_ack`` 3 cycles after it first samples the acknowledge. A transfer occupies the handshake for at most 11 ``reg_clk`` cycles from its start to the start of the next, and each transfer ahead of an access adds at most that much. After either reset one CTRL transfer goes ahead of the first access. A transfer that waits for the core to leave reset completes, and any ``rp_ack`` for it is sampled, at most 9 ``core_clk`` cycles plus 5 ``reg_clk`` cycles after ``core_rst_n`` rises.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage reset synchronizer in its own domain. Each must be held low for at least 4 cycles of ``reg_clk`` and at least 8 cycles of ``core_clk``, with both clocks running, so that every handshake between the domains has returned to idle before either side leaves reset.
+Each reset is asserted asynchronously and released through a two-stage reset synchronizer in its own domain. With ``scan_mode`` at 1 the reset pins drive the flip-flops directly. Each reset must be held low for at least 4 cycles of ``reg_clk`` and at least 8 cycles of ``core_clk``, with both clocks running.
 
-``core_rst_n`` alone clears the core: every sector in flight is dropped with no further verdict or output word, the buffers are freed, the counters and STATUS return to 0, and the core copy of CTRL returns to its reset value. ``fs_tready``, ``hs_tvalid`` and ``fs_verdict_valid`` are 0 from the assertion until the synchronizer releases the core. After the release, the register side sends its CTRL value to the core again. A register access that waits on the core is completed once the core is out of reset, and a read then returns the value after the reset.
+``core_rst_n`` alone clears the core: every sector in flight is dropped with no further verdict or output word, the buffers are freed, the counters and STATUS return to 0, and the core copy of CTRL returns to its reset value. ``fs_tready``, ``hs_tvalid`` and ``fs_verdict_valid`` are 0 from the assertion until the synchronizer releases the core. After the release the register side sends its CTRL value to the core again. When the register side was idle during the reset, the copy holds that value at most 9 ``core_clk`` cycles after ``core_rst_n`` rises, and an access in progress delays it by one transfer. A sector whose first beat is accepted before then uses the reset value 0x0000_0003. A register access that waits on the core is completed once the core is out of reset.
 
-``reg_rst_n`` alone clears the register side: CTRL returns to its reset value, an access in progress is dropped without ``rp_ack``, and ``rp_ack`` stays 0 until the synchronizer releases the register side. After the release the register side sends the CTRL reset value to the core. Sectors in flight are not disturbed and keep their latched CTRL value.
+``reg_rst_n`` alone clears the register side: CTRL returns to its reset value, an access in progress is dropped without ``rp_ack``, and ``rp_ack`` and ``rp_rdata`` stay 0 until the synchronizer releases the register side. At the first edge after the release the register side starts sending the CTRL reset value to the core. Sectors in flight are not disturbed and keep their latched CTRL value. A request that the host still holds at the release is taken as a new access after that transfer.
 
-An access may be requested in the first cycle after either reset is released and completes normally.
+An access may be requested in the first cycle after either reset is released, and it completes normally.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Two cases set the minimum. A register reset lowers the request at once, but the core can still act on a request it has already sampled at its fourth edge after the assertion, and it lowers its acknowledge at the fifth. The acknowledge synchronizer of the register side restarts at 0 and reads 0 as idle, so the core must be idle before the register side leaves reset. That takes 5 cycles of ``core_clk``. A core reset lowers the acknowledge at once, but the register side may already have sampled it and completes the access up to 2 ``reg_clk`` cycles after the assertion, lowering the request only then. The core's request synchronizer samples again 2 ``core_clk`` cycles after the release, so the core reset must last longer than 2 ``reg_clk`` cycles less 2 ``core_clk`` cycles, or the core would take the old request a second time. Holding each reset for 4 ``reg_clk`` cycles and 8 ``core_clk`` cycles meets both cases with margin at any ratio of the clock periods. At the functional periods the ``reg_clk`` term is the longer, 100 ns.
+
+Reset during an access
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the outcome of a reset asserted in each cycle of an access that crosses to the core. Cycles are counted in ``reg_clk`` from the accepting edge (cycle 0 follows it) and are those of an idle handshake at the functional periods, where the core acts 30 to 46 ns after the request rises, in cycle 2. A write means a CTRL write, a counter clear or a STATUS write. Where both resets are asserted, the ``reg_rst_n`` column applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - cycle
+     - ``reg_rst_n`` asserted
+     - ``core_rst_n`` asserted
+   * - 0, payload loaded at its end
+     - dropped without ``rp_ack``, not applied
+     - the access waits, and the core acts on it after the release: a read returns the value after the reset, a write is applied once
+   * - 1 and 2 up to the core's edge that acts, request crossing
+     - dropped without ``rp_ack``, and a write is applied once if the core had already seen the request at two edges, otherwise not at all
+     - as in cycle 0
+   * - 2 after the core has acted, to 5, acknowledge crossing
+     - dropped without ``rp_ack``, a write has been applied once
+     - if the register side has already seen the acknowledge at two edges, the access completes with the snapshot taken before the reset, otherwise it waits and the core acts again after the release: a read returns the value after the reset, and a write is applied a second time
+   * - 6, ``rp_ack`` at 1
+     - ``rp_ack`` and ``rp_rdata`` fall at once and the host sees no acknowledge, a write has been applied once
+     - complete
+   * - 7 to 10, return to idle
+     - complete, no effect
+     - complete, no effect
+
+A write applied a second time loads the CTRL copy with the same value or clears a register that the reset has already cleared, and it is applied within 9 ``core_clk`` cycles of the release, before any event can reach a counter. A CTRL write that is dropped leaves CTRL at its reset value, which the register side sends to the core after the release, whether or not the core had loaded the written value. A read of CTRL, ID or a reserved number that is cut by ``reg_rst_n`` in its acknowledge cycle also ends without an acknowledge, and ``core_rst_n`` does not affect it. A CTRL transfer that the register side started by itself is started again after a register reset, and waits for the release after a core reset.
