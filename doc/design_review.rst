@@ -54,7 +54,7 @@ First review
      - At the estimated area the northwest quarter was 678 um tall, and the bank with two 80 um channels, default margins and a 40 um halo needed 710 um.
      - medium
      - Margins, halos and channel width are stated, and the bank must fit with 20 um to spare, or the aspect or the bank changes and the choice is recorded (Specification, SRAM bank).
-     - Floorplan check in CI, not yet written (reports the bank's spare height and fails below 20 um).
+     - The floorplan check in CI (``make check-floorplan``) reports the bank's spare height and fails below 20 um, and the macro placement script stops at the same bound. The first floorplan leaves 107.18 um.
    * - R9
      - SRAM inputs need 0.89 ns of hold at the slow corner. A register beside the pins left -0.61 ns on 576 pins, which takes about 600 to 1,150 delay cells not counted in the area.
      - medium
@@ -95,7 +95,7 @@ A second reading of the plan, after the fixes above, found the cases below.
    * - S2
      - An asynchronous reset of one domain corrupts a word that the other domain is capturing. The core's enable register resets while the core captures it, or ``core_rst_n`` clears a counter snapshot while ``reg_clk`` captures it. Zero-delay simulation shows only whole words, and timing analysis does not cover these paths.
      - medium
-     - Every crossing passes through payload registers that have no reset and are loaded only while their handshake is idle. The minimum reset length lets the receiver finish its capture before the sending domain leaves reset (Specification, Minimum reset length).
+     - Every crossing passes through payload registers that have no reset and are loaded only while their handshake is idle. The minimum reset length lets the receiver finish its capture before the sending domain leaves reset (Interface, Resets).
      - ``test=reset_min,seed=1`` and ``test=reset_min,seed=2`` (each reset at its minimum length, alone and together, from a random start state, in every core cycle of a CTRL write, a counter read and a counter clear). Zero-delay simulation shows only whole words, so the runs check the outcome and not the capture itself.
    * - S3
      - An overlong frame (``fs_tlast`` on beat 534) created an extra verdict and an extra host sector, so every later verdict and sector was matched to the wrong sector.

@@ -344,25 +344,7 @@ Both clocks enter on the north edge and come from the chip. Every control level 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-Each reset must be held for at least 4 cycles of ``reg_clk`` and at least 8 cycles of ``core_clk``, with both clocks running. The length is set by the payload registers of the handshake, which have no reset. At the assertion of one reset, its own side of the handshake returns to idle at once, while the other side may still be about to capture the payload. Once the reset side leaves reset it may load the payload again, so the reset must outlast every capture that the other side can still make.
-
-A level that crosses between the domains is seen within 3 cycles of the receiving clock, one to the first capture and two synchronizer stages, and is acted on one cycle later.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 50 25
-
-   * - reset alone
-     - last capture by the other side
-     - minimum length
-   * - ``core_rst_n``
-     - the register side takes the read snapshot when it has seen the acknowledge at two edges in a row, at most 3 + 1 cycles of ``reg_clk`` after the acknowledge fell
-     - 4 cycles of ``reg_clk``
-   * - ``reg_rst_n``
-     - the core acts on the payload at the edge after its take register is set, at most 3 + 2 cycles of ``core_clk`` after the request fell
-     - 5 cycles of ``core_clk``, held at 8
-
-The core term is rounded up to 8 cycles for margin. At the functional periods the ``reg_clk`` term is the longer, 100 ns, and in scan shift, with both clocks at 40 ns, the two terms are 160 ns and 320 ns.
+The minimum length of each reset, with its derivation from the register port handshake, is given in Interface, section Resets. The payload registers of the crossings have no reset, so the length is what keeps them safe. It lets the side that is not in reset finish every capture of a payload, and return its handshake to idle, before the side in reset can load the payload again.
 
 Modes
 ~~~~~
