@@ -10,7 +10,7 @@ The block is an L, a rectangle of about 1.6:1 (east-west to north-south) with it
 
 The outline is fixed at RTL freeze and follows the synthesized area until then (Specification, Outline). With the first synthesis the die is 2,499.84 um by 1,572.48 um and the notch 1,239.84 um by 774.90 um. The plan's estimate was about 2.26 mm by 1.41 mm for the core, and the difference comes from a cell area 31% above the estimate.
 
-Over the block the chip may route only on TopMetal2. The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid, and the SRAMs in the northwest quarter obstruct Metal1 to Metal4.
+Over the block the chip may route only on TopMetal2. The block uses Metal1 to Metal5 for signals and Metal1, Metal5 and TopMetal1 for its grid, and the SRAMs in the northwest quarter obstruct Metal1 to Metal4.
 
 Pins
 ----
@@ -51,7 +51,7 @@ Clocks
      - 25 ns
      - 40 ns
 
-Both streams and the verdict are synchronous to ``core_clk`` with no crossing inside the block, so the flash sequencer and the host-side logic must run on the same clock. The port budgets below assume that the chip's clock tree delivers ``core_clk`` to the block's pin and to the neighbours' registers with matched insertion delay. The block's own insertion delay is reported after the clock tree is built (not yet built).
+Both streams and the verdict are synchronous to ``core_clk`` with no crossing inside the block, so the flash sequencer and the host-side logic must run on the same clock. The port delays of the block are referred to the clock at one of its registers that sits at the mean insertion delay of the block's tree. The chip's clock tree must therefore reach the neighbours' registers at that same time. The block's insertion delay is reported after its clock tree is built (not yet built).
 
 Resets
 ------
