@@ -59,7 +59,7 @@ A clean sector, and a sector with a framing error, passes the solver and the sea
 Throughput
 ~~~~~~~~~~
 
-A stream of clean sectors runs at the input rate of 533 cycles per sector. In a stream in which every sector has errors the search sets the rate, and each sector takes 8192/P + h cycles. Here h is the handover from the holding register to the search together with the search's result stages, 3 cycles in the RTL, so a sector takes 1,027 cycles at P = 8. A mixed stream lies between the two.
+A stream of clean sectors runs at the input rate of 533 cycles per sector. In a stream in which every sector has errors the search sets the rate, and each sector takes 8192/P + h cycles. Here h is the handover from the holding register to the search together with the search's result stages, 3 cycles in the RTL, so a sector takes 1,027 cycles at P = 8, which is also what the testbench's workload run measures. A mixed stream lies between the two.
 
 .. list-table::
    :header-rows: 1
@@ -474,7 +474,7 @@ The verdict path is counted in rising edges of ``core_clk`` from the edge that a
    * - 3
      - ``fs_verdict_valid`` and ``fs_verdict_dirty``
 
-The limit is 5 edges. The RTL uses 3, which leaves room for a second level of copy registers and one edge of margin. The reduction over all 336 remainder bits is split between edges 2 and 3. Its first half, the 24 zero flags, follows the remainder update in the same cycle, so the path from the copy registers through the remainder logic to the zero flags is the longest of the syndrome unit.
+The limit is 5 edges. The RTL uses 3, and every testbench run measures 3. That leaves room for a second level of copy registers and one edge of margin. The reduction over all 336 remainder bits is split between edges 2 and 3. Its first half, the 24 zero flags, follows the remainder update in the same cycle, so the path from the copy registers through the remainder logic to the zero flags is the longest of the syndrome unit.
 
 SRAM read path
 ~~~~~~~~~~~~~~
