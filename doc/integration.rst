@@ -8,7 +8,7 @@ Outline and neighbour
 
 The block is an L, a rectangle of about 1.6:1 (east-west to north-south) with its southwest quarter left out. The flash sequencer sits in that notch, against the two inner edges of the L. The notch contains no rows, cells, wires or straps of the block, so the sequencer may use every layer there.
 
-The outline is fixed at RTL freeze and follows the synthesized area until then (Specification, Outline). With the first synthesis the die is 2,499.84 um by 1,572.48 um and the notch 1,239.84 um by 774.90 um. The plan's estimate was about 2.26 mm by 1.41 mm for the core, and the difference comes from a cell area 31% above the estimate.
+The outline is fixed at RTL freeze and follows the synthesized area until then (Specification, Outline). With the first synthesis the die is 2,499.84 um by 1,572.48 um and the notch 1,239.84 um by 774.90 um. The first estimate was about 2.26 mm by 1.41 mm for the core, and the difference comes from a cell area 31% above that estimate.
 
 Over the block the chip may route only on TopMetal2. The block uses Metal1 to Metal5 for signals and Metal1, Metal5 and TopMetal1 for its grid, and the SRAMs in the northwest quarter obstruct Metal1 to Metal4.
 

@@ -5,7 +5,7 @@ Jinsha-BCH corrects up to 24 bit errors in each 1 KB sector read from one NAND c
 
 The block is built in IHP SG13G2 as one flat level, ``jinsha_bch``, with eight 256x32 single-port SRAMs and about 32,000 standard cells. The base database runs ``core_clk`` at 7.6 ns (131.6 MHz). A timing ECO on the routed base database raises the clock to 7.3 ns (137 MHz), at which a channel with errors in every sector keeps up with a 133 MT/s NAND part. Both revisions are delivered.
 
-What is seen at the ports and registers, cycle by cycle, is specified in Interface. This chapter describes the structure behind the ports, derives the sizes and budgets, and gives the floorplan and the targets.
+What is seen at the ports and registers is specified, cycle by cycle, in Interface.
 
 Code
 ----
@@ -289,7 +289,7 @@ Sizing
 
 P, the number of positions searched per cycle, is the parameter ``P`` of ``bch_pkg``. It may lie between 8 and 12 and is planned at 8. After the first synthesis of the whole block, P is set to the value in that range whose cell count comes nearest 32,000, and the RTL is correct at every value in the range. A larger P shortens the search and adds constant multipliers and zero detectors.
 
-The area below is the estimate on which the plan rests, beside the first synthesis of the whole RTL at P = 8. Both count every flip-flop as the kit's scan flip-flop with reset (``sg13g2_sdfrbpq_1``, 63.5 um2) and leave out the buffers that synthesis inserts, since placement repairs the nets again.
+The area below is the estimate on which the floorplan was first sized, beside the first synthesis of the whole RTL at P = 8. Both count every flip-flop as the kit's scan flip-flop with reset (``sg13g2_sdfrbpq_1``, 63.5 um2) and leave out the buffers that synthesis inserts, since placement repairs the nets again.
 
 .. list-table::
    :header-rows: 1
@@ -546,13 +546,13 @@ Every target holds at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also
      - ``signoff run``
    * - utilization 46% over the L, pin sides, macro orientation, keep-outs, scan chains, routing layers
      - floorplan check
-     - project script in CI
+     - ``make check-floorplan``, in CI
    * - bank spare height of 20 um or more
      - spare height
-     - project script in CI
+     - ``make check-floorplan``, in CI, and the macro placement script
    * - clock skew and insertion delay
      - report
-     - project script
+     - project script, not yet written
    * - ECO touches at most 5% of instances and is equivalent to the frozen netlist
      - touched instances, equivalence
      - ECO sign-off configuration and the ECO script's record
