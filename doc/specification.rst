@@ -448,7 +448,7 @@ Pins on the north edge and on the notch's north inner edge are on Metal2, and pi
 Power grid and layers
 ---------------------
 
-Signals are routed on Metal1 to Metal5. The grid has Metal1 rails along the rows, Metal5 straps running east-west and TopMetal1 straps running north-south. The TopMetal1 straps are the block's supply pins (``VDD`` and ``VSS``). TopMetal2 is left to the chip, whose east-west straps cross the block's TopMetal1 pins and feed the block there.
+Signals are allowed on Metal1 to Metal5, and the router uses Metal2 to Metal5, which leaves Metal1 to the cells and rails. The grid has Metal1 rails along the rows, Metal5 straps running east-west and TopMetal1 straps running north-south. The TopMetal1 straps are the block's supply pins (``VDD`` and ``VSS``). TopMetal2 is left to the chip, whose east-west straps cross the block's TopMetal1 pins and feed the block there.
 
 The TopMetal1 straps are 2.2 um wide, with a pair every 75.6 um (20 rows). The Metal5 straps of the core are 1.2 um wide, also a pair every 75.6 um, and each lies midway between two rails, because a wider strap or one over a rail leaves no room for the rail's via stack up to TopMetal1. They take about 5% of the Metal5 tracks, which leaves the rest for signals. Over the SRAMs, Metal5 straps 2.0 um wide every 10 um cross the macros' Metal4 supply stripes (``VDD!``, ``VDDARRAY!`` and ``VSS!``), which run north-south across each macro, and connect to them by vias. ``VDD!`` and ``VDDARRAY!`` both join ``VDD``. The static drop must stay within 3% of the supply on each rail. It is measured with the supply applied at the block's TopMetal1 pins, where the chip's TopMetal2 straps will cross them.
 
