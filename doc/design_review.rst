@@ -38,7 +38,7 @@ First review
    * - R5
      - P of 9 to 12. The last search cycle also tested parity positions, so an error at position 330 was counted twice and a correctable sector flagged. At P = 9 a word spans five groups, so a fifth error in one word was counted but not inverted.
      - medium
-     - The RTL is correct at every P from 8 to 12. The last cycle masks positions below 336, and the output compares as many head entries as one word can span.
+     - The RTL is correct at every P from 8 to 12. The last cycle masks positions below 336, and every list entry is compared with every group that one word can span (five at P = 9).
      - ``test=cases,seed=1``, cases ``parity`` (errors at 330 and 335) and ``dense`` (data bit indices 35, 36, 45, 54 and 63). These run only at the chosen P.
    * - R6
      - ``core_rst_n`` alone falls while the acknowledge of a counter snapshot is in the ``reg_clk`` synchronizer, so ``rp_ack`` returned 0 or a mix of old and new bits.

@@ -227,9 +227,9 @@ A sector is uncorrectable when L is above 24, when the roots found in the data a
 Error list
 ~~~~~~~~~~
 
-``error_list`` has two slots, one written by the search and one read by the output. An entry is the search cycle (the group) and the P-bit mask of that cycle, so any number of roots in one cycle takes one entry. The locator held has degree 24 at most, so a slot never needs more than 24 entries.
+``error_list`` has two slots, one written by the search and one read by the output. An entry is the search cycle (the group) and the P-bit mask of that cycle, so any number of roots in one cycle takes one entry. The locator held has degree 24 at most, so a slot never needs more than 24 entries, and the search writes no more than 24. The entries are held in flip-flops.
 
-The output compares the head entries of the list with each 32-bit word. A word covers 32 data bits, so it spans as many groups as the table shows, and as many head entries are compared.
+For each word the output requests, every entry of the read slot is compared with the groups that the word spans, so no head pointer has to advance in the cycle of the lookup. The masks of the matching entries are aligned to the word's first data bit and mapped to byte lanes, and the flip mask is registered one cycle after the request. A word covers 32 data bits, so it spans at most the number of groups in the table.
 
 .. list-table::
    :header-rows: 1
