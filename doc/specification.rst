@@ -170,7 +170,7 @@ Input and framing
 
 At the first beat of a frame the unit takes a free sector buffer and latches the core copy of CTRL into the sector tag, which travels with the sector to its last output word. The tag holds the buffer number, the framing error bit, the number of data half-words received, and the latched CORRECT_EN and COUNT_EN.
 
-Beats 0 to 511 are written into the buffer as 16-bit half-words with a byte mask. The parity beats 512 to 532 go to the syndrome unit only.
+Beats 0 to 511 are written into the buffer as 16-bit half-words, two to a word, with beat 2w in the lower half of word w. The parity beats 512 to 532 go to the syndrome unit only.
 
 Syndrome unit
 ~~~~~~~~~~~~~
