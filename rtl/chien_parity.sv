@@ -1,0 +1,83 @@
+module chien_parity
+  import bch_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  start,
+  input  logic [T:1][M-1:0]     lambda,
+  input  logic [M-1:0]          constant_term,
+
+  output logic [5:0]            root_count
+);
+
+  // Positions are tested upward from 0, which lets the registers load lambda_j with no
+  // preload multiply. The order is free because only the number of roots is used.
+  localparam int INDEX_BITS = $clog2(PARITY_BITS);
+
+  function automatic logic [T:1][M-1:0] step_constants();
+    logic [T:1][M-1:0] result;
+    for (int j = 1; j <= T; j++) begin
+      result[j] = gf_pow(-j);
+    end
+    return result;
+  endfunction
+
+  localparam logic [T:1][M-1:0] STEP = step_constants();
+
+  logic                 active;
+  logic [T:1][M-1:0]    term;
+  logic [T:1][M-1:0]    stepped;
+  logic [INDEX_BITS-1:0] position;
+  logic [M-1:0]         sum;
+  logic                 root;
+
+  // term registers, loaded while idle
+  for (genvar j = 1; j <= T; j++) begin : coefficient
+    gf_const_mul #(
+      .COUNT(1),
+      .CONSTANTS(STEP[j])
+    ) u_step (
+      .operand(term[j]),
+      .product(stepped[j])
+    );
+
+    always_ff @(posedge clk) begin
+      term[j] <= active ? stepped[j] : lambda[j];
+    end
+  end
+
+  // locator value at the current position
+  always_comb begin
+    sum = constant_term;
+    for (int j = 1; j <= T; j++) begin
+      sum = sum ^ term[j];
+    end
+  end
+
+  assign root = active & (sum == '0);
+
+  // position counter and root count
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      position <= '0;
+      root_count <= '0;
+    end else begin
+      if (start) begin
+        active <= 1'b1;
+        position <= '0;
+      end else if (active) begin
+        active <= position != INDEX_BITS'(PARITY_BITS - 1);
+        position <= position + 1'b1;
+      end
+
+      if (start) begin
+        root_count <= '0;
+      end else if (root && root_count != '1) begin
+        root_count <= root_count + 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,223 @@
+module chien_search
+  import bch_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic                   loc_valid,
+  output logic                   loc_ready,
+  input  logic [T:0][M-1:0]      loc_lambda,
+  input  logic [5:0]             loc_degree,
+  input  sector_tag_t            loc_tag,
+  input  logic                   loc_skip,
+
+  input  logic                   list_free,
+
+  output logic                   entry_valid,
+  output logic [GROUP_BITS-1:0]  entry_group,
+  output logic [P-1:0]           entry_mask,
+
+  output logic                   done_valid,
+  output logic [4:0]             done_count,
+  output logic                   done_uncorrectable,
+  output sector_tag_t            done_tag
+);
+
+  localparam int FIRST_POSITION = CODE_BITS - 1;
+  localparam int LAST_GROUP = SEARCH_CYCLES - 1;
+  localparam int LAST_VALID = DATA_BITS - LAST_GROUP * P;
+  localparam int POP_BITS = $clog2(P + 1);
+
+  // Register j holds lambda_j alpha^(gPj) in search cycle g, so it loads lambda_j without a
+  // preload multiply. Position 8527 - gP - p then uses the constant alpha^((p - 8527) j).
+  // Index P holds the step alpha^(Pj).
+  function automatic logic [P:0][M-1:0] search_constants(input int j);
+    logic [P:0][M-1:0] result;
+    for (int p = 0; p < P; p++) begin
+      result[p] = gf_pow((p - FIRST_POSITION) * j);
+    end
+    result[P] = gf_pow(P * j);
+    return result;
+  endfunction
+
+  logic                     accept;
+  logic                     busy;
+  logic                     searching;
+  logic [GROUP_BITS-1:0]    search_group;
+  logic [M-1:0]             constant_term;
+  logic [T:1][M-1:0]        term;
+  logic [T:1][P:0][M-1:0]   product;
+  logic [P-1:0][M-1:0]      sum;
+
+  logic [5:0]               degree;
+  sector_tag_t              tag;
+
+  logic [P-1:0][M-1:0]      position_sum;
+  logic                     sum_valid;
+  logic                     sum_last;
+  logic [GROUP_BITS-1:0]    sum_group;
+
+  logic [P-1:0]             root;
+  logic [POP_BITS-1:0]      root_pop;
+  logic [4:0]               entry_count;
+  logic                     entry_room;
+  logic [5:0]               data_roots;
+  logic                     roots_last;
+
+  logic [5:0]               parity_roots;
+  logic                     correctable;
+
+  // locator handover
+  assign loc_ready = !busy && list_free;
+  assign accept = loc_valid && loc_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      searching <= 1'b0;
+      search_group <= '0;
+    end else begin
+      if (accept && !loc_skip) begin
+        busy <= 1'b1;
+      end else if (roots_last) begin
+        busy <= 1'b0;
+      end
+
+      if (accept && !loc_skip) begin
+        searching <= 1'b1;
+        search_group <= '0;
+      end else if (searching) begin
+        searching <= search_group != GROUP_BITS'(LAST_GROUP);
+        search_group <= search_group + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      constant_term <= loc_lambda[0];
+      degree <= loc_degree;
+      tag <= loc_tag;
+    end
+  end
+
+  // term registers, loaded while idle
+  for (genvar j = 1; j <= T; j++) begin : coefficient
+    localparam logic [P:0][M-1:0] CONSTANTS = search_constants(j);
+
+    gf_const_mul #(
+      .COUNT(P + 1),
+      .CONSTANTS(CONSTANTS)
+    ) u_products (
+      .operand(term[j]),
+      .product(product[j])
+    );
+
+    always_ff @(posedge clk) begin
+      term[j] <= searching ? product[j][P] : loc_lambda[j];
+    end
+  end
+
+  // position sums, registered ahead of the zero detectors
+  always_comb begin
+    for (int p = 0; p < P; p++) begin
+      sum[p] = constant_term;
+      for (int j = 1; j <= T; j++) begin
+        sum[p] = sum[p] ^ product[j][p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    position_sum <= sum;
+    sum_group <= search_group;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+      sum_last <= 1'b0;
+    end else begin
+      sum_valid <= searching;
+      sum_last <= searching && search_group == GROUP_BITS'(LAST_GROUP);
+    end
+  end
+
+  // Positions below 336 in the last group belong to the parity evaluator.
+  always_comb begin
+    for (int p = 0; p < P; p++) begin
+      root[p] = sum_valid && position_sum[p] == '0 && (p < LAST_VALID || !sum_last);
+    end
+  end
+
+  always_comb begin
+    root_pop = '0;
+    for (int p = 0; p < P; p++) begin
+      root_pop = root_pop + POP_BITS'(root[p]);
+    end
+  end
+
+  assign entry_room = entry_count != 5'(T);
+
+  // A slot holds 24 entries. Roots beyond them also make the count differ from L.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+      entry_count <= '0;
+      data_roots <= '0;
+      roots_last <= 1'b0;
+    end else begin
+      entry_valid <= (|root) && entry_room;
+      roots_last <= sum_last;
+      if (accept) begin
+        entry_count <= '0;
+        data_roots <= '0;
+      end else begin
+        if ((|root) && entry_room) begin
+          entry_count <= entry_count + 1'b1;
+        end
+        data_roots <= data_roots + 6'(root_pop);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_group <= sum_group;
+    entry_mask <= root;
+  end
+
+  // parity positions
+  chien_parity u_parity (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start(accept && !loc_skip),
+    .lambda(loc_lambda[T:1]),
+    .constant_term(constant_term),
+    .root_count(parity_roots)
+  );
+
+  // Only the zero locator has more than 24 roots. It saturates the parity count, so the
+  // data count may wrap without making the sector correctable.
+  assign correctable = !tag.frame_err && degree <= 6'(T) && 7'(data_roots) + 7'(parity_roots) == 7'(degree);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+      done_count <= '0;
+      done_uncorrectable <= 1'b0;
+    end else begin
+      done_valid <= roots_last || (accept && loc_skip);
+      if (accept && loc_skip) begin
+        done_count <= '0;
+        done_uncorrectable <= loc_tag.frame_err;
+      end else if (roots_last) begin
+        done_count <= correctable ? data_roots[4:0] : '0;
+        done_uncorrectable <= !correctable;
+      end
+    end
+  end
+
+  // The next locator is accepted in the done cycle at the earliest, so the held tag is valid.
+  assign done_tag = tag;
+
+endmodule
