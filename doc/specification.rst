@@ -363,7 +363,7 @@ The outline is an L, a rectangle of about 1.6:1 (east-west to north-south) whose
 
 With the estimated 700,000 um2 of cells, A = 1,095,908 / 0.46 = 2.38 mm2, taken as 2.40 mm2. Then H = sqrt(A / 1.2) = 1.41 mm and W = 2.26 mm, and each quarter is 1.13 mm wide and 0.71 mm tall.
 
-The outline script computes A from the synthesis cell report in the same way and snaps H to two row heights and W to two site widths. With the first synthesis (918,691 um2 of cells) the core is 2.86 mm2, the box is 2.48 mm by 1.55 mm, and each quarter is 1.24 mm wide and 0.77 mm tall. The core is kept 10.08 um from the die edge on the east and west and 11.34 um on the north and south. The outline follows the synthesis until RTL freeze and is fixed from then on.
+The outline script computes A in the same way from the synthesized netlist, with the synthesis buffers left out, one tie cell counted for each tied pin and every flip-flop counted as its scan twin. It snaps H to two row heights and W to two site widths. With the first synthesis (918,691 um2 of cells) the core was 2.86 mm2, the box 2.48 mm by 1.55 mm, and each quarter 1.24 mm wide and 0.77 mm tall. Each later synthesis moves these figures, and the run records keep them. The core is kept 10.08 um from the die edge on the east and west and 11.34 um on the north and south. The outline follows the synthesis until RTL freeze and is fixed from then on.
 
 SRAM bank
 ~~~~~~~~~
