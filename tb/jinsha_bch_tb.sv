@@ -13,6 +13,17 @@ module jinsha_bch_tb;
   localparam logic [1:0] CTRL_RESET = 2'b11;
   localparam logic [23:0] ID_PREFIX = 24'h424318;
 
+  // register latencies in reg_clk cycles, and the time the CTRL copy may lag a reset
+  localparam int LOCAL_LATENCY = 1;
+  localparam int LOCAL_AFTER_RESET = 2;
+  localparam int CROSSING_LATENCY = 7;
+  localparam int CROSSING_BUSY = 10;
+  localparam int CROSSING_AFTER_REG_RESET = 19;
+  localparam int CROSSING_AFTER_CORE_RESET = 17;
+  localparam int TRANSFER_CYCLES = 11;
+  localparam int CORE_WAKE_CYCLES = 9;
+  localparam int REG_WAKE_CYCLES = 5;
+
   localparam logic [5:0] ADDR_CTRL = 6'h00;
   localparam logic [5:0] ADDR_STATUS = 6'h01;
   localparam logic [5:0] ADDR_SECTORS = 6'h02;
@@ -35,11 +46,11 @@ module jinsha_bch_tb;
   // bench timing
   localparam realtime STROBE_LEAD = 0.2;
   localparam realtime EDGE_GUARD = 0.05;
-  localparam realtime CTRL_SETTLE = 400.0;
+  localparam int RESET_WINDOW = 25;
   localparam int READY_LAG = 4;
   localparam int ACCESS_TIMEOUT = 400;
   localparam int STORE_DEPTH = 65536;
-  localparam int ERROR_LIMIT = 40;
+  localparam int ERROR_LIMIT = 2000;
   localparam realtime NEVER = 1.0e15;
 
   // ports
@@ -123,9 +134,24 @@ module jinsha_bch_tb;
   string test_name = "workload";
   int seed = 1;
 
+  // errors are grouped by their text without numbers; the first few of each kind are printed
+  int error_kinds[string];
+
+  function automatic string error_kind(string message);
+    string kind;
+    kind = "";
+    for (int i = 0; i < message.len(); i++)
+      if (!(message[i] inside {["0":"9"]})) kind = {kind, message.substr(i, i)};
+    return kind;
+  endfunction
+
   function automatic void fail(string message);
+    string kind;
     errors++;
-    if (errors <= ERROR_LIMIT) $display("ERROR at %0.1f ns: %s", $realtime, message);
+    kind = error_kind(message);
+    if (!error_kinds.exists(kind)) error_kinds[kind] = 0;
+    error_kinds[kind]++;
+    if (error_kinds[kind] <= 3) $display("ERROR at %0.1f ns: %s", $realtime, message);
   endfunction
 
   function automatic void note(string message);
@@ -1001,6 +1027,16 @@ module jinsha_bch_tb;
   int access_strobes = 0;
   realtime access_request_time = 0.0;
   realtime access_ack_time = 0.0;
+  int access_first_edge = 0;
+  int access_ack_edge = 0;
+  bit access_immediate = 1'b0;
+  bit access_saw_core_reset = 1'b0;
+  bit access_before_core_reset = 1'b0;
+  int last_crossing_ack = -1000;
+  bit port_busy = 1'b0;
+  int reg_release_edge = -1000;
+  int core_release_edge = -1000;
+  realtime core_release_time = -1.0e6;
   int accesses = 0;
   int dropped_clear_low[SLOTS] = '{default: 0};
   bit dropped_clear[SLOTS] = '{default: 1'b0};
@@ -1016,6 +1052,7 @@ module jinsha_bch_tb;
         access_rdata = rp_rdata;
         access_high = core_edges;
         access_ack_time = $realtime + STROBE_LEAD;
+        access_ack_edge = reg_edges + 1;
       end
     end
     if (access_active && !access_acked) begin
@@ -1044,10 +1081,64 @@ module jinsha_bch_tb;
     end
   endfunction
 
+  function automatic bit crossing(bit write, logic [5:0] addr);
+    return (write && addr == ADDR_CTRL) || (addr >= ADDR_STATUS && addr <= ADDR_FRAME_ERRORS);
+  endfunction
+
+  // A transfer starts CROSSING_LATENCY cycles before its acknowledge and holds the
+  // handshake for TRANSFER_CYCLES, so the next one finds it idle this long after the acknowledge.
+  function automatic bit handshake_busy();
+    return access_first_edge - last_crossing_ack < TRANSFER_CYCLES - CROSSING_LATENCY;
+  endfunction
+
+  function automatic void check_latency();
+    int latency;
+    int bound;
+    string what;
+    latency = access_ack_edge - access_first_edge;
+    what = $sformatf("%s of register %0h", access_write ? "write" : "read", access_addr);
+    if (!crossing(access_write, access_addr)) begin
+      if (access_immediate && access_first_edge == reg_release_edge) bound = LOCAL_AFTER_RESET;
+      else if (access_first_edge - reg_release_edge < 4) return;
+      else bound = LOCAL_LATENCY;
+      if (latency != bound) fail($sformatf("%s took %0d register cycles, expected %0d", what, latency, bound));
+      return;
+    end
+    if (access_saw_core_reset && core_release_time < access_request_time && !access_before_core_reset) begin
+      fail($sformatf("%s requested in a core reset was acknowledged before the release", what));
+    end else if (access_saw_core_reset && core_release_time < access_request_time) begin
+      return;
+    end else if (access_saw_core_reset) begin
+      realtime limit;
+      limit = core_release_time + CORE_WAKE_CYCLES * core_period + REG_WAKE_CYCLES * REG_PERIOD;
+      if (!access_before_core_reset || handshake_busy())
+        limit += CROSSING_BUSY * REG_PERIOD;
+      if (access_ack_time > limit + STROBE_LEAD)
+        fail($sformatf("%s waiting on a core reset was acknowledged %0.1f ns after the release", what,
+                       access_ack_time - core_release_time));
+    end else if (access_immediate && access_first_edge == reg_release_edge) begin
+      if (latency > CROSSING_AFTER_REG_RESET)
+        fail($sformatf("%s in the first cycle after a register reset took %0d cycles", what, latency));
+    end else if (access_immediate && access_first_edge == core_release_edge) begin
+      if (latency > CROSSING_AFTER_CORE_RESET)
+        fail($sformatf("%s in the first cycle after a core reset took %0d cycles", what, latency));
+    end else if (access_first_edge - reg_release_edge < RESET_WINDOW || access_first_edge - core_release_edge < RESET_WINDOW) begin
+      if (latency > CROSSING_BUSY + TRANSFER_CYCLES)
+        fail($sformatf("%s behind the CTRL transfer after a reset took %0d cycles", what, latency));
+    end else if (handshake_busy()) begin
+      if (latency < CROSSING_LATENCY || latency > CROSSING_BUSY)
+        fail($sformatf("%s after another took %0d cycles, expected %0d to %0d", what, latency, CROSSING_LATENCY, CROSSING_BUSY));
+    end else if (latency != CROSSING_LATENCY) begin
+      fail($sformatf("%s took %0d cycles with the handshake idle, expected %0d", what, latency, CROSSING_LATENCY));
+    end
+  endfunction
+
   function automatic void access_completed();
     int slot;
     slot = counter_slot(access_addr);
     accesses++;
+    check_latency();
+    if (crossing(access_write, access_addr)) last_crossing_ack = access_ack_edge;
     if (access_write) begin
       if (access_addr == ADDR_CTRL) begin
         ctrl_write_busy = 1'b0;
@@ -1082,6 +1173,7 @@ module jinsha_bch_tb;
   task automatic reg_access(input bit write, input logic [5:0] addr, input logic [31:0] wdata,
                             input bit keep_request, input bit immediate,
                             output logic [31:0] rdata, output bit completed);
+    port_busy = 1'b1;
     if (!immediate) @(negedge reg_clk);
     rp_req = 1'b1;
     rp_write = write;
@@ -1097,6 +1189,10 @@ module jinsha_bch_tb;
     access_low = core_edges + 1;
     access_strobes = 0;
     access_request_time = $realtime;
+    access_first_edge = reg_edges + 1;
+    access_immediate = immediate;
+    access_saw_core_reset = !core_rst_n;
+    access_before_core_reset = core_rst_n;
     access_requested();
 
     wait (access_acked || access_dropped || access_timed_out);
@@ -1112,6 +1208,7 @@ module jinsha_bch_tb;
       rp_addr = test_random()[5:0];
       rp_wdata = test_random();
     end
+    port_busy = 1'b0;
   endtask
 
   task automatic reg_read(input logic [5:0] addr, output logic [31:0] value);
@@ -1157,6 +1254,7 @@ module jinsha_bch_tb;
     int first_cleared;
     first_cleared = core_edges + 1;
     core_resets++;
+    if (access_active) access_saw_core_reset = 1'b1;
     for (int slot = 0; slot < SLOTS; slot++) add_clear(slot, first_cleared, first_cleared, 1'b1);
     verdict_wait.delete();
     output_wait.delete();
@@ -1178,6 +1276,7 @@ module jinsha_bch_tb;
   function automatic void reg_reset_asserted();
     reg_resets++;
     rp_req = 1'b0;
+    if (access_active && crossing(access_write, access_addr)) last_crossing_ack = reg_edges + CROSSING_LATENCY;
     if (access_active && !access_acked) begin
       int slot;
       access_dropped = 1'b1;
@@ -1198,12 +1297,29 @@ module jinsha_bch_tb;
   // A dropped clear may still take effect in the core, so it stays possible for a
   // while after the release.
   function automatic void reg_reset_released();
-    ctrl_settle = $realtime + CTRL_SETTLE;
+    realtime settle;
+    settle = $realtime + (TRANSFER_CYCLES + 1) * REG_PERIOD;
+    if (ctrl_settle == NEVER || ctrl_settle < settle) ctrl_settle = settle;
+    reg_release_edge = reg_edges + 1;
     for (int slot = 0; slot < SLOTS; slot++)
       if (dropped_clear[slot]) begin
-        add_clear(slot, dropped_clear_low[slot], core_edges + int'(CTRL_SETTLE / core_period) + 1, 1'b0);
+        add_clear(slot, dropped_clear_low[slot], core_edges + int'(settle_span() / core_period) + 1, 1'b0);
         dropped_clear[slot] = 1'b0;
       end
+  endfunction
+
+  // longest time from a release to the last possible effect of an access it cut
+  function automatic realtime settle_span();
+    return CORE_WAKE_CYCLES * core_period + (TRANSFER_CYCLES + REG_WAKE_CYCLES) * REG_PERIOD;
+  endfunction
+
+  function automatic void core_reset_released();
+    realtime settle;
+    settle = $realtime + CORE_WAKE_CYCLES * core_period;
+    if (access_active) settle += (TRANSFER_CYCLES + 1) * REG_PERIOD;
+    if (ctrl_settle == NEVER || ctrl_settle < settle) ctrl_settle = settle;
+    core_release_edge = reg_edges + 1;
+    core_release_time = $realtime;
   endfunction
 
   task automatic pulse_reset(input bit core_side, input bit reg_side, input realtime length);
@@ -1220,7 +1336,7 @@ module jinsha_bch_tb;
     wait_safe();
     if (core_side) begin
       core_rst_n = 1'b1;
-      if (ctrl_settle == NEVER || ctrl_settle < $realtime + CTRL_SETTLE) ctrl_settle = $realtime + CTRL_SETTLE;
+      core_reset_released();
     end
     if (reg_side) begin
       reg_rst_n = 1'b1;
@@ -1234,8 +1350,11 @@ module jinsha_bch_tb;
         && verdict_wait.size() == 0 && output_wait.size() == 0;
   endfunction
 
-  task automatic drain(input int limit, input string what);
+  // allows for every sector still to come at the rate of sectors with errors
+  task automatic drain(input string what);
     int waited;
+    int limit;
+    limit = 4000 + 1600 * (beat_queue.size() / FRAME_BEATS + expected_frames.size() + output_wait.size() + 1);
     waited = 0;
     while (!traffic_idle() && waited < limit) begin
       @(negedge core_clk);
@@ -1262,6 +1381,10 @@ module jinsha_bch_tb;
   function automatic int drain_limit(int sectors_queued);
     return 4000 + sectors_queued * 1600;
   endfunction
+
+  task automatic input_idle();
+    while (beat_queue.size() > 0 || fs_tvalid || frame_beats > 0) @(negedge core_clk);
+  endtask
 
   // background register traffic
   bit background_on = 1'b0;
@@ -1322,7 +1445,7 @@ module jinsha_bch_tb;
     host_mode = HOST_READY;
     strict_ready = 1'b1;
     queue_case(index);
-    drain(drain_limit(n), "workload");
+    drain("workload");
     strict_ready = 1'b0;
 
     for (int k = 0; k < 5; k++) expected[k] = case_counter(index, k);
@@ -1345,7 +1468,7 @@ module jinsha_bch_tb;
     wait_for({what, " sectors started"}, drain_limit(cases[index].sector_count), frames_started,
              frames_started + cases[index].sector_count + cases[index].fragments);
     stop_background();
-    drain(drain_limit(cases[index].sector_count), what);
+    drain(what);
     for (int k = 0; k < 5; k++) expected[k] = case_counter(index, k);
     expect_counters(expected, what);
   endtask
@@ -1393,7 +1516,7 @@ module jinsha_bch_tb;
         expected[ERROR_BITS] += sector_pool[good].uncorrectable ? 0 : sector_pool[good].error_count;
         expected[UNCORRECTABLE] += sector_pool[good].uncorrectable;
       end
-      drain(drain_limit(cases[index].sector_count + 4), names[i]);
+      drain(names[i]);
       note($sformatf("case %s: %0d frame errors, %0d fragments, then 4 good sectors",
                      names[i], cases[index].frame_errors, cases[index].fragments));
       expect_counters(expected, names[i]);
@@ -1433,7 +1556,7 @@ module jinsha_bch_tb;
     note($sformatf("host stalled: %0d frames closed, %0d verdicts, fs_tready %b", frames_closed, verdicts_seen, fs_tready));
 
     host_mode = HOST_READY;
-    drain(drain_limit(n), "stall release");
+    drain("stall release");
     strict_ready = 1'b0;
     if (frame_start_edges.size() > BUFFERS && last_word_edges.size() > 0
         && frame_start_edges[BUFFERS] <= last_word_edges[0])
@@ -1468,7 +1591,7 @@ module jinsha_bch_tb;
       verdict_edge = frame_start_edges[base + i] + FRAME_BEATS - 1 + 3;
       access_before(verdict_edge, 0.7 * (i / 2), i % 2 == 1, ADDR_SECTORS);
     end
-    drain(drain_limit(n), "verdict race sweep");
+    drain("verdict race sweep");
     model_read(ADDR_SECTORS);
 
     // ERROR_BITS counts at the edge that takes the last word
@@ -1481,7 +1604,7 @@ module jinsha_bch_tb;
       last_edge = out_start_edges[base + i] + SECTOR_WORDS - 1;
       access_before(last_edge, 0.9 * (i / 2), i % 2 == 1, ADDR_SECTORS + 6'(ERROR_BITS));
     end
-    drain(drain_limit(n), "last word race sweep");
+    drain("last word race sweep");
     model_read(ADDR_SECTORS + 6'(ERROR_BITS));
   endtask
 
@@ -1521,7 +1644,7 @@ module jinsha_bch_tb;
     host_ready_percent = 85;
     run_case_with_reads(mixed, "mixed");
     queue_case(framing);
-    drain(drain_limit(4), "framing_short");
+    drain("framing_short");
 
     // writes to ID and reserved numbers change nothing
     for (int a = 7; a < 64; a++) reg_write(6'(a), a % 2 == 0 ? 32'h0 : 32'hFFFF_FFFF);
@@ -1550,7 +1673,7 @@ module jinsha_bch_tb;
     if (library_other.size() > 0) queue_library(pick_from(library_other));
     queue_case(framing);
     queue_library(pick_from(library_flips));
-    drain(drain_limit(8), "COUNT_EN 0");
+    drain("COUNT_EN 0");
     model_read_all();
     expect_read(ADDR_STATUS, 32'h1, "STATUS after a framing error with COUNT_EN 0");
 
@@ -1558,7 +1681,7 @@ module jinsha_bch_tb;
     note("CORRECT_EN 0");
     reg_write(ADDR_CTRL, 32'h2);
     for (int i = 0; i < 4; i++) queue_library(pick_from(library_flips));
-    drain(drain_limit(4), "CORRECT_EN 0");
+    drain("CORRECT_EN 0");
     model_read_all();
     reg_write(ADDR_CTRL, 32'h3);
     expect_read(ADDR_CTRL, 32'h3, "CTRL restored");
@@ -1603,7 +1726,7 @@ module jinsha_bch_tb;
         repeat (pick(0, 4)) @(negedge reg_clk);
       end
     end
-    drain(drain_limit(n), "enable sweep");
+    drain("enable sweep");
     ambiguous = 0;
     for (int id = first_id; id < sectors.size(); id++) ambiguous += sectors[id].ambiguous;
     note($sformatf("enable sweep: %0d sectors, %0d started while a CTRL write was in flight", n, ambiguous));
@@ -1622,8 +1745,10 @@ module jinsha_bch_tb;
   task automatic first_cycle_access(input logic [5:0] addr);
     logic [31:0] value;
     bit completed;
-    if (access_active) wait (!access_active);
-    reg_access(1'b0, addr, '0, 1'b0, 1'b1, value, completed);
+    bit waited;
+    waited = port_busy;
+    if (port_busy) wait (!port_busy);
+    reg_access(1'b0, addr, '0, 1'b0, !waited, value, completed);
     if (!completed) fail("register access in the first cycle after a reset did not complete");
   endtask
 
@@ -1669,7 +1794,7 @@ module jinsha_bch_tb;
         end
       join
       queue_library(pick_from(library_clean));
-      drain(drain_limit(2), "after a core reset in mid-traffic");
+      drain("after a core reset in mid-traffic");
       model_read_all();
     end
 
@@ -1695,11 +1820,11 @@ module jinsha_bch_tb;
           pulse_reset(1'b1, 1'b0, length);
           queue_library(pick_from(library_clean));
           queue_library(pick_from(library_flips));
-          if (!access_active) first_cycle_access(ADDR_SECTORS + 6'(pick(0, 4)));
+          if (!port_busy) first_cycle_access(ADDR_SECTORS + 6'(pick(0, 4)));
         end
       join
     end
-    drain(drain_limit(4), "read sweep");
+    drain("read sweep");
     model_read_all();
   endtask
 
@@ -1732,9 +1857,9 @@ module jinsha_bch_tb;
         first_cycle_access(ADDR_CTRL);
       end
     join
-    wait_until($realtime + CTRL_SETTLE);
+    wait_until(ctrl_settle);
     for (int i = 0; i < 2; i++) queue_library(pick_from(library_flips));
-    drain(drain_limit(6), "after a register reset in mid-traffic");
+    drain("after a register reset in mid-traffic");
     model_read_all();
 
     // every cycle of a CTRL write: a sector started under 2 stays as stored, the next is corrected
@@ -1743,6 +1868,7 @@ module jinsha_bch_tb;
     for (int d = 0; d <= span + 2; d++) begin
       realtime request;
       int started;
+      input_idle();
       reg_write(ADDR_CTRL, 32'h2);
       started = frames_started;
       queue_library(pick_from(library_flips));
@@ -1755,13 +1881,13 @@ module jinsha_bch_tb;
         begin
           wait_until(request + (d + 0.3) * core_period);
           pulse_reset(1'b0, 1'b1, length);
-          if (!access_active) first_cycle_access(ADDR_CTRL);
+          if (!port_busy) first_cycle_access(ADDR_CTRL);
         end
       join
-      wait_until($realtime + CTRL_SETTLE);
+      wait_until(ctrl_settle);
       queue_library(pick_from(library_flips));
     end
-    drain(drain_limit(4), "write sweep");
+    drain("write sweep");
     model_read_all();
   endtask
 
@@ -1809,10 +1935,10 @@ module jinsha_bch_tb;
             wait_until(request + (d + 0.5) * core_period);
             pulse_reset(which != 1, which != 0, length);
             queue_library(pick_from(library_clean));
-            if (!access_active) first_cycle_access(chance(50) ? ADDR_CTRL : ADDR_SECTORS + 6'(pick(0, 4)));
+            if (!port_busy) first_cycle_access(chance(50) ? ADDR_CTRL : ADDR_SECTORS + 6'(pick(0, 4)));
           end
         join
-        drain(drain_limit(4), $sformatf("reset %0d in transfer %0d cycle %0d", which, kind, d));
+        drain($sformatf("reset %0d in transfer %0d cycle %0d", which, kind, d));
         model_read(chance(50) ? ADDR_CTRL : ADDR_SECTORS + 6'(pick(0, 4)));
         iterations++;
       end
@@ -1856,7 +1982,7 @@ module jinsha_bch_tb;
     end
     host_mode = HOST_RANDOM;
     host_ready_percent = 70;
-    drain(drain_limit(expected_frames.size() + output_wait.size() + 8), "random traffic");
+    drain("random traffic");
     model_read_all();
   endtask
 
@@ -1865,8 +1991,10 @@ module jinsha_bch_tb;
     if (finishing) return;
     finishing = 1'b1;
     total = errors + rule_violations;
-    $display("test %s seed %0d: %0d core edges, %0d verdicts, %0d sectors out, %0d register accesses, %0d core and %0d register resets",
-             test_name, seed, core_edges, verdicts_seen, sectors_out, accesses, core_resets, reg_resets);
+    foreach (error_kinds[kind])
+      if (error_kinds[kind] > 3) $display("%0d errors in all of the kind: %s", error_kinds[kind], kind);
+    $display("test %s seed %0d, reg_clk %0.3f ns after core_clk: %0d core edges, %0d verdicts, %0d sectors out, %0d register accesses, %0d core and %0d register resets",
+             test_name, seed, reg_start - core_start, core_edges, verdicts_seen, sectors_out, accesses, core_resets, reg_resets);
     if (worst_latency >= 0) $display("FIGURE verdict_latency %0d", worst_latency);
     if (total == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", total);
@@ -1892,6 +2020,7 @@ module jinsha_bch_tb;
 
     // reg_clk phase differs per run and never lines up with a core_clk edge
     phase = int'(test_random() % 240);
+    void'($value$plusargs("reg_phase=%d", phase));
     reg_start = core_start + 0.1 * phase + 0.037;
 
     watchdog = 1.5e6 * core_period;
@@ -1917,7 +2046,9 @@ module jinsha_bch_tb;
     wait_safe();
     core_rst_n = 1'b1;
     reg_rst_n = 1'b1;
-    ctrl_settle = $realtime + CTRL_SETTLE;
+    ctrl_settle = NEVER;
+    core_reset_released();
+    reg_reset_released();
     for (int slot = 0; slot < SLOTS; slot++) add_clear(slot, 0, 0, 1'b1);
     core_cycles(4);
 
