@@ -16,9 +16,9 @@ FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C
 SYNTH_INPUTS = design.json $(FLOW_RTL) $(sort $(wildcard constraints/*)) flow/config.mk
 FLOORPLAN_INPUTS = flow/outline.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/floorplan.tcl \
   flow/scan_replace.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/scan_stitch.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/supplies.tcl
 
-.PHONY: flow-synth flow-outline flow-floorplan flow-place flow-checks flow-early flow-picture \
+.PHONY: flow-synth flow-outline flow-floorplan flow-place flow-checks flow-early flow-picture flow-report \
   check-floorplan check-floorplan-fault flow-ci
 
 # A stage runs again only when the content of its inputs changes, dates aside: the hash of its
@@ -39,8 +39,7 @@ flow-synth:
 
 # rewrites the committed outline from the current synthesis, until the outline is frozen
 flow-outline: flow-synth
-	python3 flow/outline.py $(FLOW_REPORTS)/synth_stat.txt \
-	  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib flow/outline.mk
+	SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb OUTLINE_MK=flow/outline.mk $(OPENROAD) flow/outline.tcl
 
 flow-floorplan: flow-synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),synth,do-floorplan,2_floorplan.odb)
@@ -84,3 +83,12 @@ flow-picture: flow-place
 	$(PYTHON_EXE) flow/picture.py $(FLOW_WORK)/place_shapes.txt runs/placement.png
 
 flow-ci: flow-checks flow-early check-floorplan check-floorplan-fault
+
+# timing at the slow corner and hold at the fast one, ideal clocks, and a trial global route
+flow-report: flow-place
+	REPORT_DB=$(FLOW_RESULTS)/3_place.odb REPORT_SDC=constraints/jinsha_bch_func.sdc REPORT_ROUTE=1 \
+	  REPORT_FASTROUTE=flow/fastroute.tcl REPORT_CONGESTION=$(FLOW_REPORTS)/place_congestion.rpt \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  $(OPENROAD) flow/place_report.tcl > $(FLOW_REPORTS)/place_timing.rpt 2>&1
+	@grep -q '^== complete' $(FLOW_REPORTS)/place_timing.rpt || { echo "flow-report: report stops early"; exit 1; }
+	@sed -n '/^== summary/,/^== worst path/p' $(FLOW_REPORTS)/place_timing.rpt

@@ -143,19 +143,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# planted faults, to show that the check fails
-if {$fault eq "moved_macro"} {
-  set lowest [lindex [lsort -integer -index 1 [lmap inst $srams {list $inst [lindex [box $inst] 1]}]] 0 0]
-  set target [expr {[lindex [box $lowest] 1] - [ord::microns_to_dbu 100]}]
-  $lowest setPlacementStatus PLACED
-  $lowest setOrient R0
-  lassign [$lowest getLocation] x y
-  $lowest setLocation $x [expr {$y + $target - [lindex [box $lowest] 1]}]
-  puts "fault: [$lowest getName] moved 100 um south and turned to R0"
-} elseif {$fault ne ""} {
-  error "unknown fault $fault"
-}
-
 # outline
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -173,6 +160,19 @@ check [expr {abs(($core_notch_x - [$core xMin]) - $core_width / 2.0) < 0.01 * $c
   && abs(($core_notch_y - [$core yMin]) - $core_height / 2.0) < 0.01 * $core_height}] \
   "notch is the southwest quarter of the core, corner at [um $core_notch_x] [um $core_notch_y]"
 set notch [list [$die xMin] [$die yMin] $notch_x $notch_y]
+
+# planted faults, to show that the check fails
+if {$fault eq "moved_macro"} {
+  set lowest [lindex [lsort -integer -index 1 [lmap inst $srams {list $inst [lindex [box $inst] 1]}]] 0 0]
+  set target [expr {$core_notch_y + [ord::microns_to_dbu 5]}]
+  $lowest setPlacementStatus PLACED
+  $lowest setOrient R0
+  lassign [$lowest getLocation] x y
+  $lowest setLocation $x [expr {$y + $target - [lindex [box $lowest] 1]}]
+  puts "fault: [$lowest getName] moved to 5 um above the notch and turned to R0"
+} elseif {$fault ne ""} {
+  error "unknown fault $fault"
+}
 
 # utilization over the L
 set l_area [expr {double($core_width) * $core_height - double($core_notch_x - [$core xMin]) * ($core_notch_y - [$core yMin])}]
