@@ -8,63 +8,72 @@ module gf_const_mul
   output logic [COUNT-1:0][M-1:0]  product
 );
 
-  // Every product bit is an XOR of operand bits. The operand is cut into groups of four,
-  // the XOR of each subset of a group is formed once, and every row of every constant
-  // picks one subset per group, so all constants share the subset terms.
+  // The operand is cut into groups of four bits, and the XOR of every subset of a group is
+  // formed once. Each product bit then takes one subset term per group, so all constants of
+  // the instance share the subset terms.
   localparam int GROUP_WIDTH = 4;
   localparam int GROUPS = (M + GROUP_WIDTH - 1) / GROUP_WIDTH;
   localparam int SUBSETS = 1 << GROUP_WIDTH;
-  localparam int HALF_MASK = (1 << (GROUP_WIDTH / 2)) - 1;
 
-  // column k of the matrix is constant * alpha^k
-  function automatic logic [M-1:0][M-1:0] columns(input logic [M-1:0] constant);
-    logic [M-1:0][M-1:0] result;
-    for (int k = 0; k < M; k++) begin
-      result[k] = gf_mul(constant, M'(1) << k);
+  typedef logic [GROUP_WIDTH-1:0][SUBSETS-1:0] member_t;
+  typedef logic [COUNT-1:0][M-1:0][GROUPS*SUBSETS-1:0] pick_t;
+
+  // bit b of a group belongs to subset v
+  function automatic member_t members();
+    member_t result;
+    for (int b = 0; b < GROUP_WIDTH; b++) begin
+      for (int v = 0; v < SUBSETS; v++) begin
+        result[b][v] = v[b];
+      end
     end
     return result;
   endfunction
 
-  function automatic logic [GROUPS*GROUP_WIDTH-1:0] row(input logic [M-1:0][M-1:0] matrix, input int bit_index);
-    logic [GROUPS*GROUP_WIDTH-1:0] result;
+  // the subset term of each group that feeds product bit b of constant c
+  function automatic pick_t picks();
+    pick_t result;
+    logic [M-1:0] column;
+    logic [GROUPS*GROUP_WIDTH-1:0] row;
     result = '0;
-    for (int k = 0; k < M; k++) begin
-      result[k] = matrix[k][bit_index];
+    for (int c = 0; c < COUNT; c++) begin
+      for (int b = 0; b < M; b++) begin
+        row = '0;
+        for (int k = 0; k < M; k++) begin
+          column = gf_mul(CONSTANTS[c], M'(1) << k);
+          row[k] = column[b];
+        end
+        for (int g = 0; g < GROUPS; g++) begin
+          result[c][b][g * SUBSETS + int'(row[g*GROUP_WIDTH +: GROUP_WIDTH])] = 1'b1;
+        end
+      end
     end
     return result;
   endfunction
+
+  localparam member_t MEMBER = members();
+  localparam pick_t PICK = picks();
 
   logic [GROUPS*GROUP_WIDTH-1:0] padded;
   logic [GROUPS-1:0][SUBSETS-1:0] term;
 
   assign padded = (GROUPS * GROUP_WIDTH)'(operand);
 
-  // subset terms, at most two XOR levels deep
-  for (genvar g = 0; g < GROUPS; g++) begin : group
-    assign term[g][0] = 1'b0;
-    for (genvar v = 1; v < SUBSETS; v++) begin : subset
-      localparam int LOW = v & HALF_MASK;
-      localparam int HIGH = v & ~HALF_MASK;
-      if ((v & (v - 1)) == 0) begin : single
-        assign term[g][v] = padded[g * GROUP_WIDTH + $clog2(v)];
-      end else if (LOW != 0 && HIGH != 0) begin : split
-        assign term[g][v] = term[g][LOW] ^ term[g][HIGH];
-      end else begin : pair
-        assign term[g][v] = term[g][v & (v - 1)] ^ term[g][v & ~(v - 1)];
+  // subset terms
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      term[g] = '0;
+      for (int b = 0; b < GROUP_WIDTH; b++) begin
+        term[g] = term[g] ^ (MEMBER[b] & {SUBSETS{padded[g * GROUP_WIDTH + b]}});
       end
     end
   end
 
   // products
-  for (genvar c = 0; c < COUNT; c++) begin : constant
-    localparam logic [M-1:0][M-1:0] MATRIX = columns(CONSTANTS[c]);
-    for (genvar b = 0; b < M; b++) begin : out_bit
-      localparam logic [GROUPS*GROUP_WIDTH-1:0] ROW = row(MATRIX, b);
-      logic [GROUPS-1:0] picked;
-      for (genvar g = 0; g < GROUPS; g++) begin : group
-        assign picked[g] = term[g][ROW[g*GROUP_WIDTH +: GROUP_WIDTH]];
+  always_comb begin
+    for (int c = 0; c < COUNT; c++) begin
+      for (int b = 0; b < M; b++) begin
+        product[c][b] = ^(term & PICK[c][b]);
       end
-      assign product[c][b] = ^picked;
     end
   end
 
