@@ -17,7 +17,7 @@ The first bit sent is the coefficient of x^8527. Data bits hold positions 8527 d
 Pipeline
 --------
 
-Every sector passes the stages below in order, so the host receives sectors in the order in which the flash side sent them. The cycle counts are for one sector with ``fs_tvalid`` and ``hs_tready`` held at 1.
+Sectors pass the stages below in order, so the host receives sectors in the order in which the flash side sent them. The cycle counts are for one sector with ``fs_tvalid`` and ``hs_tready`` held at 1.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +52,7 @@ Every sector passes the stages below in order, so the host receives sectors in t
      - reads the sector back, inverts the located bits, sends 256 words with the sector status
      - 256
 
-Two further units serve every stage. ``sector_buffers`` holds the data of eight sectors, and ``reg_port`` holds the enables and counters on ``reg_clk``.
+Two further units serve the whole pipeline. ``sector_buffers`` holds the data of eight sectors, and ``reg_port`` holds the enables and counters on ``reg_clk``.
 
 A clean sector, and a sector with a framing error, passes the solver and the search as a token in a few cycles. A sector with errors is solved while the previous sector is searched, and its locator waits in a holding register until the search is free.
 
@@ -166,7 +166,7 @@ The units below are described as far as the interface and the pipeline fix them.
 Input and framing
 ~~~~~~~~~~~~~~~~~
 
-``stream_in`` accepts a beat at every edge at which ``fs_tvalid`` and ``fs_tready`` are both 1 and registers it in the input register. A frame closes at its 533rd beat or at an earlier beat with ``fs_tlast``, whichever comes first. A frame that closes early, or closes at beat 533 without ``fs_tlast``, is a framing error, and a short frame that directly follows a frame closed at beat 533 without ``fs_tlast`` is a fragment. The outcome of each case is given in Interface, section Flash-side stream. The fragment rule keeps the sector count aligned with the flash side when a frame has an extra beat.
+``stream_in`` accepts a beat at each edge at which ``fs_tvalid`` and ``fs_tready`` are both 1 and registers it in the input register. A frame closes at its 533rd beat or at an earlier beat with ``fs_tlast``, whichever comes first. A frame that closes early, or closes at beat 533 without ``fs_tlast``, is a framing error, and a short frame that directly follows a frame closed at beat 533 without ``fs_tlast`` is a fragment. The outcome of each case is given in Interface, section Flash-side stream. The fragment rule keeps the sector count aligned with the flash side when a frame has an extra beat.
 
 At the first beat of a frame the unit takes a free sector buffer and latches the core copy of CTRL into the sector tag, which travels with the sector to its last output word. The tag holds the buffer number, the framing error bit, the number of data half-words received, and the latched CORRECT_EN and COUNT_EN.
 
@@ -261,7 +261,7 @@ Sector buffers
 
 ``sector_buffers`` contains eight ``RM_IHPSG13_1P_256x32_c2_bm_bist`` macros behind the wrapper ``sram_256x32``. Each holds exactly one sector of 256 words, so two 4 KB pages can be in flight. A sector takes a free buffer at its first beat and frees it after its last output word. A buffer is written only while its sector is received and read only while it is sent, so one port is enough. Buffers are taken round robin, starting from the one after the buffer last taken. ``A_DLY`` is tied to 1 and the BIST inputs are tied inactive.
 
-The SRAMs are grouped in two channels of four. Every SRAM input of a channel is driven from registers at the channel mouth (see SRAM input hold). A half-word write drives the same 16 bits on both halves of ``A_DIN`` and selects the half with ``A_BM``. A read passes four registers, which sets the read latency (``RD_LATENCY``) at 4 cycles.
+The SRAMs are grouped in two channels of four. All SRAM inputs of a channel are driven from registers at the channel mouth (see SRAM input hold). A half-word write drives the same 16 bits on both halves of ``A_DIN`` and selects the half with ``A_BM``. A read passes four registers, which sets the read latency (``RD_LATENCY``) at 4 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +313,7 @@ The area below is the estimate on which the floorplan was first sized, beside th
      - 8 x 49,488.5 um2 = 395,908 um2
      - 395,908 um2
 
-The first synthesis has 79% more cells than the estimate. Every P above 8 adds cells, so P = 8 is the value of the range nearest 32,000 cells. The area by module is kept with the run records.
+The first synthesis has 79% more cells than the estimate. A larger P only adds cells, so P = 8 is the value of the range nearest 32,000 cells. The area by module is kept with the run records.
 
 Clocks, resets and modes
 ------------------------
@@ -337,7 +337,7 @@ Clocks, resets and modes
      - 0.75 ns
      - 0.05 ns
 
-Both clocks enter on the north edge and come from the chip. Every control level that crosses between them goes through a two-flop synchronizer behind the wrapper ``sync_2ff``. The data words cross as payload that the handshake holds still while it is captured (see Registers). Every path between the domains, and every path from a reset pin, is bounded by a maximum delay of one ``core_clk`` period and has no hold check, because the handshake and the reset synchronizers leave at least that time before the value is used. Every clock gate is an ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with its test enable on ``scan_en``.
+Both clocks enter on the north edge and come from the chip. Each control level that crosses between them goes through a two-flop synchronizer behind the wrapper ``sync_2ff``. The data words cross as payload that the handshake holds still while it is captured (see Registers). Paths between the domains, and paths from a reset pin, are bounded by a maximum delay of one ``core_clk`` period and have no hold check, because the handshake and the reset synchronizers leave at least that time before the value is used. Clock gates are ``sg13g2_slgcp_1`` cells behind the wrapper ``clock_gate``, with the test enable on ``scan_en``.
 
 ``core_rst_n`` and ``reg_rst_n`` are active low. Each is asserted asynchronously and released through a two-stage reset synchronizer (``reset_sync``) in its own domain. What each reset alone does, and the outcome of a reset in every cycle of a register access, is given in Interface, section Resets.
 
@@ -349,7 +349,7 @@ The minimum length of each reset, with its derivation from the register port han
 Modes
 ~~~~~
 
-The block has two modes, functional (``func``) and scan shift (``shift``), with one set of constraints each. In functional operation ``scan_en`` and ``scan_mode`` are 0. Every flip-flop is on a scan chain. Chains 0 to 6 hold the ``core_clk`` flip-flops and chain 7 the ``reg_clk`` flip-flops, and no chain ends on the first stage of a synchronizer. With ``scan_mode`` at 1 the reset pins drive the flip-flops directly, bypassing the reset synchronizers. The chains are stitched during layout.
+The block has two modes, functional (``func``) and scan shift (``shift``), with one set of constraints each. In functional operation ``scan_en`` and ``scan_mode`` are 0. All flip-flops are on scan chains. Chains 0 to 6 hold the ``core_clk`` flip-flops and chain 7 the ``reg_clk`` flip-flops, and no chain ends on the first stage of a synchronizer. With ``scan_mode`` at 1 the reset pins drive the flip-flops directly, bypassing the reset synchronizers. The chains are stitched during layout.
 
 Floorplan
 ---------
@@ -390,7 +390,7 @@ The bank height is built up from the north edge of the core as follows.
    * - bank
      - 665.12
 
-Every macro has a halo of 10 um on the edges that do not face a channel. Each row is snapped down to the row grid. The bank must fit the quarter with at least 20 um to spare, and the macro placement script stops with an error otherwise. At the estimated height of 707 um the spare is 42 um, and with the first synthesis it is 107.18 um. If a later area leaves less than 20 um, the aspect ratio is moved within about 1.6:1 or the bank is rearranged, and the choice is recorded with the run that forced it. The two columns are separated by 10 um and kept 10 um from the west core edge, so the bank is 853 um wide. That leaves about 270 um of the quarter east of it for the channel-mouth registers at the estimated size, and 387 um with the first synthesis.
+Each macro has a halo of 10 um on the edges that do not face a channel. Each row is snapped down to the row grid. The bank must fit the quarter with at least 20 um to spare, and the macro placement script stops with an error otherwise. At the estimated height of 707 um the spare is 42 um, and with the first synthesis it is 107.18 um. If a later area leaves less than 20 um, the aspect ratio is moved within about 1.6:1 or the bank is rearranged, and the choice is recorded with the run that forced it. The two columns are separated by 10 um and kept 10 um from the west core edge, so the bank is 853 um wide. That leaves about 270 um of the quarter east of it for the channel-mouth registers at the estimated size, and 387 um with the first synthesis.
 
 Regions
 ~~~~~~~
@@ -474,7 +474,7 @@ The verdict path is counted in rising edges of ``core_clk`` from the edge that a
    * - 3
      - ``fs_verdict_valid`` and ``fs_verdict_dirty``
 
-The limit is 5 edges. The RTL uses 3, and every testbench run measures 3. That leaves room for a second level of copy registers and one edge of margin. The reduction over all 336 remainder bits is split between edges 2 and 3. Its first half, the 24 zero flags, follows the remainder update in the same cycle, so the path from the copy registers through the remainder logic to the zero flags is the longest of the syndrome unit.
+The limit is 5 edges. The RTL uses 3, and the testbench measures 3 in all of its runs. That leaves room for a second level of copy registers and one edge of margin. The reduction over all 336 remainder bits is split between edges 2 and 3. Its first half, the 24 zero flags, follows the remainder update in the same cycle, so the path from the copy registers through the remainder logic to the zero flags is the longest of the syndrome unit.
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -514,7 +514,7 @@ The share of the period given to the outside of the block is fixed, so the outsi
 Targets
 -------
 
-Every target holds at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner, in both modes and for both revisions, with nothing relaxed.
+The targets hold at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner, in both modes and for both revisions, with nothing relaxed.
 
 .. list-table::
    :header-rows: 1
