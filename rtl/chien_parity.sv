@@ -15,16 +15,6 @@ module chien_parity
   // preload multiply. The order is free because only the number of roots is used.
   localparam int INDEX_BITS = $clog2(PARITY_BITS);
 
-  function automatic logic [T:1][M-1:0] step_constants();
-    logic [T:1][M-1:0] result;
-    for (int j = 1; j <= T; j++) begin
-      result[j] = gf_pow(-j);
-    end
-    return result;
-  endfunction
-
-  localparam logic [T:1][M-1:0] STEP = step_constants();
-
   logic                 active;
   logic [T:1][M-1:0]    term;
   logic [T:1][M-1:0]    stepped;
@@ -34,9 +24,11 @@ module chien_parity
 
   // term registers, loaded while idle
   for (genvar j = 1; j <= T; j++) begin : coefficient
+    localparam logic [M-1:0] STEP = gf_pow(-j);
+
     gf_const_mul #(
       .COUNT(1),
-      .CONSTANTS(STEP[j])
+      .CONSTANTS(STEP)
     ) u_step (
       .operand(term[j]),
       .product(stepped[j])

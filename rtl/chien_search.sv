@@ -31,12 +31,12 @@ module chien_search
   // Register j holds lambda_j alpha^(gPj) in search cycle g, so it loads lambda_j without a
   // preload multiply. Position 8527 - gP - p then uses the constant alpha^((p - 8527) j).
   // Index P holds the step alpha^(Pj).
-  function automatic logic [P:0][M-1:0] search_constants(input int j);
-    logic [P:0][M-1:0] result;
+  function automatic logic [(P+1)*M-1:0] search_constants(input int j);
+    logic [(P+1)*M-1:0] result;
     for (int p = 0; p < P; p++) begin
-      result[p] = gf_pow((p - FIRST_POSITION) * j);
+      result[p*M +: M] = gf_pow((p - FIRST_POSITION) * j);
     end
-    result[P] = gf_pow(P * j);
+    result[P*M +: M] = gf_pow(P * j);
     return result;
   endfunction
 
@@ -103,7 +103,7 @@ module chien_search
 
   // term registers, loaded while idle
   for (genvar j = 1; j <= T; j++) begin : coefficient
-    localparam logic [P:0][M-1:0] CONSTANTS = search_constants(j);
+    localparam logic [(P+1)*M-1:0] CONSTANTS = search_constants(j);
 
     gf_const_mul #(
       .COUNT(P + 1),
@@ -119,13 +119,22 @@ module chien_search
   end
 
   // position sums, registered ahead of the zero detectors
-  always_comb begin
-    for (int p = 0; p < P; p++) begin
-      sum[p] = constant_term;
+  for (genvar p = 0; p < P; p++) begin : position
+    logic [T:1][M-1:0] addend;
+    logic [M-1:0] total;
+
+    for (genvar j = 1; j <= T; j++) begin : coefficient
+      assign addend[j] = product[j][p];
+    end
+
+    always_comb begin
+      total = constant_term;
       for (int j = 1; j <= T; j++) begin
-        sum[p] = sum[p] ^ product[j][p];
+        total = total ^ addend[j];
       end
     end
+
+    assign sum[p] = total;
   end
 
   always_ff @(posedge clk) begin
