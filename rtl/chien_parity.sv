@@ -47,7 +47,7 @@ module chien_parity
     end
   end
 
-  assign root = active & (sum == '0);
+  assign root = active && sum == '0;
 
   // position counter and root count
   always_ff @(posedge clk or negedge rst_n) begin

@@ -14,7 +14,6 @@ module gf_const_mul
   localparam int GROUP_WIDTH = 4;
   localparam int GROUPS = (M + GROUP_WIDTH - 1) / GROUP_WIDTH;
   localparam int SUBSETS = 1 << GROUP_WIDTH;
-
   localparam int TERMS = GROUPS * SUBSETS;
 
   // bit b of a group belongs to subset v
