@@ -6,11 +6,14 @@ export TMPDIR ?= /tmp
 
 all: bench
 
--include model/model.mk
--include tb/bench.mk
--include flow/flow.mk
+include model/model.mk
+include tb/bench.mk
+include flow/flow.mk
 
 # what CI runs
+ci:
+	scripts/ci.sh
+
 test: ci
 
 clean:
