@@ -76,7 +76,7 @@ foreach row [path_rows max 25] {
 }
 
 puts "== worst path"
-report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 3
+report_checks -path_delay max -sort_by_slack -group_path_count 1 -format full_clock_expanded -fields {fanout cap slew} -digits 3
 
 puts "== worst hold paths"
 foreach row [path_rows min 10] {
@@ -88,6 +88,6 @@ foreach row [path_rows min 10] {
 if {[info exists ::env(REPORT_ROUTE)] && $::env(REPORT_ROUTE)} {
   puts "== congestion"
   source $::env(REPORT_FASTROUTE)
-  global_route -allow_congestion -congestion_report_file $::env(REPORT_CONGESTION)
+  global_route -allow_congestion -verbose -congestion_report_file $::env(REPORT_CONGESTION)
 }
 puts "== complete"
