@@ -1,0 +1,15 @@
+// read_liberty leaves out the integrated clock gate, so its latch and AND are written here
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input GATE;
+  input CLK;
+  input SCE;
+
+  reg enable_latch;
+
+  always @(*)
+    if (!CLK)
+      enable_latch = GATE | SCE;
+
+  assign GCLK = CLK & enable_latch;
+endmodule
