@@ -9,6 +9,7 @@ all: bench
 include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
+include scripts/ownchecks.mk
 
 # what CI runs
 ci:
