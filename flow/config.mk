@@ -50,3 +50,4 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+include $(FLOW_DIR)/backend.mk

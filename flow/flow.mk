@@ -92,3 +92,4 @@ flow-report: flow-place
 	  $(OPENROAD) flow/place_report.tcl > $(FLOW_REPORTS)/place_timing.rpt 2>&1
 	@grep -q '^== complete' $(FLOW_REPORTS)/place_timing.rpt || { echo "flow-report: report stops early"; exit 1; }
 	@sed -n '/^== summary/,/^== worst path/p' $(FLOW_REPORTS)/place_timing.rpt
+include flow/signoff.mk

@@ -1,0 +1,29 @@
+# clock tree
+# Liberty's fanout limit of 8 holds on clock nets too. CTS_ARGS replaces the stock arguments, so
+# the cluster size and buffer distance are repeated there as flags.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -repair_clock_nets
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# repair after the tree
+# The stock repair runs before the port budgets follow the tree, so post_cts.tcl repairs instead.
+# SDC_FILE is no longer set at that stage, so the path goes under a name of its own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# global route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed route
+# The router takes Metal2 to Metal5 from the layer range that global routing stored in the database.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# fill
+# Decap cells break Metal1 spacing (M1.b) beside routed wires, so only plain fill is used.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

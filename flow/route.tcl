@@ -1,0 +1,55 @@
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set row_height [$diode getHeight]
+
+proc pin_center {pin} {
+  set box [$pin getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc add_diode {net x y} {
+  set block [ord::get_db_block]
+  set name "sram_antenna_$::sram_diodes"
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr ::sram_diodes
+}
+
+# diodes at the SRAM pins
+# The SRAM abstract has no antenna values, so neither the router nor check_antennas sees the gates
+# behind its inputs or the wire that its outputs hang on a gate. Each SRAM input, and each gate
+# input that an SRAM output drives, gets an sg13g2_antennanp beside it. The rows are full near the
+# macros, so the detailed placer moves each diode to the nearest free site.
+set ::sram_diodes 0
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set direction [[$pin getMTerm] getIoType]
+    if {$direction eq "INPUT"} {
+      lassign [pin_center $pin] x y
+      if {$y - [$box yMin] < [$box yMax] - $y} {
+        add_diode $net $x [expr {[$box yMin] - 2 * $row_height}]
+      } else {
+        add_diode $net $x [expr {[$box yMax] + $row_height}]
+      }
+    } elseif {$direction eq "OUTPUT"} {
+      foreach load [$net getITerms] {
+        if {[[$load getMTerm] getIoType] ne "INPUT" || [[[$load getInst] getMaster] isBlock]} continue
+        if {[[$load getInst] getMaster] eq $diode} continue
+        lassign [pin_center $load] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+utl::info FLW 821 "$::sram_diodes antenna diodes added at SRAM pins."
+global_connect
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_sram_diodes.rpt

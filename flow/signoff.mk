@@ -1,0 +1,39 @@
+SIGNOFF_CORES := 4
+SIGNOFF_OUT := build/signoff/full
+SIGNOFF_LOG := build/signoff/full.log
+OWN_LOG := build/signoff/own_checks.log
+
+CTS_INPUTS = flow/backend.mk flow/cts.tcl flow/post_cts.tcl
+GRT_INPUTS = flow/backend.mk flow/route.tcl flow/fastroute.tcl
+ROUTE_INPUTS = flow/backend.mk
+
+.PHONY: flow-cts flow-grt flow-route flow-final flow-gds flow-layout-picture signoff
+
+flow-cts: flow-place
+	$(call stage,cts,$(CTS_INPUTS),place,NUM_CORES=$(SIGNOFF_CORES) do-cts,4_cts.odb)
+
+flow-grt: flow-cts
+	$(call stage,grt,$(GRT_INPUTS),cts,NUM_CORES=$(SIGNOFF_CORES) do-5_1_grt,5_1_grt.odb)
+
+flow-route: flow-grt
+	$(call stage,route,$(ROUTE_INPUTS),grt,NUM_CORES=$(SIGNOFF_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
+
+flow-final: flow-route
+	$(call stage,final,$(ROUTE_INPUTS),route,NUM_CORES=$(SIGNOFF_CORES) do-finish,6_final.odb)
+
+flow-gds: flow-final
+	$(call stage,gds,$(ROUTE_INPUTS),final,NUM_CORES=$(SIGNOFF_CORES) do-gds,6_final.gds)
+
+flow-layout-picture: flow-gds
+	klayout -zz -r flow/layout_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds -rd image=runs/layout.png
+
+# Both parts always run, so that one failure does not hide the other, and the target fails if
+# either does. Only the own-checks line calls make, so 'make -n signoff' starts no sign-off run.
+signoff: flow-gds
+	@mkdir -p $(dir $(SIGNOFF_LOG))
+	@set -o pipefail; signoff run signoff/jinsha_bch.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) 2>&1 \
+	  | tee $(SIGNOFF_LOG); echo $$? > $(SIGNOFF_LOG).status
+	@set -o pipefail; $(MAKE) --no-print-directory own-checks DB=$(FLOW_RESULTS)/6_final.odb \
+	  OWN_SPEF_DIR=$(SIGNOFF_OUT)/parasitics 2>&1 | tee $(OWN_LOG); echo $$? > $(OWN_LOG).status
+	@test "$$(cat $(SIGNOFF_LOG).status)" = 0 || { echo "signoff: the sign-off run failed, see $(SIGNOFF_LOG)"; exit 1; }
+	@test "$$(cat $(OWN_LOG).status)" = 0 || { echo "signoff: the own checks failed, see $(OWN_LOG)"; exit 1; }
