@@ -49,5 +49,6 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/repair_wires.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 include $(FLOW_DIR)/backend.mk

@@ -16,7 +16,7 @@ FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C
 SYNTH_INPUTS = design.json $(FLOW_RTL) $(sort $(wildcard constraints/*)) flow/config.mk
 FLOORPLAN_INPUTS = flow/outline.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/floorplan.tcl \
   flow/scan_replace.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/scan_stitch.tcl flow/supplies.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/repair_wires.tcl flow/supplies.tcl
 
 .PHONY: flow-synth flow-outline flow-floorplan flow-place flow-checks flow-early flow-picture flow-report \
   check-floorplan check-floorplan-fault flow-ci
@@ -91,5 +91,7 @@ flow-report: flow-place
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	  $(OPENROAD) flow/place_report.tcl > $(FLOW_REPORTS)/place_timing.rpt 2>&1
 	@grep -q '^== complete' $(FLOW_REPORTS)/place_timing.rpt || { echo "flow-report: report stops early"; exit 1; }
-	@sed -n '/^== summary/,/^== worst path/p' $(FLOW_REPORTS)/place_timing.rpt
+	@sed -n '/^== summary/,/^== electrical/p' $(FLOW_REPORTS)/place_timing.rpt
+	@echo "slew, capacitance and fanout violations: $$(sed -n '/^== electrical/,/^== failing/p' $(FLOW_REPORTS)/place_timing.rpt | grep -c VIOLATED)"
+	@sed -n '/^== failing endpoints/,/^== worst path/p' $(FLOW_REPORTS)/place_timing.rpt
 include flow/signoff.mk

@@ -63,6 +63,9 @@ foreach row [path_rows max 100000] {
 }
 puts "setup endpoints failing $violations"
 
+puts "== electrical"
+report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
+
 puts "== failing endpoints by unit"
 foreach key [dict keys $unit_pairs] {
   lassign [dict get $unit_pairs $key] slack levels

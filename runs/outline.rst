@@ -9,7 +9,9 @@ The first version took the cell area from the Yosys cell report. On the placed d
 
    FAIL utilization over the L at floorplan 47.3% (46 +- 1)
 
-The report counts one tie cell per module, but the floorplan step gives every tied pin a tie cell of its own (``RSZ-0042 Inserted 4905 tie sg13g2_tiehi instances``, 624 ``sg13g2_tielo``), most of them on the reset pins of registers without a reset. The RTL had also grown since the outline was written. ``flow/outline.tcl`` now reads the synthesized netlist, counts one tie cell per tied pin, drops the synthesis buffers and prices each flip-flop as its scan twin. Its estimate was within 0.1% of the cell area that the macro step reported after the swap (967,763 against 967,502 um2).
+The report counts one tie cell per module, but the floorplan step gives every tied pin a tie cell of its own (``RSZ-0042 Inserted 4905 tie sg13g2_tiehi instances``, 624 ``sg13g2_tielo``), most of them on the reset pins of registers without a reset. The RTL had also grown since the outline was written. ``flow/outline.tcl`` now reads the synthesized netlist, counts one tie cell per tied pin, drops the synthesis buffers and prices each flip-flop as its scan twin. On the netlist of 6,832 flip-flops its estimate was within 0.1% of the cell area that the macro step reported after the swap (967,763 against 967,502 um2).
+
+The figures below are those of the netlist with 7,550 flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -17,38 +19,50 @@ The report counts one tie cell per module, but the floorplan step gives every ti
    * - item
      - value
    * - cells at floorplan
-     - 957,424 um2 (6,832 scan flip-flops, 5,531 tie cells)
+     - 1,001,148 um2 (7,550 scan flip-flops, 6,115 tie cells)
    * - synthesis buffers left out
-     - 48,359 um2
+     - 48,424 um2
    * - SRAMs
      - 395,908 um2
    * - core area at 46%
-     - 2,942,027 um2
+     - 3,037,078 um2
    * - core box, snapped to two rows and two sites
-     - 2,516.16 um by 1,572.48 um (L 2,967,459 um2)
+     - 2,552.64 um by 1,595.16 um (L 3,053,902 um2)
    * - die, with 10.08 um and 11.34 um margins
-     - 2,536.32 um by 1,595.16 um, notch 1,258.08 um by 786.24 um
+     - 2,572.80 um by 1,617.84 um, notch 1,276.32 um by 797.58 um
    * - northwest quarter of the core
-     - 1,258.08 um by 786.24 um
+     - 1,276.32 um by 797.58 um
    * - SRAM bank spare height above the notch
-     - 118.52 um
+     - 129.86 um
    * - utilization over the L at floorplan, measured
-     - 45.6%
+     - 45.7%
 
 .. list-table::
    :header-rows: 1
 
    * - outline from
+     - netlist placed
      - utilization at floorplan
      - floorplan check
    * - cell report, first synthesis
+     - the same
      - 46.7%
      - passed
-   * - cell report, later RTL
+   * - cell report, first synthesis
+     - later RTL
      - 47.3%
      - failed
-   * - synthesized netlist
+   * - synthesized netlist, 6,832 flip-flops
+     - the same
      - 45.6%
+     - passed
+   * - synthesized netlist, 6,832 flip-flops
+     - 7,530 flip-flops
+     - 47.0%
+     - failed
+   * - synthesized netlist, 7,550 flip-flops
+     - the same
+     - 45.7%
      - passed
 
 These figures belong to the RTL of the run in which they were taken and move with it until the RTL freeze.

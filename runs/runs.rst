@@ -1,0 +1,99 @@
+Runs
+====
+
+Each row is one run of the flow on the netlist named in it, in order. Timing is at placement with estimated wires and ideal clocks: setup at the slow corner and hold at the fast corner, before hold repair. Overflow is that of a trial global route of the placed database. No run has been routed yet, so there is no DRC count. Cell area is the standard-cell area after placement, SRAMs left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 9 9 9 9 6 12
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - first synthesis, 6,746 flip-flops (:doc:`scan-swap-sdc`)
+     - floorplan, stopped at the macro step (STA-0562)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - same netlist, Metal5 straps (:doc:`grid-metal5`)
+     - floorplan, stopped at the grid (PDN-0179)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - same netlist, first placement
+     - detailed placement
+     - -7.37
+     - -7,179
+     - -0.48
+     - not run
+     -
+     - not recorded
+   * - 6,834 flip-flops, ``make flow-ci`` (:doc:`supply-pins`)
+     - detailed placement, flow checks failed (12,162 unconnected supply pins)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - same, supplies connected
+     - detailed placement, early sign-off failed (``sdc`` 17 of 21)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - later RTL, outline of the first synthesis (:doc:`outline`)
+     - detailed placement, floorplan check failed (47.3%)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 6,832 flip-flops, outline from the netlist (:doc:`placement`, earlier RTL)
+     - detailed placement
+     - -8.30
+     - -5,064
+     - -0.51
+     - 0
+     -
+     - not recorded
+   * - pipelined RTL, 7,530 flip-flops, stock repair (:doc:`long-wires`)
+     - detailed placement
+     - -1.29
+     - -132
+     - -0.49
+     - 0
+     -
+     - 1,042,121
+   * - same, long wires split
+     - detailed placement
+     - +0.23
+     - 0
+     - -0.45
+     - 0
+     -
+     - 1,053,370
+   * - 7,550 flip-flops, outline regenerated (:doc:`placement`)
+     - detailed placement, all flow checks and the floorplan check passed
+     - +0.22
+     - 0
+     - -0.49
+     - 0
+     -
+     - 1,054,486
+
+The placed layout of the last run is in ``placement.png``.
