@@ -15,7 +15,7 @@ Each row is one run of the flow on the netlist named in it, in order. Timing is 
      - overflow
      - DRC
      - cell area (um2)
-   * - first synthesis, 6,746 flip-flops (:doc:`scan-swap-sdc`)
+   * - first synthesis, 6,746 flip-flops (record Scan swap and the floorplan SDC)
      - floorplan, stopped at the macro step (STA-0562)
      -
      -
@@ -23,7 +23,7 @@ Each row is one run of the flow on the netlist named in it, in order. Timing is 
      -
      -
      -
-   * - same netlist, Metal5 straps (:doc:`grid-metal5`)
+   * - same netlist, Metal5 straps (record Metal5 straps and the rail vias)
      - floorplan, stopped at the grid (PDN-0179)
      -
      -
@@ -39,7 +39,7 @@ Each row is one run of the flow on the netlist named in it, in order. Timing is 
      - not run
      -
      - not recorded
-   * - 6,834 flip-flops, ``make flow-ci`` (:doc:`supply-pins`)
+   * - 6,834 flip-flops, ``make flow-ci`` (record Supply pins of repair buffers)
      - detailed placement, flow checks failed (12,162 unconnected supply pins)
      -
      -
@@ -55,7 +55,7 @@ Each row is one run of the flow on the netlist named in it, in order. Timing is 
      -
      -
      -
-   * - later RTL, outline of the first synthesis (:doc:`outline`)
+   * - later RTL, outline of the first synthesis (record Outline)
      - detailed placement, floorplan check failed (47.3%)
      -
      -
@@ -63,7 +63,7 @@ Each row is one run of the flow on the netlist named in it, in order. Timing is 
      -
      -
      -
-   * - 6,832 flip-flops, outline from the netlist (:doc:`placement`, earlier RTL)
+   * - 6,832 flip-flops, outline from the netlist (record Placement, section Earlier RTL)
      - detailed placement
      - -8.30
      - -5,064
@@ -71,7 +71,7 @@ Each row is one run of the flow on the netlist named in it, in order. Timing is 
      - 0
      -
      - not recorded
-   * - pipelined RTL, 7,530 flip-flops, stock repair (:doc:`long-wires`)
+   * - pipelined RTL, 7,530 flip-flops, stock repair (record Long wires after placement)
      - detailed placement
      - -1.29
      - -132
@@ -87,7 +87,7 @@ Each row is one run of the flow on the netlist named in it, in order. Timing is 
      - 0
      -
      - 1,053,370
-   * - 7,550 flip-flops, outline regenerated (:doc:`placement`)
+   * - 7,550 flip-flops, outline regenerated (record Placement)
      - detailed placement, all flow checks and the floorplan check passed
      - +0.22
      - 0
