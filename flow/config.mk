@@ -46,7 +46,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_wires.tcl

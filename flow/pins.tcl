@@ -68,7 +68,7 @@ set central [concat [bits rp_wdata 32] [bits rp_addr 6] rp_write rp_req \
 set central_start [expr {$east / 2 - [llength $central] * $pitch_x / 2}]
 place_row $central north $north $central_start 1
 
-# Chains 0 to 6 run north and back south in columns from west to east, so each pair of chain
+# Chains 0 to 6 run south and back north in columns from west to east, so each pair of chain
 # pins sits above its column. A pair that would fall on the central group moves beside it.
 set central_end [expr {$central_start + [llength $central] * $pitch_x}]
 for {set chain 0} {$chain < 7} {incr chain} {

@@ -1,7 +1,7 @@
 Placement
 =========
 
-The block was placed with ``make flow-checks flow-report check-floorplan check-floorplan-fault flow-picture`` on a netlist of 56,564 cells after synthesis (7,550 flip-flops), with the outline regenerated for it. Timing is that of the placed database with estimated wires, ideal clocks, scan flip-flops and clock gates, at the slow corner for setup and the fast corner for hold, with the functional SDC (5% derates, 0.25 ns setup uncertainty on ``core_clk``).
+The block was placed, with wirelength-driven global placement, by ``make flow-checks flow-report check-floorplan check-floorplan-fault flow-picture`` on a netlist of 56,564 cells after synthesis (7,550 flip-flops), with the outline regenerated for it. Timing is that of the placed database with estimated wires, ideal clocks, scan flip-flops and clock gates, at the slow corner for setup and the fast corner for hold, with the functional SDC (5% derates, 0.25 ns setup uncertainty on ``core_clk``).
 
 .. image:: placement.png
 

@@ -95,5 +95,13 @@ Each row is one run of the flow on the netlist named in it, in order. Timing is 
      - 0
      -
      - 1,054,486
+   * - same, timing-driven global placement (record Timing-driven global placement)
+     - detailed placement, all flow checks and the floorplan check passed
+     - +0.92
+     - 0
+     - -0.37
+     - 0
+     -
+     - 1,046,671
 
 The placed layout of the last run is in ``placement.png``.
