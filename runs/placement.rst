@@ -5,7 +5,7 @@ The block was placed, with wirelength-driven global placement, by ``make flow-ch
 
 .. image:: placement.png
 
-Colours: ``stream_in`` red, ``syndrome_unit`` orange, ``bm_solver`` green, ``chien_search`` blue, ``error_list`` purple, ``stream_out`` cyan, ``sector_buffers`` light green, ``reg_port`` magenta, SRAMs grey, pins black.
+The picture shows the timing-driven placement that followed (record Timing-driven global placement), which keeps the same arrangement. Colours: ``stream_in`` red, ``syndrome_unit`` orange, ``bm_solver`` green, ``chien_search`` blue, ``error_list`` purple, ``stream_out`` cyan, ``sector_buffers`` light green, ``reg_port`` magenta, SRAMs grey, pins black.
 
 The units fall where the plan puts them. The syndrome unit lies north of the inner corner and against the bank mouths, the solver in the centre of the east half, the search south of it, the error list and ``stream_out`` along the east edge and ``reg_port`` under the north pins. Each channel holds its SRAM read registers. ``stream_in`` sits at the bank mouths rather than at the flash pins, since its write bus outweighs the 19 pin nets. The west half of the space under the bank, 130 um above the notch, stays empty.
 
