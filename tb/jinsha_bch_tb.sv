@@ -39,7 +39,7 @@ module jinsha_bch_tb;
   localparam int FRAME_ERR = 5;
   localparam int SLOTS = 6;
 
-  // CTRL values are {COUNT_EN, CORRECT_EN}; a mask has bit v set when value v is possible
+  // a CTRL value is {COUNT_EN, CORRECT_EN}, and bit v of a mask is set when value v is possible
   localparam logic [3:0] MASK_CORRECT = 4'b1010;
   localparam logic [3:0] MASK_COUNT = 4'b1100;
 
@@ -134,7 +134,7 @@ module jinsha_bch_tb;
   string test_name = "workload";
   int seed = 1;
 
-  // errors are grouped by their text without numbers; the first few of each kind are printed
+  // errors are grouped by their text without numbers, and the first few of each kind printed
   int error_kinds[string];
 
   function automatic string error_kind(string message);
@@ -278,6 +278,7 @@ module jinsha_bch_tb;
     int verdict_first;
     int sector_count;
     int word_first;
+    int counter_first;
     int frame_errors;
     int fragments;
   } case_t;
@@ -352,6 +353,7 @@ module jinsha_bch_tb;
     int expect_counters[5];
     logic [38:0] last_word;
     logic [38:0] corrected;
+    library_t found[$];
 
     foreach (case_names[i])
       if (case_names[i] == name) return i;
@@ -396,6 +398,7 @@ module jinsha_bch_tb;
       if (totals >= 0) fail($sformatf("%s.counters.hex holds %0d entries, not 5", base, totals));
       return -1;
     end
+    c.counter_first = counter_store.size();
     for (int i = 1; i <= 5; i++) counter_store.push_back(int'(file32[i]));
 
     // output sectors
@@ -441,15 +444,15 @@ module jinsha_bch_tb;
               return -1;
             end
           end else begin
-            sector_pool.push_back('{case_index: cases.size(), sector_index: sector,
+            found.push_back('{case_index: cases.size(), sector_index: sector,
                                 beat_first: c.beat_first + i + 1 - FRAME_BEATS,
                                 word_first: c.word_first + sector * SECTOR_WORDS,
                                 dirty: verdict_store[c.verdict_first + sector],
                                 flips: 1'b0, uncorrectable: last_word[38],
                                 error_count: int'(last_word[37:33])});
             for (int w = 0; w < SECTOR_WORDS; w++)
-              if (word_store[sector_pool[sector_pool.size() - 1].word_first + w] != raw_store[sector_pool[sector_pool.size() - 1].word_first + w])
-                sector_pool[sector_pool.size() - 1].flips = 1'b1;
+              if (word_store[found[found.size() - 1].word_first + w] != raw_store[found[found.size() - 1].word_first + w])
+                found[found.size() - 1].flips = 1'b1;
           end
           expect_counters[SECTORS]++;
           expect_counters[DIRTY] += verdict_store[c.verdict_first + sector];
@@ -468,12 +471,13 @@ module jinsha_bch_tb;
     end
     expect_counters[FRAME_ERRORS] = c.frame_errors + c.fragments;
     for (int k = 0; k < 5; k++)
-      if (counter_store[cases.size() * 5 + k] != expect_counters[k]) begin
+      if (counter_store[c.counter_first + k] != expect_counters[k]) begin
         fail($sformatf("%s.counters.hex gives %s = %0d where its sectors give %0d",
-                       base, slot_name(k), counter_store[cases.size() * 5 + k], expect_counters[k]));
+                       base, slot_name(k), counter_store[c.counter_first + k], expect_counters[k]));
         return -1;
       end
 
+    foreach (found[i]) sector_pool.push_back(found[i]);
     cases.push_back(c);
     case_names.push_back(name);
     return cases.size() - 1;
@@ -491,10 +495,10 @@ module jinsha_bch_tb;
   endfunction
 
   function automatic int case_counter(int index, int slot);
-    return counter_store[index * 5 + slot];
+    return counter_store[cases[index].counter_first + slot];
   endfunction
 
-  // sector_pool selections
+  // sector pools
   int library_clean[$];
   int library_flips[$];
   int library_spread[$];
@@ -1167,47 +1171,71 @@ module jinsha_bch_tb;
     end
   endfunction
 
-  // Drives at the falling edge of reg_clk, or at once when immediate is set. With
+  // One process drives the port, so that the many callers of reg_access stay small.
+  // It drives at the falling edge of reg_clk, or at once when immediate is set. With
   // keep_request the request stays up after the acknowledge so that the next call
   // starts a back-to-back access.
+  bit host_pending = 1'b0;
+  bit host_write = 1'b0;
+  logic [5:0] host_addr = '0;
+  logic [31:0] host_wdata = '0;
+  bit host_keep = 1'b0;
+  bit host_immediate = 1'b0;
+  bit host_completed = 1'b0;
+
+  initial begin : register_host
+    forever begin
+      wait (host_pending);
+      if (!host_immediate) @(negedge reg_clk);
+      rp_req = 1'b1;
+      rp_write = host_write;
+      rp_addr = host_addr;
+      rp_wdata = host_write ? host_wdata : test_random();
+      access_active = 1'b1;
+      access_acked = 1'b0;
+      access_dropped = 1'b0;
+      access_timed_out = 1'b0;
+      access_write = host_write;
+      access_addr = host_addr;
+      access_wdata = host_wdata;
+      access_low = core_edges + 1;
+      access_strobes = 0;
+      access_request_time = $realtime;
+      access_first_edge = reg_edges + 1;
+      access_immediate = host_immediate;
+      access_saw_core_reset = !core_rst_n;
+      access_before_core_reset = core_rst_n;
+      access_requested();
+
+      wait (access_acked || access_dropped || access_timed_out);
+      host_completed = access_acked;
+      if (access_acked) access_completed();
+      access_active = 1'b0;
+
+      if (!host_keep || !host_completed) begin
+        if (!access_dropped) @(negedge reg_clk);
+        if (!access_dropped) rp_req = 1'b0;
+        rp_write = test_random()[0];
+        rp_addr = test_random()[5:0];
+        rp_wdata = test_random();
+      end
+      host_pending = 1'b0;
+    end
+  end
+
   task automatic reg_access(input bit write, input logic [5:0] addr, input logic [31:0] wdata,
                             input bit keep_request, input bit immediate,
                             output logic [31:0] rdata, output bit completed);
     port_busy = 1'b1;
-    if (!immediate) @(negedge reg_clk);
-    rp_req = 1'b1;
-    rp_write = write;
-    rp_addr = addr;
-    rp_wdata = write ? wdata : test_random();
-    access_active = 1'b1;
-    access_acked = 1'b0;
-    access_dropped = 1'b0;
-    access_timed_out = 1'b0;
-    access_write = write;
-    access_addr = addr;
-    access_wdata = wdata;
-    access_low = core_edges + 1;
-    access_strobes = 0;
-    access_request_time = $realtime;
-    access_first_edge = reg_edges + 1;
-    access_immediate = immediate;
-    access_saw_core_reset = !core_rst_n;
-    access_before_core_reset = core_rst_n;
-    access_requested();
-
-    wait (access_acked || access_dropped || access_timed_out);
-    completed = access_acked;
+    host_write = write;
+    host_addr = addr;
+    host_wdata = wdata;
+    host_keep = keep_request;
+    host_immediate = immediate;
+    host_pending = 1'b1;
+    wait (!host_pending);
+    completed = host_completed;
     rdata = access_rdata;
-    if (access_acked) access_completed();
-    access_active = 1'b0;
-
-    if (!keep_request || !completed) begin
-      if (!access_dropped) @(negedge reg_clk);
-      if (!access_dropped) rp_req = 1'b0;
-      rp_write = test_random()[0];
-      rp_addr = test_random()[5:0];
-      rp_wdata = test_random();
-    end
     port_busy = 1'b0;
   endtask
 
@@ -1862,7 +1890,7 @@ module jinsha_bch_tb;
     drain("after a register reset in mid-traffic");
     model_read_all();
 
-    // every cycle of a CTRL write: a sector started under 2 stays as stored, the next is corrected
+    // every cycle of a CTRL write, with a sector under 2 in flight and a corrected one after
     access_span(1'b1, ADDR_CTRL, 32'h2, span);
     note($sformatf("CTRL write takes %0d core cycles", span));
     for (int d = 0; d <= span + 2; d++) begin
@@ -1986,6 +2014,91 @@ module jinsha_bch_tb;
     model_read_all();
   endtask
 
+  // Each test starts from its own process, since Verilator builds one C++ function per
+  // process and the compiler takes far longer over a single function holding all tests.
+  bit test_started = 1'b0;
+  bit test_finished = 1'b0;
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "cases") begin
+      test_cases();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "framing") begin
+      test_framing();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "stall") begin
+      test_stall();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "registers") begin
+      test_registers();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "enables") begin
+      test_enables();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reg_reset") begin
+      test_reg_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_min") begin
+      test_reset_min();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random") begin
+      test_random_mix();
+      test_finished = 1'b1;
+    end
+  end
+
   task automatic finish_bench();
     int total;
     if (finishing) return;
@@ -2052,19 +2165,13 @@ module jinsha_bch_tb;
     for (int slot = 0; slot < SLOTS; slot++) add_clear(slot, 0, 0, 1'b1);
     core_cycles(4);
 
-    case (test_name)
-      "workload": test_workload();
-      "cases": test_cases();
-      "framing": test_framing();
-      "stall": test_stall();
-      "registers": test_registers();
-      "enables": test_enables();
-      "core_reset": test_core_reset();
-      "reg_reset": test_reg_reset();
-      "reset_min": test_reset_min();
-      "random": test_random_mix();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "cases", "framing", "stall", "registers", "enables",
+                            "core_reset", "reg_reset", "reset_min", "random"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_bench();
+    end
+    test_started = 1'b1;
+    wait (test_finished);
 
     core_cycles(50);
     finish_bench();
