@@ -17,3 +17,35 @@ sdc = ["constraints/jinsha_bch_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/jinsha_bch_shift.sdc"]
+
+# scan ports run at the shift clock; the functional ports keep their budgets in the shift mode too
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fs_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "hs_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rp_*"
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+driver = "sg13g2_buf_4"
+load_ff = 10
