@@ -34,7 +34,7 @@
     "files": ["tb/port_rules.sv", "tb/jinsha_bch_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "defines": ["FUNCTIONAL"],
     "plusargs": [

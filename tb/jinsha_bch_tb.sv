@@ -47,6 +47,7 @@ module jinsha_bch_tb;
   localparam realtime STROBE_LEAD = 0.2;
   localparam realtime EDGE_GUARD = 0.05;
   localparam int RESET_WINDOW = 25;
+  // fs_tready is a register fed by the buffer release, so it may rise this many edges after a last word
   localparam int READY_LAG = 4;
   localparam int ACCESS_TIMEOUT = 400;
   localparam int STORE_DEPTH = 65536;
