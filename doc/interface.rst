@@ -358,7 +358,7 @@ The instance names are those inside ``reg_port``. A payload word is loaded at th
 Latency
 ~~~~~~~
 
-Latency is counted in ``reg_clk`` cycles, from the edge that first samples ``rp_req`` at 1 to the edge at which the host samples ``rp_ack`` at 1. The figures hold at the functional periods (``core_clk`` 7.6 ns, ``reg_clk`` 25 ns) and at any phase between the clocks.
+Latency is counted in ``reg_clk`` cycles, from the edge that first samples ``rp_req`` at 1 to the edge at which the host samples ``rp_ack`` at 1. A request in the first cycle after ``reg_rst_n`` rises is first sampled while the register side is still held by its reset synchronizer, which releases it two edges later. The figures hold at the functional periods (``core_clk`` 7.6 ns, ``reg_clk`` 25 ns) and at any phase between the clocks.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +369,7 @@ Latency is counted in ``reg_clk`` cycles, from the edge that first samples ``rp_
    * - read of CTRL, ID or a reserved number, write to ID or a reserved number
      - 1
    * - the same, requested in the first cycle after ``reg_rst_n`` is released
-     - 2
+     - 3
    * - CTRL write, or read or write of STATUS or a counter, with the handshake idle
      - 7
    * - the same, directly after another such access

@@ -15,7 +15,7 @@ module jinsha_bch_tb;
 
   // register latencies in reg_clk cycles, and the time the CTRL copy may lag a reset
   localparam int LOCAL_LATENCY = 1;
-  localparam int LOCAL_AFTER_RESET = 2;
+  localparam int LOCAL_AFTER_RESET = 3;
   localparam int CROSSING_LATENCY = 7;
   localparam int CROSSING_BUSY = 10;
   localparam int CROSSING_AFTER_REG_RESET = 19;
