@@ -38,7 +38,7 @@ step model-selftest python3 model/selftest.py --cases tests/cases
 step model-fault make --no-print-directory model-fault
 
 # bench, coverage and mutants on the RTL
-step signoff-function signoff_verdict build/ci_function --only lock,design,bench,mutants
+step signoff-function signoff_verdict build/ci_function --only lock,design,bench,coverage,mutants
 
 # flow through placement with its checks, the early sign-off and the floorplan check
 step flow make --no-print-directory flow-ci NUM_CORES="$jobs"
