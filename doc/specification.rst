@@ -186,7 +186,7 @@ The odd syndromes S1, S3, ..., S47 are computed from the head of the queue, each
 Remainder queue
 ~~~~~~~~~~~~~~~
 
-The queue (``remainder_queue``) holds the remainders of sectors that have been received but not yet taken by the solver. It has five entries, each of 336 remainder bits, the sector tag and the clean bit. The entries have no reset and each is clocked through its own clock gate only when it is written. A frame reserves an entry at its first beat. The reservation ends when the solver takes the entry, or when the frame closes as a fragment. A write into a full queue is therefore impossible, and the RTL asserts this.
+The queue (``remainder_queue``) holds the remainders of sectors that have been received but not yet taken by the solver. It has five entries, each of 336 remainder bits, the sector tag and the clean bit. The entries have no reset and each is clocked through its own clock gate only when it is written or moved. Entry 0 is the head, so the syndrome maps start at flip-flops. When the solver takes the head, the entries move down one place at the next edge, and the head reads as empty in that cycle. The clean bit is taken from the registered zero flags one edge after the remainders are written, and an entry is not shown at the head before it has its clean bit. A frame reserves an entry at its first beat. The reservation ends when the solver takes the entry, or when the frame closes as a fragment. A write into a full queue is therefore impossible, and the RTL asserts this.
 
 The depth follows from the case in which the search limits the rate, with P = 8, the host always ready and every sector dirty. Each sector then takes 533 cycles to receive and 1,027 to search. The output sends sector n-1 in 256 cycles once its search has ended, so its buffer is freed about 260 cycles into the search of sector n, and the input refills that buffer at once. At that moment the eight buffers hold these sectors:
 

@@ -5,9 +5,10 @@ module remainder_queue
   input  logic                rst_n,
   input  logic                scan_en,
 
-  input  logic                write,
+  input  logic                write_next,
   input  logic [T-1:0][M-1:0] write_remainders,
   input  sector_tag_t         write_tag,
+  input  logic                complete,
   input  logic                write_clean,
 
   output logic                head_valid,
@@ -17,56 +18,87 @@ module remainder_queue
   input  logic                pop
 );
 
-  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+  localparam int LOAD_COPIES = 4;
+  localparam int UNITS_PER_COPY = T / LOAD_COPIES;
 
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [QUEUE_DEPTH-1:0]  read_select;
-  logic [COUNT_BITS-1:0]   count;
-  logic                    full;
+  logic                  write;
+  logic [COUNT_BITS-1:0] count;
+  logic                  shift;
+  logic                  filling;
+  logic [COUNT_BITS-1:0] free_slot;
+  logic [COUNT_BITS-1:0] newest;
+  logic [COUNT_BITS-1:0] kept_slot;
 
-  logic [T-1:0][M-1:0]     entry_remainders [QUEUE_DEPTH];
-  sector_tag_t             entry_tag [QUEUE_DEPTH];
-  logic                    entry_clean [QUEUE_DEPTH];
+  logic [T-1:0][M-1:0]   entry_remainders [QUEUE_DEPTH + 1];
+  sector_tag_t           entry_tag [QUEUE_DEPTH + 1];
+  logic                  entry_clean [QUEUE_DEPTH + 1];
 
-  assign full = count == COUNT_BITS'(QUEUE_DEPTH);
-  assign head_valid = count != '0;
+  // Entry 0 is the head, so the syndrome maps start at a register. A pop moves the entries down at
+  // the next edge, so that the solver's take does not drive the select lines of all 1,765 bits, and
+  // the head reads as empty in that cycle. The clean bit comes from the registered zero flags one edge
+  // after the remainders, and an entry is not shown at the head before it has its clean bit.
+  assign head_valid = count != '0 && !shift && !(filling && count == COUNT_BITS'(1));
+  assign free_slot = count - COUNT_BITS'(shift);
+  assign newest = free_slot - COUNT_BITS'(1);
+  assign kept_slot = free_slot + COUNT_BITS'(write);
 
-  // pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_select <= QUEUE_DEPTH'(1);
+      write <= 1'b0;
       count <= '0;
+      shift <= 1'b0;
+      filling <= 1'b0;
     end else begin
-      if (write) begin
-        write_pointer <= (write_pointer == POINTER_BITS'(QUEUE_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      end
-      if (pop) begin
-        read_select <= {read_select[QUEUE_DEPTH-2:0], read_select[QUEUE_DEPTH-1]};
-      end
-      count <= count + COUNT_BITS'(write) - COUNT_BITS'(pop);
+      write <= write_next;
+      count <= free_slot + COUNT_BITS'(write);
+      shift <= pop;
+      filling <= write;
     end
   end
 
-  // entries, each clocked only when written
+  // Entries, each clocked only when written or moved. The write selects of an entry are decoded a
+  // cycle ahead from write_next and held in copies, each driving the bits of six remainders. The pop
+  // comes late from the solver, so it only chooses between two decodes.
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
-    logic                gated_clock;
-    logic [T-1:0][M-1:0] remainders;
-    sector_tag_t         tag;
-    logic                clean;
+    logic                   gated_clock;
+    logic [LOAD_COPIES-1:0] load;
+    logic [T-1:0][M-1:0]    remainders;
+    sector_tag_t            tag;
+    logic                   clean;
+
+    for (genvar c = 0; c < LOAD_COPIES; c++) begin : g_load
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          load[c] <= 1'b0;
+        end else begin
+          load[c] <= write_next && (pop ? kept_slot == COUNT_BITS'(e + 1) : kept_slot == COUNT_BITS'(e));
+        end
+      end
+    end
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(write && write_pointer == POINTER_BITS'(e)),
+      .enable(load[0] | shift),
       .test_enable(scan_en),
       .gated_clk(gated_clock)
     );
 
     always_ff @(posedge gated_clock) begin
-      remainders <= write_remainders;
-      tag <= write_tag;
-      clean <= write_clean;
+      for (int u = 0; u < T; u++) begin
+        remainders[u] <= load[u / UNITS_PER_COPY] ? write_remainders[u] : entry_remainders[e + 1][u];
+      end
+      tag <= load[LOAD_COPIES - 1] ? write_tag : entry_tag[e + 1];
+    end
+
+    // the newest entry may move down in the edge that completes it
+    always_ff @(posedge clk) begin
+      if (complete && newest == COUNT_BITS'(e)) begin
+        clean <= write_clean;
+      end else if (shift) begin
+        clean <= entry_clean[e + 1];
+      end
     end
 
     assign entry_remainders[e] = remainders;
@@ -74,24 +106,19 @@ module remainder_queue
     assign entry_clean[e] = clean;
   end
 
-  // head, selected by a one-hot pointer because every select line drives 353 bits
-  always_comb begin
-    head_remainders = '0;
-    head_tag = '0;
-    head_clean = 1'b0;
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (read_select[e]) begin
-        head_remainders = head_remainders | entry_remainders[e];
-        head_tag = head_tag | entry_tag[e];
-        head_clean = head_clean | entry_clean[e];
-      end
-    end
-  end
+  // nothing lies above the last entry, so it takes the write data either way
+  assign entry_remainders[QUEUE_DEPTH] = write_remainders;
+  assign entry_tag[QUEUE_DEPTH] = write_tag;
+  assign entry_clean[QUEUE_DEPTH] = 1'b0;
+
+  assign head_remainders = entry_remainders[0];
+  assign head_tag = entry_tag[0];
+  assign head_clean = entry_clean[0];
 
   // stream_in reserves an entry at the first beat of every frame, so a write can never find the queue full
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(write && full));
+      assert (!(write && free_slot == COUNT_BITS'(QUEUE_DEPTH)));
       assert (!(pop && !head_valid));
     end
   end

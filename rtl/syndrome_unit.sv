@@ -145,15 +145,16 @@ module syndrome_unit
   assign verdict_event = fs_verdict_valid;
   assign verdict_dirty = fs_verdict_dirty;
 
-  // remainder queue, written at the same edge as the zero flags
+  // remainder queue, written at the same edge as the zero flags and given the clean bit at the next
   remainder_queue u_queue (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .write(copy_commit),
+    .write_next(beat_close & ~close_discard),
     .write_remainders(remainder_next),
     .write_tag(copy_tag),
-    .write_clean(&zero_next & ~copy_tag.frame_err),
+    .complete(flag_valid),
+    .write_clean(~dirty),
     .head_valid(syn_valid),
     .head_remainders(head_remainders),
     .head_tag(syn_tag),
