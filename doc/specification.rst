@@ -91,7 +91,7 @@ The NAND part moves one byte per transfer, and a sector is 1,066 bytes (1,024 of
 Latency
 ~~~~~~~
 
-The verdict is launched 3 edges after the edge that accepts the closing beat, against a limit of 5 (see Timing budgets). In an empty pipeline the first word of a sector with errors leaves after the verdict stages, the solver, the search and about 10 cycles of list and read pipeline, about 3 + 163 + 1,027 + 10 = 1,200 cycles after the closing beat at P = 8. This figure is counted from the RTL and has not been measured. Only the order of sectors, not this latency, is part of the interface.
+The verdict is launched 3 edges after the edge that accepts the closing beat, against a limit of 5 (see Timing budgets). In an empty pipeline the first word of a sector with errors leaves after the verdict stages, the solver, the search and about 10 cycles of list and read pipeline, about 3 + 188 + 1,027 + 10 = 1,228 cycles after the closing beat at P = 8. This figure is counted from the RTL and has not been measured. Only the order of sectors, not this latency, is part of the interface.
 
 Units
 -----
@@ -211,7 +211,7 @@ Between frames ``fs_tready`` is 1 only when a buffer is free and fewer than five
 Solver
 ~~~~~~
 
-``bm_solver`` runs a folded, inversion-free Berlekamp-Massey algorithm over the 48 syndromes, forming the even syndromes by squaring. A binary code needs 24 iterations, and the fold keeps the solver to about a dozen GF(2^14) multipliers (about 400 cells each) within 200 cycles per sector. The RTL uses 12 multipliers and 7 cycles an iteration, 163 cycles per sector. Its working registers are separate from the holding register that passes the locator to the search, so the solver takes the next sector while the holding register waits. A clean sector or one with a framing error goes straight to the holding register as a token. The locator coefficients lambda_0 to lambda_24 may carry any nonzero scale. L is the register length that the algorithm gives for the locator, and an L above 24 makes the sector uncorrectable.
+``bm_solver`` runs a folded, inversion-free Berlekamp-Massey algorithm over the 48 syndromes, forming the even syndromes by squaring. A binary code needs 24 iterations, and the fold keeps the solver to about a dozen GF(2^14) multipliers (about 400 cells each) within 200 cycles per sector. The RTL uses 12 multipliers and 8 cycles an iteration. Five cycles form the discrepancy and scale lambda by gamma, one decides the update, and two add the correction. Every multiplier reads its own operand registers, which are loaded one cycle ahead, so no selection lies between a register and a multiplier. The window and the syndrome store are loaded straight from the syndrome maps when the solver takes a sector. A sector occupies the solver for 188 cycles: the cycle of the take, an init cycle, a cycle that loads the first operands, 23 iterations of 8 cycles, and a final cycle that loads the holding register. Its working registers are separate from the holding register that passes the locator to the search, so the solver takes the next sector while the holding register waits. A clean sector or one with a framing error goes straight to the holding register as a token. The locator coefficients lambda_0 to lambda_24 may carry any nonzero scale. L is the register length that the algorithm gives for the locator, and an L above 24 makes the sector uncorrectable.
 
 Search
 ~~~~~~

@@ -19,21 +19,28 @@ module bm_solver
   input  logic                loc_ready
 );
 
-  // An iteration takes 7 steps. Steps 0 to 4 take lambda in rows of six for the discrepancy and scale
-  // it by gamma in place. Step 5 adds delta times the correction into lambda_13..24 and step 6 into
-  // lambda_2..12, with gamma delta on its spare multiplier. The split fills both steps only at t = 24.
+  // An iteration takes 8 steps. Steps 0 to 4 take lambda in rows of six for the discrepancy and scale
+  // it by gamma in place. Step 5 decides the update while delta settles into the operand registers.
+  // Step 6 adds delta times the correction into lambda_2..12, with gamma delta on its spare
+  // multiplier, and step 7 into lambda_13..24. Every multiplier reads its own operand registers,
+  // which are loaded one step ahead.
   localparam int LANES = 6;
   localparam int ROWS = T / LANES + 1;
   localparam int MULTIPLIERS = 2 * LANES;
-  localparam int STEP_HIGH = ROWS;
+  localparam int STEP_DECIDE = ROWS;
   localparam int STEP_LOW = ROWS + 1;
-  localparam int STEPS = ROWS + 2;
+  localparam int STEP_HIGH = ROWS + 2;
+  localparam int STEPS = ROWS + 3;
   localparam int HIGH_BASE = T + 1 - MULTIPLIERS;
 
   // S5..S25 wait in the unused top of the window, S27..S47 in the store
   localparam int RING_ITERATIONS = (T - 2) / 2;
   localparam int STORE_BASE = RING_ITERATIONS + 2;
   localparam int STORE_DEPTH = T - STORE_BASE;
+
+  // copies of the correction selects, each for a group of coefficients
+  localparam int CORRECTION_GROUPS = 4;
+  localparam int CORRECTION_GROUP_SIZE = (T - 1 + CORRECTION_GROUPS - 1) / CORRECTION_GROUPS;
 
   // row i marks the bits k for which alpha^(2k) has bit i set
   function automatic logic [M*M-1:0] square_rows();
@@ -50,124 +57,191 @@ module bm_solver
 
   localparam logic [M*M-1:0] SQUARE = square_rows();
 
-  typedef enum logic [1:0] {
-    IDLE,
-    RUN,
-    DONE
-  } state_t;
+  // control state, one-hot
+  logic                idle;
+  logic                init;
+  logic                prime;
+  logic [STEPS-1:0]    step;
+  logic                done;
+  logic                idle_next;
+  logic                init_next;
+  logic                prime_next;
+  logic [STEPS-1:0]    step_next;
+  logic                done_next;
 
-  state_t        state;
-  logic [STEPS-1:0] step;
-  logic [4:0]    iteration;
-  logic [M-1:0]  gamma;
-  logic [M-1:0]  delta;
-  logic [5:0]    length;
-  sector_tag_t   work_tag;
+  logic [4:0]          iteration;
+  logic                last_iteration;
+  logic                ring;
+  logic [M-1:0]        gamma;
+  logic [M-1:0]        delta;
+  logic [5:0]          length;
+  logic                decision;
+  logic                update;
+  logic                first_nonzero;
+  sector_tag_t         work_tag;
 
-  logic [M-1:0]  lambda [T+1];
-  logic [M-1:0]  correction [2:T];
-  logic [M-1:0]  window [T+1];
-  logic [M-1:0]  store [STORE_DEPTH];
+  logic [M-1:0]        lambda [T+1];
+  logic [M-1:0]        correction [2:T];
+  logic [T:0][M-1:0]   window;
+  logic [STORE_DEPTH-1:0][M-1:0] store;
+  logic [M-1:0]        square_source;
+  logic [M-1:0]        square_out;
 
-  logic          hold_free;
-  logic          skip_sector;
-  logic          start;
-  logic          pass;
-  logic          finish;
-  logic          hold_load;
-  logic          row_phase;
-  logic          high_step;
-  logic          low_step;
-  logic          update;
-  logic          first_nonzero;
+  logic                hold_free;
+  logic                skip_sector;
+  logic                take;
+  logic                start;
+  logic                pass;
+  logic                finish;
+  logic                hold_load;
 
-  logic [LANES-1:0][M-1:0]       lambda_row;
-  logic [LANES-1:0][M-1:0]       window_row;
+  logic [MULTIPLIERS-1:0][M-1:0] operand_a;
+  logic [MULTIPLIERS-1:0][M-1:0] operand_b;
   logic [MULTIPLIERS-1:0][M-1:0] product;
   logic [M-1:0]                  partial;
-  logic [M-1:0]                  square_in;
-  logic [M-1:0]                  square_out;
+
+  // Select copies. Each drives one group of operand, coefficient or window registers, so that no
+  // flip-flop drives hundreds of select pins. Each copy sits in its own process marked keep, as
+  // synthesis would merge them otherwise.
+  logic [LANES-1:0][ROWS-1:0]   load_row;
+  logic [LANES-1:0]             load_low;
+  logic [LANES-1:0]             load_high;
+  logic [ROWS-1:0]              scale_row;
+  logic [ROWS-1:0]              correct_low;
+  logic [ROWS-1:0]              correct_high;
+  logic [CORRECTION_GROUPS-1:0] capture;
+  logic [CORRECTION_GROUPS-1:0] shift;
+  logic [ROWS+1:0]              loading;
 
   logic          window_clock;
+  logic          even_clock;
   logic          store_clock;
+  logic          square_clock;
   logic          hold_clock;
 
-  // control
+  // handshakes
   assign hold_free = ~loc_valid | loc_ready;
   assign skip_sector = syn_clean | syn_tag.frame_err;
-  assign syn_ready = (state == IDLE) & (hold_free | ~skip_sector);
-  assign start = syn_valid & syn_ready & ~skip_sector;
-  assign pass = syn_valid & syn_ready & skip_sector;
-  assign finish = (state == DONE) & hold_free;
+  assign syn_ready = idle & (hold_free | ~skip_sector);
+  assign take = syn_valid & syn_ready;
+  assign start = take & ~skip_sector;
+  assign pass = take & skip_sector;
+  assign finish = done & hold_free;
   assign hold_load = pass | finish;
 
-  // one-hot step, zero outside a run
-  assign row_phase = |step[ROWS-1:0];
-  assign high_step = step[STEP_HIGH];
-  assign low_step = step[STEP_LOW];
+  // control
+  assign last_iteration = iteration == 5'(T - 1);
 
-  assign update = (delta != '0) & (length <= 6'(iteration));
-  assign first_nonzero = syn_odd[0] != '0;
+  always_comb begin
+    idle_next = (idle & ~start) | finish;
+    init_next = start;
+    prime_next = init;
+    step_next = {step[STEPS-2:0], prime | (step[STEP_HIGH] & ~last_iteration)};
+    done_next = (step[STEP_HIGH] & last_iteration) | (done & ~hold_free);
+  end
 
+  // kept apart from the select copies, which share its next state
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
+      idle <= 1'b1;
+      init <= 1'b0;
+      prime <= 1'b0;
       step <= '0;
-      iteration <= '0;
+      done <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (start) begin
-            state <= RUN;
-            step <= STEPS'(1);
-            iteration <= 5'd1;
-          end
-        end
-        RUN: begin
-          step <= {step[STEPS-2:0], step[STEPS-1]};
-          if (low_step) begin
-            iteration <= iteration + 5'd1;
-            if (iteration == 5'(T - 1)) begin
-              state <= DONE;
-              step <= '0;
-            end
-          end
-        end
-        default: begin
-          if (finish) begin
-            state <= IDLE;
-          end
-        end
-      endcase
+      idle <= idle_next;
+      init <= init_next;
+      prime <= prime_next;
+      step <= step_next;
+      done <= done_next;
     end
   end
 
-  // operands of the current row
-  always_comb begin
-    for (int j = 0; j < LANES; j++) begin
-      lambda_row[j] = '0;
-      window_row[j] = '0;
-      for (int r = 0; r < ROWS; r++) begin
-        if (r * LANES + j <= T && step[r]) begin
-          lambda_row[j] = lambda_row[j] | lambda[r * LANES + j];
-          window_row[j] = window_row[j] | window[r * LANES + j];
-        end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      iteration <= '0;
+    end else if (init) begin
+      iteration <= 5'd1;
+    end else if (step[STEP_HIGH]) begin
+      iteration <= iteration + 5'd1;
+    end
+  end
+
+  // select copies
+  for (genvar j = 0; j < LANES; j++) begin : g_lane_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        load_row[j] <= '0;
+        load_low[j] <= 1'b0;
+        load_high[j] <= 1'b0;
+      end else begin
+        load_row[j] <= {step_next[ROWS-2:0], step_next[STEP_HIGH] | prime_next};
+        load_low[j] <= step_next[STEP_DECIDE];
+        load_high[j] <= step_next[STEP_LOW];
       end
     end
   end
 
-  // multipliers
-  for (genvar p = 0; p < MULTIPLIERS; p++) begin : g_multiplier
-    logic [M-1:0] row_operand_a;
-    logic [M-1:0] low_operand;
-    logic [M-1:0] operand_a;
-    logic [M-1:0] operand_b;
-
-    if (p < LANES) begin : g_window
-      assign row_operand_a = window_row[p];
-    end else begin : g_gamma_row
-      assign row_operand_a = gamma & {M{row_phase}};
+  for (genvar r = 0; r < ROWS; r++) begin : g_row_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        scale_row[r] <= 1'b0;
+        correct_low[r] <= 1'b0;
+        correct_high[r] <= 1'b0;
+      end else begin
+        scale_row[r] <= step_next[r];
+        correct_low[r] <= step_next[STEP_LOW];
+        correct_high[r] <= step_next[STEP_HIGH];
+      end
     end
+  end
+
+  for (genvar g = 0; g < ROWS + 2; g++) begin : g_window_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        loading[g] <= 1'b1;
+      end else begin
+        loading[g] <= idle_next;
+      end
+    end
+  end
+
+  // The update decision (delta nonzero and 2L <= 2r) is taken in the decide step and held for the
+  // low step, in which every correction coefficient is written.
+  assign decision = (delta != '0) & (length <= {1'b0, iteration});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update <= 1'b0;
+    end else begin
+      update <= step[STEP_DECIDE] & decision;
+    end
+  end
+
+  for (genvar g = 0; g < CORRECTION_GROUPS; g++) begin : g_correction_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        capture[g] <= 1'b0;
+        shift[g] <= 1'b0;
+      end else begin
+        capture[g] <= step[STEP_DECIDE] & decision;
+        shift[g] <= step[STEP_DECIDE] & ~decision;
+      end
+    end
+  end
+
+  // operand registers, loaded one step ahead
+  for (genvar p = 0; p < MULTIPLIERS; p++) begin : g_multiplier
+    localparam int LANE = p % LANES;
+
+    logic [M-1:0] next_a;
+    logic [M-1:0] next_b;
+    logic [M-1:0] low_operand;
 
     if (p == 0) begin : g_gamma
       assign low_operand = gamma;
@@ -175,12 +249,30 @@ module bm_solver
       assign low_operand = correction[p + 1];
     end
 
-    assign operand_a = row_operand_a | (delta & {M{high_step | low_step}});
-    assign operand_b = lambda_row[p % LANES] | (correction[HIGH_BASE + p] & {M{high_step}}) | (low_operand & {M{low_step}});
+    always_comb begin
+      next_a = delta & {M{load_low[LANE] | load_high[LANE]}};
+      next_b = (low_operand & {M{load_low[LANE]}}) | (correction[HIGH_BASE + p] & {M{load_high[LANE]}});
+      for (int r = 0; r < ROWS; r++) begin
+        if (r * LANES + LANE <= T) begin
+          if (p < LANES) begin
+            next_a = next_a | (window[r * LANES + LANE] & {M{load_row[LANE][r]}});
+          end else begin
+            next_a = next_a | (gamma & {M{load_row[LANE][r]}});
+          end
+          next_b = next_b | (lambda[r * LANES + LANE] & {M{load_row[LANE][r]}});
+        end
+      end
+    end
+
+    // no reset, as every select is low after reset and the registers clear at the first edge
+    always_ff @(posedge clk) begin
+      operand_a[p] <= next_a;
+      operand_b[p] <= next_b;
+    end
 
     gf_multiplier u_multiplier (
-      .a(operand_a),
-      .b(operand_b),
+      .a(operand_a[p]),
+      .b(operand_b[p]),
       .product(product[p])
     );
   end
@@ -196,24 +288,32 @@ module bm_solver
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delta <= '0;
-    end else if (row_phase) begin
-      delta <= step[0] ? partial : delta ^ partial;
+    end else if (|step[ROWS-1:0]) begin
+      delta <= partial ^ (delta & {M{~step[0]}});
     end
   end
 
   // gamma, length and tag
+  assign first_nonzero = window[2] != '0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gamma <= '0;
       length <= '0;
-      work_tag <= '0;
-    end else if (start) begin
-      gamma <= first_nonzero ? syn_odd[0] : M'(1);
+    end else if (init) begin
+      gamma <= first_nonzero ? window[2] : M'(1);
       length <= 6'(first_nonzero);
-      work_tag <= syn_tag;
-    end else if (low_step & update) begin
+    end else if (update) begin
       gamma <= product[0];
       length <= {iteration, 1'b1} - length;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work_tag <= '0;
+    end else if (start) begin
+      work_tag <= syn_tag;
     end
   end
 
@@ -226,43 +326,36 @@ module bm_solver
     localparam int ROW = k / LANES;
     localparam bit IN_HIGH = k >= HIGH_BASE;
     localparam bit IN_LOW = k >= 2 && k < HIGH_BASE;
-    localparam int HIGH_INDEX = IN_HIGH ? k - HIGH_BASE : 0;
-    localparam int LOW_INDEX = IN_LOW ? k - 1 : 0;
+    localparam int CORRECTING = IN_HIGH ? k - HIGH_BASE : (IN_LOW ? k - 1 : 0);
 
+    logic         correct;
     logic         enable;
     logic         gated_clock;
     logic [M-1:0] next;
     logic [M-1:0] initial_value;
     logic [M-1:0] coefficient;
-    logic [M-1:0] scaled;
-    logic [M-1:0] high_term;
-    logic [M-1:0] low_term;
 
     if (k == 0) begin : g_one
       assign initial_value = M'(1);
     end else if (k == 1) begin : g_first
-      assign initial_value = syn_odd[0];
+      assign initial_value = window[2];
     end else begin : g_zero
       assign initial_value = '0;
     end
 
-    assign scaled = product[LANES + k % LANES];
-    assign high_term = product[HIGH_INDEX];
-    assign low_term = product[LOW_INDEX];
-
-    assign enable = start | step[ROW] | (high_step & IN_HIGH) | (low_step & IN_LOW);
-
-    always_comb begin
-      if (start) begin
-        next = initial_value;
-      end else if (high_step) begin
-        next = coefficient ^ high_term;
-      end else if (low_step) begin
-        next = coefficient ^ low_term;
-      end else begin
-        next = scaled;
-      end
+    if (IN_HIGH) begin : g_high
+      assign correct = correct_high[ROW];
+    end else if (IN_LOW) begin : g_low
+      assign correct = correct_low[ROW];
+    end else begin : g_fixed
+      assign correct = 1'b0;
     end
+
+    // the selects are exclusive, and all are low in the init step, where only lambda_0 and lambda_1 are not zero
+    assign next = (product[LANES + k % LANES] & {M{scale_row[ROW]}})
+                | ((coefficient ^ product[CORRECTING]) & {M{correct}})
+                | (initial_value & {M{init}});
+    assign enable = init | scale_row[ROW] | correct;
 
     clock_gate u_gate (
       .clk(clk),
@@ -283,14 +376,17 @@ module bm_solver
   end
 
   // Correction polynomial, stored already multiplied by x. Lambda holds gamma times its old value by
-  // the time the correction takes it, so gamma becomes gamma delta to keep both on one scale.
+  // the time the correction takes it, so gamma becomes gamma delta to keep both on one scale. Every
+  // coefficient is written in the low step, when the operands of both correction steps have been read
+  // and lambda_0..22 still hold their scaled values.
   for (genvar k = 2; k <= T; k++) begin : g_correction
-    localparam bit IN_HIGH = k >= HIGH_BASE + 2;
+    localparam int GROUP = (k - 2) / CORRECTION_GROUP_SIZE;
 
     logic         enable;
     logic         gated_clock;
     logic [M-1:0] next;
     logic [M-1:0] kept;
+    logic [M-1:0] initial_value;
     logic [M-1:0] coefficient;
 
     if (k >= 4) begin : g_shift
@@ -299,17 +395,18 @@ module bm_solver
       assign kept = '0;
     end
 
-    assign enable = start | (IN_HIGH ? high_step : low_step);
-
-    always_comb begin
-      if (start) begin
-        next = M'(first_nonzero ? k == 2 : k == 3);
-      end else if (update) begin
-        next = lambda[k - 2];
-      end else begin
-        next = kept;
-      end
+    if (k == 2) begin : g_first
+      assign initial_value = M'(first_nonzero);
+    end else if (k == 3) begin : g_second
+      assign initial_value = M'(!first_nonzero);
+    end else begin : g_zero
+      assign initial_value = '0;
     end
+
+    assign next = (lambda[k - 2] & {M{capture[GROUP]}})
+                | (kept & {M{shift[GROUP]}})
+                | (initial_value & {M{init}});
+    assign enable = init | capture[GROUP] | shift[GROUP];
 
     clock_gate u_gate (
       .clk(clk),
@@ -325,69 +422,89 @@ module bm_solver
     assign correction[k] = coefficient;
   end
 
-  // even syndromes by squaring
-  assign square_in = start ? syn_odd[0] : window[iteration];
-
+  // Even syndromes by squaring. The source S(r+1) is taken into its own register in the decide step,
+  // and S1 at the take, so the square is written into window[1] with no select in front.
   for (genvar i = 0; i < M; i++) begin : g_square
-    assign square_out[i] = ^(square_in & SQUARE[i * M +: M]);
+    assign square_out[i] = ^(square_source & SQUARE[i * M +: M]);
+  end
+
+  clock_gate u_square_gate (
+    .clk(clk),
+    .enable(start | step[STEP_DECIDE]),
+    .test_enable(scan_en),
+    .gated_clk(square_clock)
+  );
+
+  always_ff @(posedge square_clock) begin
+    square_source <= loading[ROWS + 1] ? syn_odd[0] : window[iteration];
   end
 
   // Syndrome window, window[k] = S(2r+1-k) in iteration r. It moves up two places per iteration and takes
   // S(2r+2) and S(2r+3) at the bottom. Places above 2r hold S5..S25 on their way round, harmlessly, because
-  // the lambda coefficients there are zero while the length is at most 24.
+  // the lambda coefficients there are zero while the length is at most 24. The window is loaded at the
+  // take straight from the syndrome maps, and window[1] gets S2 in the init step.
+  assign ring = iteration <= 5'(RING_ITERATIONS);
+
   clock_gate u_window_gate (
     .clk(clk),
-    .enable(start | low_step),
+    .enable(start | step[STEP_LOW]),
     .test_enable(scan_en),
     .gated_clk(window_clock)
   );
 
-  always_ff @(posedge window_clock) begin
-    if (start) begin
-      for (int k = 0; k <= T; k++) begin
-        if (k == 0) begin
-          window[k] <= syn_odd[1];
-        end else if (k == 1) begin
-          window[k] <= square_out;
-        end else if (k == 2) begin
-          window[k] <= syn_odd[0];
-        end else if (k % 2 == 1 && k < T) begin
-          window[k] <= syn_odd[(T + 3 - k) / 2];
-        end else begin
-          window[k] <= '0;
-        end
+  clock_gate u_even_gate (
+    .clk(clk),
+    .enable(init | step[STEP_LOW]),
+    .test_enable(scan_en),
+    .gated_clk(even_clock)
+  );
+
+  for (genvar k = 0; k <= T; k++) begin : g_window
+    localparam int GROUP = k / LANES;
+
+    if (k == 1) begin : g_even
+      always_ff @(posedge even_clock) begin
+        window[k] <= square_out;
       end
-    end else begin
-      for (int k = 2; k <= T; k++) begin
-        window[k] <= window[k - 2];
+    end else if (k == 0) begin : g_bottom
+      always_ff @(posedge window_clock) begin
+        window[k] <= loading[GROUP] ? syn_odd[1] : (ring ? window[T - 1] : store[0]);
       end
-      window[1] <= square_out;
-      window[0] <= (iteration <= 5'(RING_ITERATIONS)) ? window[T - 1] : store[0];
+    end else if (k == 2) begin : g_first
+      always_ff @(posedge window_clock) begin
+        window[k] <= loading[GROUP] ? syn_odd[0] : window[k - 2];
+      end
+    end else if (k % 2 == 1 && k < T) begin : g_ring
+      always_ff @(posedge window_clock) begin
+        window[k] <= loading[GROUP] ? syn_odd[(T + 3 - k) / 2] : window[k - 2];
+      end
+    end else begin : g_empty
+      always_ff @(posedge window_clock) begin
+        window[k] <= window[k - 2] & {M{~loading[GROUP]}};
+      end
     end
   end
 
   // odd syndromes S27..S47
   clock_gate u_store_gate (
     .clk(clk),
-    .enable(start | (low_step & (iteration > 5'(RING_ITERATIONS)))),
+    .enable(start | (step[STEP_LOW] & ~ring)),
     .test_enable(scan_en),
     .gated_clk(store_clock)
   );
 
   always_ff @(posedge store_clock) begin
-    if (start) begin
-      for (int i = 0; i < STORE_DEPTH; i++) begin
-        store[i] <= syn_odd[STORE_BASE + i];
+    for (int i = 0; i < STORE_DEPTH; i++) begin
+      if (i < STORE_DEPTH - 1) begin
+        store[i] <= loading[ROWS + i / LANES] ? syn_odd[STORE_BASE + i] : store[i + 1];
+      end else begin
+        store[i] <= syn_odd[STORE_BASE + i] & {M{loading[ROWS + i / LANES]}};
       end
-    end else begin
-      for (int i = 0; i < STORE_DEPTH - 1; i++) begin
-        store[i] <= store[i + 1];
-      end
-      store[STORE_DEPTH - 1] <= '0;
     end
   end
 
-  // holding register
+  // The holding register loads from idle only for a token, so idle selects the token's fields and
+  // the late loc_ready reaches nothing but the clock gate and loc_valid.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loc_valid <= 1'b0;
@@ -413,9 +530,9 @@ module bm_solver
       for (int k = 0; k <= T; k++) begin
         loc_lambda[k] <= lambda[k];
       end
-      loc_degree <= pass ? '0 : length;
-      loc_tag <= pass ? syn_tag : work_tag;
-      loc_skip <= pass;
+      loc_degree <= idle ? '0 : length;
+      loc_tag <= idle ? syn_tag : work_tag;
+      loc_skip <= idle;
     end
   end
 
