@@ -23,6 +23,8 @@ module jinsha_bch_tb;
   localparam int TRANSFER_CYCLES = 11;
   localparam int CORE_WAKE_CYCLES = 9;
   localparam int REG_WAKE_CYCLES = 5;
+  // the host samples rp_ack 4 edges after the edge that first samples the core's acknowledge
+  localparam int ACK_RETURN = 4;
 
   localparam logic [5:0] ADDR_CTRL = 6'h00;
   localparam logic [5:0] ADDR_STATUS = 6'h01;
@@ -227,6 +229,16 @@ module jinsha_bch_tb;
 
   function automatic realtime core_edge_time(int edge_number);
     return core_start + (edge_number - 1) * core_period;
+  endfunction
+
+  function automatic realtime reg_edge_time(int edge_number);
+    return reg_start + (edge_number - 1) * REG_PERIOD;
+  endfunction
+
+  // the core acts on an access at an edge before the one that first samples its acknowledge
+  function automatic int core_edges_before(realtime t);
+    if (t <= core_start) return 0;
+    return int'($floor((t - core_start) / core_period)) + 1;
   endfunction
 
   function automatic realtime phase_in(realtime t, realtime start, realtime period);
@@ -1055,7 +1067,7 @@ module jinsha_bch_tb;
       end else begin
         access_acked = 1'b1;
         access_rdata = rp_rdata;
-        access_high = core_edges;
+        access_high = core_edges_before(reg_edge_time(reg_edges + 1 - ACK_RETURN));
         access_ack_time = $realtime + STROBE_LEAD;
         access_ack_edge = reg_edges + 1;
       end
@@ -1459,6 +1471,8 @@ module jinsha_bch_tb;
   endtask
 
   // tests
+  bit counters_read = 1'b1;
+
   task automatic test_workload();
     int index;
     int n;
@@ -1474,7 +1488,13 @@ module jinsha_bch_tb;
     host_mode = HOST_READY;
     strict_ready = 1'b1;
     queue_case(index);
-    drain("workload");
+    fork
+      begin
+        drain("workload");
+        counters_read = 1'b0;
+      end
+      read_counters();
+    join
     strict_ready = 1'b0;
 
     for (int k = 0; k < 5; k++) expected[k] = case_counter(index, k);
@@ -1485,6 +1505,22 @@ module jinsha_bch_tb;
       last = out_start_edges.size() - 1;
       sector_cycles = (out_start_edges[last] - out_start_edges[3] + (last - 3) - 1) / (last - 3);
       $display("FIGURE sector_cycles %0d", sector_cycles);
+    end
+  endtask
+
+  // Reads of the counters that the workload drives, with no clear in between, so every
+  // value must be at least the one before.
+  task automatic read_counters();
+    logic [31:0] last[3];
+    logic [31:0] value;
+    int k;
+    last = '{default: '0};
+    k = 0;
+    while (counters_read) begin
+      reg_read(ADDR_SECTORS + 6'(k), value);
+      if (value < last[k]) fail($sformatf("%s read %0d after %0d, with no clear between", slot_name(k), value, last[k]));
+      last[k] = value;
+      k = (k + 1) % 3;
     end
   endtask
 
