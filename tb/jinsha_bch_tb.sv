@@ -1506,6 +1506,8 @@ module jinsha_bch_tb;
       sector_cycles = (out_start_edges[last] - out_start_edges[3] + (last - 3) - 1) / (last - 3);
       $display("FIGURE sector_cycles %0d", sector_cycles);
     end
+
+    test_clean_rate();
   endtask
 
   // Reads of the counters that the workload drives, with no clear in between, so every
@@ -1522,6 +1524,31 @@ module jinsha_bch_tb;
       last[k] = value;
       k = (k + 1) % 3;
     end
+  endtask
+
+  // A clean stream runs at the input rate of one sector per frame of beats.
+  task automatic test_clean_rate();
+    int n;
+    int first;
+    int spacing;
+    if (load_case("clean") < 0) return;
+    sort_library();
+    n = 12;
+    first = outputs_started;
+    fs_gap_percent = 0;
+    host_mode = HOST_READY;
+    strict_ready = 1'b1;
+    for (int i = 0; i < n; i++) queue_library(pick_from(library_clean));
+    drain("clean stream");
+    strict_ready = 1'b0;
+    if (outputs_started - first != n) begin
+      fail($sformatf("clean stream: %0d of %0d sectors sent, so the rate is not measured", outputs_started - first, n));
+      return;
+    end
+    spacing = (out_start_edges[first + n - 1] - out_start_edges[first + 1] + n - 3) / (n - 2);
+    $display("FIGURE clean_sector_cycles %0d", spacing);
+    if (spacing > FRAME_BEATS)
+      fail($sformatf("clean sectors sent back to back leave every %0d cycles, not at the input rate of %0d", spacing, FRAME_BEATS));
   endtask
 
   task automatic run_case_with_reads(input int index, input string what);
