@@ -12,6 +12,11 @@ module jinsha_bch_tb;
   localparam int RESET_CORE_CYCLES = 8;
   localparam logic [1:0] CTRL_RESET = 2'b11;
   localparam logic [23:0] ID_PREFIX = 24'h424318;
+  localparam logic [5:0] FLAGGED_TUSER = 6'b10_0000;
+
+  // queue depth and solver occupancy of a sector with errors, from the specification
+  localparam int QUEUE_DEPTH = 5;
+  localparam int SOLVER_CYCLES = 188;
 
   // register latencies in reg_clk cycles, and the time the CTRL copy may lag a reset
   localparam int LOCAL_LATENCY = 1;
@@ -573,6 +578,39 @@ module jinsha_bch_tb;
                                 word_first: entry.word_first, dirty: entry.dirty});
   endfunction
 
+  // Frames with a framing error are sent as received, so their words follow from their
+  // beats. The data comes from a library sector, or is random when source is negative.
+  int generated_case = -1;
+  int generated_frames = 0;
+
+  function automatic void queue_flagged(int beats, bit tlast, bit fragment, int source);
+    logic [15:0] data[$];
+    int first;
+    if (generated_case < 0) begin
+      cases.push_back('0);
+      case_names.push_back("generated");
+      generated_case = cases.size() - 1;
+    end
+    for (int i = 0; i < beats; i++) begin
+      data.push_back(source >= 0 ? beat_store[sector_pool[source].beat_first + i][15:0] : test_random()[15:0]);
+      beat_queue.push_back({tlast && i == beats - 1, data[i]});
+    end
+    if (fragment) return;
+
+    first = word_store.size();
+    for (int w = 0; w < SECTOR_WORDS; w++) begin
+      logic [15:0] low;
+      logic [15:0] high;
+      low = 2 * w < beats ? data[2 * w] : '0;
+      high = 2 * w + 1 < beats ? data[2 * w + 1] : '0;
+      word_store.push_back({FLAGGED_TUSER, w == SECTOR_WORDS - 1, high, low});
+      raw_store.push_back({FLAGGED_TUSER, w == SECTOR_WORDS - 1, high, low});
+    end
+    expected_frames.push_back('{case_index: generated_case, sector_index: generated_frames,
+                                word_first: first, dirty: 1'b1});
+    generated_frames++;
+  endfunction
+
   // sectors seen at the ports
   typedef struct packed {
     int case_index;
@@ -794,6 +832,8 @@ module jinsha_bch_tb;
   int host_ready_percent = 100;
   int core_since_release = 0;
   int hs_offer_edge = 0;
+  int solver_close_edge = -100000;
+  int frames_behind = 0;
   bit hs_offered = 1'b0;
 
   localparam int HOST_READY = 0;
@@ -845,6 +885,7 @@ module jinsha_bch_tb;
     if (fragment) begin
       held--;
       fragments_closed++;
+      if (frames_behind > 0 && frame_start_edges[frame_start_edges.size() - 1] > solver_close_edge) frames_behind--;
       add_event(FRAME_ERRORS, label, label, id, 1, 1'b0);
       add_event(FRAME_ERR, label, label + VERDICT_LIMIT, id, 1, 1'b1);
       return;
@@ -860,6 +901,10 @@ module jinsha_bch_tb;
       sectors[id].sector_index = e.sector_index;
       sectors[id].word_first = e.word_first;
       sectors[id].dirty = e.dirty;
+      if (e.dirty && !frame_err) begin
+        solver_close_edge = label;
+        frames_behind = 0;
+      end
     end
     verdict_wait.push_back(id);
     output_wait.push_back(id);
@@ -870,6 +915,7 @@ module jinsha_bch_tb;
       if (held >= BUFFERS)
         fail($sformatf("first beat accepted at core edge %0d while all %0d buffers hold sectors", label, BUFFERS));
       held++;
+      frames_behind++;
       frame_ctrl = ctrl_at(core_edge_time(label));
       frames_started++;
       frame_start_edges.push_back(label);
@@ -986,6 +1032,11 @@ module jinsha_bch_tb;
         if (strict_ready && ready_seen && frame_beats == 0 && !fs_tready && held < BUFFERS
             && label - last_full_edge > READY_LAG)
           fail($sformatf("fs_tready low at core edge %0d between frames while only %0d buffers hold sectors", label, held));
+
+        // Frames behind a sector with errors stay in the queue while the solver holds that sector.
+        if (frame_beats == 0 && fs_tready && frames_behind >= QUEUE_DEPTH && label <= solver_close_edge + SOLVER_CYCLES)
+          fail($sformatf("fs_tready high at core edge %0d between frames, with %0d frames queued behind the sector with errors that closed at core edge %0d",
+                         label, frames_behind, solver_close_edge));
       end
       if (held == BUFFERS) last_full_edge = label;
 
@@ -1306,6 +1357,8 @@ module jinsha_bch_tb;
     frame_beats = 0;
     missing_tlast = 1'b0;
     held = 0;
+    frames_behind = 0;
+    solver_close_edge = -100000;
     ready_seen = 1'b0;
     last_full_edge = -1000;
     hs_offered = 1'b0;
@@ -1621,6 +1674,17 @@ module jinsha_bch_tb;
       reg_write(ADDR_STATUS, 32'h1);
       expect_read(ADDR_STATUS, 32'h0, {names[i], " STATUS after writing 1"});
     end
+
+    // short frames behind a sector in the solver fill the queue while buffers are free
+    host_mode = HOST_READY;
+    fs_gap_percent = 0;
+    for (int round = 0; round < 2; round++) begin
+      queue_library(pick_from(library_flips));
+      for (int i = 0; i < 8; i++) queue_flagged(pick(1, 3), 1'b1, 1'b0, -1);
+      queue_library(pick_from(library_clean));
+    end
+    drain("short frames behind a sector with errors");
+    model_read_all();
   endtask
 
   task automatic test_stall();
