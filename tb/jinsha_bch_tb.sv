@@ -1718,6 +1718,25 @@ module jinsha_bch_tb;
         && frame_start_edges[BUFFERS] <= last_word_edges[0])
       fail($sformatf("ninth first beat at core edge %0d before the first sector left at %0d",
                      frame_start_edges[BUFFERS], last_word_edges[0]));
+
+    // A fragment frees its buffer while older sectors hold theirs, so the buffer handed out
+    // next lies a few places past the oldest. Each round moves that place by five buffers.
+    for (int round = 0; round < 3; round++) begin
+      int started;
+      host_mode = HOST_STALL;
+      started = frames_started;
+      queue_flagged(1, 1'b1, 1'b0, -1);
+      queue_flagged(pick(1, 4), 1'b1, 1'b0, -1);
+      queue_flagged(FRAME_BEATS, 1'b0, 1'b0, pick_from(library_flips));
+      queue_flagged(pick(1, 4), 1'b1, 1'b1, -1);
+      for (int i = 0; i < 6; i++) queue_flagged(pick(1, 4), 1'b1, 1'b0, -1);
+      wait_for("frames around a fragment with the host stalled", 2 * FRAME_BEATS, frames_started, started + 9);
+      core_cycles(300);
+      if (frames_started != started + 9)
+        fail($sformatf("%0d frames started around a fragment with the host stalled, expected 9", frames_started - started));
+      host_mode = HOST_READY;
+      drain("fragment with the host stalled");
+    end
   endtask
 
   // requests placed a sweeping distance before a predicted core edge
