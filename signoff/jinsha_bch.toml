@@ -49,3 +49,14 @@ input_pct = [0, 45]
 output_pct = [0, 45]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and functional operation holds scan_en and scan_mode at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["rp_wdata"]
+reason = "CTRL and STATUS use the low bits of a write; the other bits are ignored as the register map states"
