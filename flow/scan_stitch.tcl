@@ -79,9 +79,57 @@ foreach inst [$block getInsts] {
   dict lappend domains $root $inst
 }
 
+# Every synchronizer's first stage is followed directly by its second stage, so that its output
+# feeds that flip-flop alone and no chain ends on it. The pairs are found over the whole domain
+# before the chains are split, since a pair can straddle the line between two chains.
+proc second_stages {insts} {
+  set pairs {}
+  foreach inst $insts {
+    if {![string match *stage1\$* [$inst getName]]} continue
+    set partner ""
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdfrbp* [[[$iterm getInst] getMaster] getName]]} {
+        set partner [$iterm getInst]
+      }
+    }
+    if {$partner eq ""} {
+      utl::error FLW 932 "[$inst getName] feeds no second stage."
+    }
+    dict set pairs $inst $partner
+  }
+  return $pairs
+}
+
+proc keep_synchronizers {chain pairs} {
+  set ordered {}
+  foreach inst $chain {
+    lappend ordered $inst
+    if {[dict exists $pairs $inst]} {
+      lappend ordered [dict get $pairs $inst]
+    }
+  }
+  return $ordered
+}
+
+proc without {insts removed} {
+  set skip [dict create]
+  foreach inst $removed {
+    dict set skip $inst 1
+  }
+  set kept {}
+  foreach inst $insts {
+    if {![dict exists $skip $inst]} {
+      lappend kept $inst
+    }
+  }
+  return $kept
+}
+
 # Chains 0 to 6 split the core_clk flip-flops into columns of equal count from west to east,
 # and chain 7 holds the reg_clk flip-flops.
-set core [dict get $domains core_clk]
+set core_pairs [second_stages [dict get $domains core_clk]]
+set reg_pairs [second_stages [dict get $domains reg_clk]]
+set core [without [dict get $domains core_clk] [dict values $core_pairs]]
 set by_x {}
 foreach inst $core {
   lappend by_x [list [lindex [location $inst] 0] $inst]
@@ -94,39 +142,10 @@ set chains {}
 for {set chain 0} {$chain < 7} {incr chain} {
   set first [expr {$chain * [llength $core_sorted] / 7}]
   set last [expr {($chain + 1) * [llength $core_sorted] / 7 - 1}]
-  lappend chains [chain_order [lrange $core_sorted $first $last]]
+  lappend chains [keep_synchronizers [chain_order [lrange $core_sorted $first $last]] $core_pairs]
 }
-lappend chains [chain_order [dict get $domains reg_clk]]
-
-# Every synchronizer's first stage is followed directly by its second stage, so that its output
-# feeds that flip-flop alone and no chain ends on it.
-proc keep_synchronizers {chain} {
-  set second_stages {}
-  foreach inst $chain {
-    if {[string match *stage1\$* [$inst getName]]} {
-      set partner ""
-      foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdfrbp* [[[$iterm getInst] getMaster] getName]]} {
-          set partner [$iterm getInst]
-        }
-      }
-      if {$partner eq ""} {
-        utl::error FLW 932 "[$inst getName] feeds no second stage."
-      }
-      dict set second_stages $inst $partner
-    }
-  }
-  set partners [dict values $second_stages]
-  set ordered {}
-  foreach inst $chain {
-    if {$inst in $partners} continue
-    lappend ordered $inst
-    if {[dict exists $second_stages $inst]} {
-      lappend ordered [dict get $second_stages $inst]
-    }
-  }
-  return $ordered
-}
+set reg [without [dict get $domains reg_clk] [dict values $reg_pairs]]
+lappend chains [keep_synchronizers [chain_order $reg] $reg_pairs]
 
 # net seen by the chain at a port, past the port buffer if there is one
 proc port_net {name} {
@@ -142,7 +161,6 @@ proc port_net {name} {
 # stitch
 set index 0
 foreach chain $chains {
-  set chain [keep_synchronizers $chain]
   set previous [port_net "scan_in\[$index\]"]
   foreach inst $chain {
     set scan_input [$inst findITerm SCD]
