@@ -47,22 +47,22 @@ module chien_parity
     end
   end
 
-  assign root = active && sum == '0;
-
   // position counter and root count
+  // A root is counted one cycle after its test, which still ends long before the data search.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       position <= '0;
+      root <= 1'b0;
       root_count <= '0;
     end else begin
       if (start) begin
         active <= 1'b1;
-        position <= '0;
       end else if (active) begin
         active <= position != INDEX_BITS'(PARITY_BITS - 1);
-        position <= position + 1'b1;
       end
+      position <= active ? position + 1'b1 : '0;
+      root <= active && sum == '0;
 
       if (start) begin
         root_count <= '0;

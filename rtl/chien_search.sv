@@ -27,6 +27,8 @@ module chien_search
   localparam int LAST_GROUP = SEARCH_CYCLES - 1;
   localparam int LAST_VALID = DATA_BITS - LAST_GROUP * P;
   localparam int POP_BITS = $clog2(P + 1);
+  localparam int PARTS = 3;
+  localparam int PART_SIZE = (T + PARTS - 1) / PARTS;
 
   // Register j holds lambda_j alpha^(gPj) in search cycle g, so it loads lambda_j without a
   // preload multiply. Position 8527 - gP - p then uses the constant alpha^((p - 8527) j).
@@ -47,17 +49,20 @@ module chien_search
   logic [M-1:0]             constant_term;
   logic [T:1][M-1:0]        term;
   logic [T:1][P:0][M-1:0]   product;
-  logic [P-1:0][M-1:0]      sum;
 
   logic [5:0]               degree;
   sector_tag_t              tag;
 
-  logic [P-1:0][M-1:0]      position_sum;
+  logic [PARTS-1:0][P-1:0][M-1:0] partial;
+  logic [PARTS-1:0][P-1:0][M-1:0] partial_sum;
   logic                     sum_valid;
   logic                     sum_last;
   logic [GROUP_BITS-1:0]    sum_group;
 
+  logic [P-1:0]             found;
   logic [P-1:0]             root;
+  logic                     root_last;
+  logic [GROUP_BITS-1:0]    root_group;
   logic [POP_BITS-1:0]      root_pop;
   logic [4:0]               entry_count;
   logic                     entry_room;
@@ -85,16 +90,17 @@ module chien_search
 
       if (accept && !loc_skip) begin
         searching <= 1'b1;
-        search_group <= '0;
       end else if (searching) begin
         searching <= search_group != GROUP_BITS'(LAST_GROUP);
-        search_group <= search_group + 1'b1;
       end
+      search_group <= searching ? search_group + 1'b1 : '0;
     end
   end
 
+  // Like the term registers, these follow the holding register while idle, so that only a few
+  // flip-flops wait for the late accept.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (!busy) begin
       constant_term <= loc_lambda[0];
       degree <= loc_degree;
       tag <= loc_tag;
@@ -118,45 +124,70 @@ module chien_search
     end
   end
 
-  // position sums, registered ahead of the zero detectors
-  for (genvar p = 0; p < P; p++) begin : position
-    logic [T:1][M-1:0] addend;
-    logic [M-1:0] total;
+  // The sum of the 24 products of a position is registered in three parts, since a single tree
+  // gathers from every multiplier block and is too deep for one cycle.
+  for (genvar k = 0; k < PARTS; k++) begin : part
+    for (genvar p = 0; p < P; p++) begin : position
+      logic [PART_SIZE-1:0][M-1:0] addend;
+      logic [M-1:0] total;
 
-    for (genvar j = 1; j <= T; j++) begin : coefficient
-      assign addend[j] = product[j][p];
-    end
-
-    always_comb begin
-      total = constant_term;
-      for (int j = 1; j <= T; j++) begin
-        total = total ^ addend[j];
+      for (genvar i = 0; i < PART_SIZE; i++) begin : coefficient
+        if (k * PART_SIZE + i < T) begin : used
+          assign addend[i] = product[k * PART_SIZE + i + 1][p];
+        end else begin : unused
+          assign addend[i] = '0;
+        end
       end
-    end
 
-    assign sum[p] = total;
+      always_comb begin
+        total = '0;
+        for (int i = 0; i < PART_SIZE; i++) begin
+          total = total ^ addend[i];
+        end
+      end
+
+      assign partial[k][p] = total;
+    end
   end
 
   always_ff @(posedge clk) begin
-    position_sum <= sum;
+    partial_sum <= partial;
     sum_group <= search_group;
+    root_group <= sum_group;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
       sum_last <= 1'b0;
+      root <= '0;
+      root_last <= 1'b0;
     end else begin
       sum_valid <= searching;
       sum_last <= searching && search_group == GROUP_BITS'(LAST_GROUP);
+      root <= found;
+      root_last <= sum_last;
     end
   end
 
+  // zero detectors
   // Positions below 336 in the last group belong to the parity evaluator.
-  always_comb begin
-    for (int p = 0; p < P; p++) begin
-      root[p] = sum_valid && position_sum[p] == '0 && (p < LAST_VALID || !sum_last);
+  for (genvar p = 0; p < P; p++) begin : detector
+    logic [PARTS-1:0][M-1:0] addend;
+    logic [M-1:0] total;
+
+    for (genvar k = 0; k < PARTS; k++) begin : part
+      assign addend[k] = partial_sum[k][p];
     end
+
+    always_comb begin
+      total = constant_term;
+      for (int k = 0; k < PARTS; k++) begin
+        total = total ^ addend[k];
+      end
+    end
+
+    assign found[p] = sum_valid && total == '0 && (p < LAST_VALID || !sum_last);
   end
 
   always_comb begin
@@ -177,8 +208,8 @@ module chien_search
       roots_last <= 1'b0;
     end else begin
       entry_valid <= (|root) && entry_room;
-      roots_last <= sum_last;
-      if (accept) begin
+      roots_last <= root_last;
+      if (!busy) begin
         entry_count <= '0;
         data_roots <= '0;
       end else begin
@@ -191,7 +222,7 @@ module chien_search
   end
 
   always_ff @(posedge clk) begin
-    entry_group <= sum_group;
+    entry_group <= root_group;
     entry_mask <= root;
   end
 

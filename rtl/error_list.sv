@@ -66,6 +66,7 @@ module error_list
 
   logic                                 reading;
   logic [1:0]                           full;
+  logic [1:0]                           used_slots;
   logic [1:0][SIZE_BITS-1:0]            size;
   sector_tag_t [1:0]                    slot_tag;
   logic [1:0][4:0]                      slot_count;
@@ -81,8 +82,9 @@ module error_list
   logic [PHASE_BITS-1:0]                phase;
   logic [T-1:0][GROUP_BITS-1:0]         read_group;
   logic [T-1:0][P-1:0]                  read_mask;
-  logic [SIZE_BITS-1:0]                 read_size;
+  logic [T-1:0]                         stored;
   logic [T-1:0]                         in_word;
+  logic [T-1:0]                         selected;
   logic [T-1:0][OFFSET_BITS-1:0]        offset;
   logic [SPAN-1:0][P-1:0]               lane;
   logic [SPAN*P-1:0]                    aligned;
@@ -95,16 +97,19 @@ module error_list
   assign entry_write = {entry_valid && write_slot, entry_valid && !write_slot};
   assign done_write = {done_valid && write_slot, done_valid && !write_slot};
 
-  // a result in flight takes the slot it completes
-  assign list_free = 2'(full[0]) + 2'(full[1]) + 2'(done_valid) < 2'd2;
+  // A result in flight takes the slot it completes. The slots are also counted apart from
+  // full, whose first bit selects the write slot for every entry flip-flop.
+  assign list_free = used_slots == 2'd0 || (used_slots == 2'd1 && !done_valid);
 
   // slot state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
       full <= '0;
+      used_slots <= '0;
       size <= '0;
     end else begin
+      used_slots <= used_slots + 2'(done_valid) - 2'(sector_end);
       if (sector_end) begin
         full[0] <= full[1] || done_write[1];
         full[1] <= 1'b0;
@@ -171,51 +176,106 @@ module error_list
   // in the cycle of the lookup.
   assign read_group = stored_group[0];
   assign read_mask = stored_mask[0];
-  assign read_size = size[0];
 
+  for (genvar i = 0; i < T; i++) begin : occupied
+    assign stored[i] = size[0] > SIZE_BITS'(i);
+  end
+
+  // Words are requested in order, so the list counts the requests itself and compares the
+  // entries with the next word one cycle ahead; word_index is not used. The entries are final
+  // by then even for word 0, because sector_valid waits for the result, which follows the last
+  // entry, and a request follows sector_start by at least one edge.
   if (WHOLE_GROUPS) begin : whole
     localparam int LANE_BITS = $clog2(WORD_BITS / P);
 
+    logic [7:0] word;
+    logic [7:0] word_after;
+    logic [7:0] lookup_word;
+
     assign phase = '0;
 
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+        word_after <= 8'd1;
+      end else if (sector_end) begin
+        word <= '0;
+        word_after <= 8'd1;
+      end else if (word_req) begin
+        word <= word_after;
+        word_after <= word_after + 8'd1;
+      end
+    end
+
+    assign lookup_word = word_req ? word_after : word;
+
     for (genvar i = 0; i < T; i++) begin : entry
-      assign in_word[i] = read_group[i][GROUP_BITS-1:LANE_BITS] == word_index;
+      assign in_word[i] = stored[i] && read_group[i][GROUP_BITS-1:LANE_BITS] == lookup_word;
       assign offset[i] = read_group[i][LANE_BITS-1:0];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        selected <= '0;
+      end else begin
+        selected <= in_word;
+      end
     end
   end else begin : split
     logic [GROUP_BITS-1:0] first_group;
+    logic [GROUP_BITS-1:0] lookup_group;
+    logic [PHASE_BITS-1:0] lookup_phase;
     logic [T-1:0][GROUP_BITS-1:0] relative;
 
     // word position, restarted when a slot is released
+    always_comb begin
+      lookup_group = first_group;
+      lookup_phase = phase;
+      if (sector_end) begin
+        lookup_group = '0;
+        lookup_phase = '0;
+      end else if (word_req) begin
+        lookup_group = first_group + GROUP_STEP[phase*GROUP_BITS +: GROUP_BITS];
+        lookup_phase = NEXT_PHASE[phase*PHASE_BITS +: PHASE_BITS];
+      end
+    end
+
+    for (genvar i = 0; i < T; i++) begin : entry
+      assign relative[i] = read_group[i] - lookup_group;
+      assign in_word[i] = stored[i] && relative[i] < GROUP_BITS'(SPAN);
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          offset[i] <= '0;
+        end else begin
+          offset[i] <= relative[i][OFFSET_BITS-1:0];
+        end
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         first_group <= '0;
         phase <= '0;
-      end else if (sector_end) begin
-        first_group <= '0;
-        phase <= '0;
-      end else if (word_req) begin
-        first_group <= first_group + GROUP_STEP[phase*GROUP_BITS +: GROUP_BITS];
-        phase <= NEXT_PHASE[phase*PHASE_BITS +: PHASE_BITS];
+        selected <= '0;
+      end else begin
+        first_group <= lookup_group;
+        phase <= lookup_phase;
+        selected <= in_word;
       end
-    end
-
-    for (genvar i = 0; i < T; i++) begin : entry
-      assign relative[i] = read_group[i] - first_group;
-      assign in_word[i] = relative[i] < GROUP_BITS'(SPAN);
-      assign offset[i] = relative[i][OFFSET_BITS-1:0];
     end
   end
 
   // groups of the word, from the first one it touches
-  always_comb begin
-    for (int k = 0; k < SPAN; k++) begin
-      lane[k] = '0;
-      for (int i = 0; i < T; i++) begin
-        if (i < read_size && in_word[i] && offset[i] == OFFSET_BITS'(k)) begin
-          lane[k] = lane[k] | read_mask[i];
-        end
+  for (genvar k = 0; k < SPAN; k++) begin : lane_group
+    for (genvar b = 0; b < P; b++) begin : lane_bit
+      logic [T-1:0] pick;
+
+      for (genvar i = 0; i < T; i++) begin : entry
+        assign pick[i] = selected[i] && offset[i] == OFFSET_BITS'(k) && read_mask[i][b];
       end
+
+      assign lane[k][b] = |pick;
     end
   end
 

@@ -224,10 +224,20 @@ module reg_port
 
   assign sector_increment = verdict_event && verdict_count_en;
   assign dirty_increment = verdict_event && verdict_count_en && verdict_dirty;
-  assign error_bits_increment = (sent_event && sent_count_en && !sent_uncorrectable) ? sent_count : 5'd0;
-  assign uncorrectable_increment = sent_event && sent_count_en && sent_uncorrectable;
   assign frame_errors_increment = 2'(verdict_event && verdict_count_en && verdict_frame_err)
                                 + 2'(fragment_event && fragment_count_en);
+
+  // Output events are registered before their counters, since the wire from the output unit
+  // and the adder do not fit in one cycle. ERROR_BITS and UNCORRECTABLE count one edge later.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      error_bits_increment <= '0;
+      uncorrectable_increment <= 1'b0;
+    end else begin
+      error_bits_increment <= (sent_event && sent_count_en && !sent_uncorrectable) ? sent_count : 5'd0;
+      uncorrectable_increment <= sent_event && sent_count_en && sent_uncorrectable;
+    end
+  end
 
   saturating_counter sectors_counter (
     .clk(core_clk),

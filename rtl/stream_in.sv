@@ -43,6 +43,7 @@ module stream_in
   logic                    frame_correct_en;
   logic                    frame_count_en;
   logic [RESERVE_BITS-1:0] reservations;
+  logic                    queue_popped;
 
   logic                    accept;
   logic                    take;
@@ -105,7 +106,10 @@ module stream_in
     free_drop[buffer] = 1'b1;
   end
 
-  assign reserved_idle = reservations - RESERVE_BITS'(queue_pop);
+  // A reservation ends one edge after its pop, since queue_pop arrives late from the solver
+  // handshake. The count is then never below the entries in use, and fs_tready rises at most
+  // one cycle later, so the queue still never overflows and its assertion stands.
+  assign reserved_idle = reservations - RESERVE_BITS'(queue_popped);
   assign reserved_keep = reserved_idle + RESERVE_BITS'(!in_frame);
   assign reserved_drop = reserved_keep - RESERVE_BITS'(1);
 
@@ -152,6 +156,7 @@ module stream_in
       free <= '1;
       pointer <= '0;
       reservations <= '0;
+      queue_popped <= 1'b0;
       frame_buffer <= '0;
       frame_correct_en <= 1'b0;
       frame_count_en <= 1'b0;
@@ -160,6 +165,7 @@ module stream_in
       in_frame <= in_frame_next;
       free <= free_next;
       reservations <= reservations_next;
+      queue_popped <= queue_pop;
       if (accept) begin
         beat_count <= closing ? '0 : beat_count + 10'd1;
       end
