@@ -104,4 +104,13 @@ Each row is one run of the flow on the netlist named in it, in order. Timing is 
      -
      - 1,046,671
 
+   * - commit b003717, every RTL unit pipelined, scan chains paired across the domain (``make test`` in a clean checkout)
+     - detailed placement, all flow checks, the early sign-off and the floorplan check passed
+     - +0.63
+     - 0
+     - -0.42
+     - not run
+     -
+     - not recorded
+
 The placed layout of the last run is in ``placement.png``.
