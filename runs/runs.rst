@@ -113,4 +113,4 @@ Each row is one run of the flow on the netlist named in it, in order. Timing is 
      -
      - not recorded
 
-The placed layout of the last run is in ``placement.png``.
+The picture ``placement.png`` is of the timing-driven run, the row before the last.
