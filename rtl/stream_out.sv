@@ -186,6 +186,18 @@ module stream_out
 
   // skid buffer
   // hs_tready only chooses between the output and skid registers, so it drives flip-flops alone.
+  // The skid word follows the fifo head whenever the skid register is empty, which keeps its
+  // 33 flip-flops off hs_tready.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data <= '0;
+      skid_last <= 1'b0;
+    end else if (pop) begin
+      skid_data <= head_data;
+      skid_last <= head_last;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hs_tvalid <= 1'b0;
@@ -193,8 +205,6 @@ module stream_out
       hs_tlast <= 1'b0;
       hs_tuser <= '0;
       skid_valid <= 1'b0;
-      skid_data <= '0;
-      skid_last <= 1'b0;
     end else if (load) begin
       skid_valid <= 1'b0;
       if (skid_valid) begin
@@ -215,8 +225,6 @@ module stream_out
       end
     end else if (pop) begin
       skid_valid <= 1'b1;
-      skid_data <= head_data;
-      skid_last <= head_last;
     end
   end
 
