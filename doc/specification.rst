@@ -59,7 +59,7 @@ A clean sector, and a sector with a framing error, passes the solver and the sea
 Throughput
 ~~~~~~~~~~
 
-A stream of clean sectors runs at the input rate of 533 cycles per sector. In a stream in which every sector has errors the search sets the rate, and each sector takes 8192/P + h cycles. Here h is the handover from the holding register to the search together with the search's result stages, 3 cycles in the RTL, so a sector takes 1,027 cycles at P = 8, which is also what the testbench's workload run measures. A mixed stream lies between the two.
+A stream of clean sectors runs at the input rate of 533 cycles per sector. In a stream in which every sector has errors the search sets the rate, and each sector takes 8192/P + h cycles. Here h is the handover from the holding register to the search together with the search's result stages, 4 cycles in the RTL, so a sector takes 1,028 cycles at P = 8, which is also what the testbench's workload run measures. A mixed stream lies between the two.
 
 .. list-table::
    :header-rows: 1
@@ -86,12 +86,12 @@ A stream of clean sectors runs at the input rate of 533 cycles per sector. In a 
 Keep-up limit
 ~~~~~~~~~~~~~
 
-The NAND part moves one byte per transfer, and a sector is 1,066 bytes (1,024 of data and 42 of parity). At 133 MT/s one transfer takes 7.5 ns, so the part can deliver a sector every 7,995 ns. That is 1,095 cycles of 7.3 ns, rounded down. A channel with errors in every sector therefore keeps up when 8192/P + h is at most 1,095 cycles. P = 7 would need 1,171 search cycles, so P must be 8 or more. At P = 8 the margin is 68 cycles. The limit applies to the ECO revision. At 7.6 ns the same sector time is 1,052 cycles, which P = 8 also meets.
+The NAND part moves one byte per transfer, and a sector is 1,066 bytes (1,024 of data and 42 of parity). At 133 MT/s one transfer takes 7.5 ns, so the part can deliver a sector every 7,995 ns. That is 1,095 cycles of 7.3 ns, rounded down. A channel with errors in every sector therefore keeps up when 8192/P + h is at most 1,095 cycles. P = 7 would need 1,171 search cycles, so P must be 8 or more. At P = 8 the margin is 67 cycles. The limit applies to the ECO revision. At 7.6 ns the same sector time is 1,052 cycles, which P = 8 also meets.
 
 Latency
 ~~~~~~~
 
-The verdict is launched 3 edges after the edge that accepts the closing beat, against a limit of 5 (see Timing budgets). In an empty pipeline the first word of a sector with errors leaves after the verdict stages, the solver, the search and about 10 cycles of list and read pipeline, about 3 + 188 + 1,027 + 10 = 1,228 cycles after the closing beat at P = 8. This figure is counted from the RTL and has not been measured. Only the order of sectors, not this latency, is part of the interface.
+The verdict is launched 3 edges after the edge that accepts the closing beat, against a limit of 5 (see Timing budgets). In an empty pipeline the first word of a sector with errors leaves after the verdict stages, the solver, the search and about 10 cycles of list and read pipeline, about 3 + 188 + 1,028 + 10 = 1,229 cycles after the closing beat at P = 8. This figure is counted from the RTL and has not been measured. Only the order of sectors, not this latency, is part of the interface.
 
 Units
 -----
@@ -186,9 +186,9 @@ The odd syndromes S1, S3, ..., S47 are computed from the head of the queue, each
 Remainder queue
 ~~~~~~~~~~~~~~~
 
-The queue (``remainder_queue``) holds the remainders of sectors that have been received but not yet taken by the solver. It has five entries, each of 336 remainder bits, the sector tag and the clean bit. The entries have no reset and each is clocked through its own clock gate only when it is written or moved. Entry 0 is the head, so the syndrome maps start at flip-flops. When the solver takes the head, the entries move down one place at the next edge, and the head reads as empty in that cycle. The clean bit is taken from the registered zero flags one edge after the remainders are written, and an entry is not shown at the head before it has its clean bit. A frame reserves an entry at its first beat. The reservation ends when the solver takes the entry, or when the frame closes as a fragment. A write into a full queue is therefore impossible, and the RTL asserts this.
+The queue (``remainder_queue``) holds the remainders of sectors that have been received but not yet taken by the solver. It has five entries, each of 336 remainder bits, the sector tag and the clean bit. The entries have no reset and each is clocked through its own clock gate only when it is written or moved. Entry 0 is the head, so the syndrome maps start at flip-flops. When the solver takes the head, the entries move down one place at the next edge, and the head reads as empty in that cycle. The clean bit is taken from the registered zero flags one edge after the remainders are written, and an entry is not shown at the head before it has its clean bit. A frame reserves an entry at its first beat. The reservation ends one edge after the solver takes the entry, or when the frame closes as a fragment. A write into a full queue is therefore impossible, and the RTL asserts this. Ending the reservation one edge after the pop, which is known late in the cycle, keeps the pop off the path to ``fs_tready``, at the cost of ``fs_tready`` staying low at most one cycle longer.
 
-The depth follows from the case in which the search limits the rate, with P = 8, the host always ready and every sector dirty. Each sector then takes 533 cycles to receive and 1,027 to search. The output sends sector n-1 in 256 cycles once its search has ended, so its buffer is freed about 260 cycles into the search of sector n, and the input refills that buffer at once. At that moment the eight buffers hold these sectors:
+The depth follows from the case in which the search limits the rate, with P = 8, the host always ready and every sector dirty. Each sector then takes 533 cycles to receive and 1,028 to search. The output sends sector n-1 in 256 cycles once its search has ended, so its buffer is freed about 260 cycles into the search of sector n, and the input refills that buffer at once. At that moment the eight buffers hold these sectors:
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +218,7 @@ Search
 
 ``chien_search`` tests the data positions from 8527 downward, P per cycle, so errors are found in output order. Search cycle g tests positions 8527 - gP - p for p = 0 to P-1, and a found root sets bit p of the cycle's mask. In the last cycle, positions below 336 are masked off because the parity evaluator owns them.
 
-The search keeps one register per locator coefficient lambda_j. When a locator is taken the register is loaded with lambda_j alpha^(-8527 j), and every search cycle multiplies it by alpha^(P j). Position p of the cycle uses the register times alpha^(p j). The P + 1 constants of one coefficient share a single multiplier block, in which the operand is cut into groups of 4 bits and the XOR of every subset of a group is formed once for all of the constants. The first search cycle follows the edge that takes the locator. The P sums of 25 terms of 14 bits are registered (112 flip-flops at P = 8) before the P zero detectors, because only the register update is a loop. The multiplier outputs are not registered, as that would cost 24 x P x 14 flip-flops (2,688 at P = 8).
+The search keeps one register per locator coefficient lambda_j. When a locator is taken the register is loaded with lambda_j alpha^(-8527 j), and every search cycle multiplies it by alpha^(P j). Position p of the cycle uses the register times alpha^(p j). The P + 1 constants of one coefficient share a single multiplier block, in which the operand is cut into groups of 4 bits and the XOR of every subset of a group is formed once for all of the constants. The first search cycle follows the edge that takes the locator. Each of the P sums of 25 terms of 14 bits is registered as three partial sums of eight products (336 flip-flops at P = 8) before the P zero detectors, because one tree that gathers from all 24 multiplier blocks is too deep for a cycle, and only the register update is a loop. The zero detectors add the partial sums and lambda_0, and their results are registered once more before the roots are counted and listed. The multiplier outputs are not registered, as that would cost 24 x P x 14 flip-flops (2,688 at P = 8).
 
 The parity evaluator (``chien_parity``) has its own 24 registers and tests the 336 parity positions one per cycle, upward from position 0, while the data positions are searched. Only its root count is used, so the direction does not matter. It finishes within the search at every P up to 12, since 336 is below 683.
 
@@ -229,7 +229,7 @@ Error list
 
 ``error_list`` has two slots, one written by the search and one read by the output. An entry is the search cycle (the group) and the P-bit mask of that cycle, so any number of roots in one cycle takes one entry. The locator held has degree 24 at most, so a slot never needs more than 24 entries, and the search writes no more than 24. The entries are held in flip-flops.
 
-For each word the output requests, every entry of the read slot is compared with the groups that the word spans, so no head pointer has to advance in the cycle of the lookup. The masks of the matching entries are aligned to the word's first data bit and mapped to byte lanes, and the flip mask is registered one cycle after the request. A word covers 32 data bits, so it spans at most the number of groups in the table.
+Words are requested in order, so the list counts the requests itself and compares every entry of the read slot with the groups of the next word one cycle ahead, registering the result. No head pointer has to advance in the cycle of the lookup, and the word index sent by the output is not used. The masks of the matching entries are aligned to the word's first data bit and mapped to byte lanes, and the flip mask is registered one cycle after the request. A word covers 32 data bits, so it spans at most the number of groups in the table.
 
 .. list-table::
    :header-rows: 1
