@@ -59,12 +59,12 @@ First review
      - SRAM inputs need 0.89 ns of hold at the slow corner. A register beside the pins left -0.61 ns on 576 pins, which takes about 600 to 1,150 delay cells not counted in the area.
      - medium
      - Write address, data and mask are shared per channel from registers at the channel mouth, and about 600 delay cells are budgeted.
-     - Hold report on every SRAM input at both corners after the clock tree, with the delay-cell count, in the run records. Not yet run.
+     - Hold report on every SRAM input at both corners after the clock tree, with the delay-cell count (``make own-sram-hold``). Not yet run on a routed database of the current RTL.
    * - R10
      - A register at the search's multiplier outputs would add 2,688 scan flip-flops (171,000 um2), 31% over the estimate, and the area used 49 um2 flip-flops instead of 63.5 um2 scan flip-flops.
      - low
      - The pipeline register follows the 25-term sums (112 flip-flops at P = 8), and the area is restated with scan flip-flops (700,000 um2 and a 2.40 mm2 L).
-     - Area by module from the first synthesis against the estimate, in the run records. Not yet run.
+     - Area by module against the estimate in the run record Area by module. The measured standard-cell area at the floorplan is 957,424 um2, 37% over the estimate (see Changes after the review).
    * - R11
      - The keep-up limit of 1,098 cycles had been rounded up, and a 133 MT/s part moves one transfer per 7.5 ns, which allows 1,095 cycles.
      - low
@@ -102,3 +102,23 @@ A second reading of the plan, after the fixes above, found the cases below.
      - high
      - A short frame that directly follows a frame closed at beat 533 without ``fs_tlast`` is a fragment and is discarded with no verdict and no output (Interface, Flash-side stream).
      - ``test=framing``, case ``framing_long`` (``fs_tlast`` on beat 534, then four good sectors).
+
+Changes after the review
+------------------------
+
+Placed timing of the first full netlist missed 7.6 ns by up to 8.3 ns, so several units were pipelined further. The changes below alter the plan's figures and have not been through a review of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - effect on the plan
+   * - Each position sum of the search is registered as three partial sums before the zero detectors, and the roots are registered before counting.
+     - 336 flip-flops after the sums at P = 8 instead of the 112 of R10, and one more cycle per dirty sector (1,028 against the 1,095 limit).
+   * - The solver reads every multiplier operand from its own register and takes its update decision a step ahead.
+     - 188 cycles per sector instead of 163, still under the 200 of the plan and hidden behind the search.
+   * - The head of the remainder queue is a register.
+     - A sector reaches the solver one cycle later; the verdict stays at 3 edges.
+   * - Output events are registered before the counters.
+     - ERROR_BITS and UNCORRECTABLE count two edges after the last word is taken (Interface, Register port).
