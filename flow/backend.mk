@@ -17,7 +17,7 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
 
 # global route
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # detailed route
@@ -27,3 +27,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # fill
 # Decap cells break Metal1 spacing (M1.b) beside routed wires, so only plain fill is used.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# final report and GDS
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

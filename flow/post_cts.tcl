@@ -6,6 +6,26 @@ proc is_buffer {inst} {
   expr {$cell ne "NULL" && [$cell is_buffer]}
 }
 
+proc input_pins {inst} {
+  set pins {}
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getIoType] eq "INPUT" && [$pin getSigType] ni {POWER GROUND}} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc output_pins {inst} {
+  set pins {}
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getIoType] eq "OUTPUT"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 proc pin_center {pin} {
   set box [$pin getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -33,8 +53,8 @@ proc tree_nets {root} {
       incr loads
       set inst [$pin getInst]
       if {[is_buffer $inst]} {
-        foreach output [$inst getITerms] {
-          if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+        foreach output [output_pins $inst] {
+          if {[$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
           }
         }
@@ -50,14 +70,17 @@ proc tree_nets {root} {
 }
 
 # sram clocks onto the register tree
-# Each SRAM clock pin joins the nearest leaf net of the register tree that has room under the
-# fanout limit, so the SRAM is clocked with the registers that write and read it.
+# Each SRAM gets a buffer of its own, of the leaf buffers' cell, beside its clock pin and driven by
+# the net that feeds the nearest leaf buffer with room under the fanout limit. The SRAM is then
+# clocked at the level of the registers that write and read it, and its pin load slows no leaf.
 if {![info exists ::sram_clock_nets] || ![dict size $::sram_clock_nets]} {
   utl::error FLW 811 "No SRAM clock pins were taken off before the tree; cts.tcl must run as PRE_CTS_TCL."
 }
 set trees {}
+set index 0
 dict for {name pins} $::sram_clock_nets {
   set inst [$block findInst $name]
+  set box [$inst getBBox]
   dict for {terminal root_name} $pins {
     if {![dict exists $trees $root_name]} {
       set root [$block findNet $root_name]
@@ -66,30 +89,52 @@ dict for {name pins} $::sram_clock_nets {
       }
       dict set trees $root_name [tree_nets $root]
     }
+    set nets [dict get $trees $root_name]
     set pin [$inst findITerm $terminal]
     lassign [pin_center $pin] x y
+
     set best ""
     set best_distance 0
-    dict for {net_name entry} [dict get $trees $root_name] {
+    dict for {net_name entry} $nets {
       lassign $entry net loads driver leaf
-      if {!$leaf || $loads >= $fanout_limit || $net_name eq $root_name} continue
+      if {!$leaf} continue
+      set leaf_buffer [$driver getInst]
+      if {![is_buffer $leaf_buffer]} continue
+      set parent [[lindex [input_pins $leaf_buffer] 0] getNet]
+      if {![dict exists $nets [$parent getName]]} continue
+      if {[lindex [dict get $nets [$parent getName]] 1] >= $fanout_limit} continue
       lassign [pin_center $driver] driver_x driver_y
       set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $net_name
+        set best $leaf_buffer
         set best_distance $distance
       }
     }
     if {$best eq ""} {
-      utl::error FLW 813 "No leaf of the $root_name tree has room for $name/$terminal."
+      utl::error FLW 813 "No net above the leaves of the $root_name tree has room for $name/$terminal."
     }
-    lassign [dict get $trees $root_name $best] net loads driver leaf
+
+    set parent [[lindex [input_pins $best] 0] getNet]
+    set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$index]
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [lindex [input_pins $buffer] 0] connect $parent
+    [lindex [output_pins $buffer] 0] connect $net
     $pin connect $net
-    dict set trees $root_name $best [list $net [expr {$loads + 1}] $driver $leaf]
-    utl::info FLW 814 [format "%s/%s on %s, driver %.1f um away, %d loads." $name $terminal $best \
-      [ord::dbu_to_microns $best_distance] [expr {$loads + 1}]]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      $buffer setLocation $x [expr {[$box yMin] - 2 * [[$buffer getMaster] getHeight]}]
+    } else {
+      $buffer setLocation $x [expr {[$box yMax] + [[$buffer getMaster] getHeight]}]
+    }
+    $buffer setPlacementStatus PLACED
+    lassign [dict get $nets [$parent getName]] parent_net loads parent_driver parent_leaf
+    dict set trees $root_name [$parent getName] [list $parent_net [expr {$loads + 1}] $parent_driver $parent_leaf]
+    utl::info FLW 814 [format "%s/%s on %s beside %s, %.1f um away." $name $terminal [$parent getName] \
+      [$best getName] [ord::dbu_to_microns $best_distance]]
+    incr index
   }
 }
+global_connect
 
 # port budgets after the tree
 # The SDC places the port delays at the mean register arrival once the tree exists, so it is read

@@ -20,10 +20,9 @@ proc add_diode {net x y} {
 # diodes at the SRAM pins
 # The SRAM abstract has no antenna values, so neither the router nor check_antennas sees the gates
 # behind its inputs or the wire that its outputs hang on a gate. Each SRAM input, and each gate
-# input that an SRAM output drives, gets an sg13g2_antennanp beside it. The rows are full near the
-# macros, so the detailed placer moves each diode to the nearest free site.
+# input that an SRAM output drives, gets an sg13g2_antennanp beside it. They go in before global
+# routing, so that the repair after it sees their load.
 set ::sram_diodes 0
-global_route -start_incremental
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -52,4 +51,11 @@ utl::info FLW 821 "$::sram_diodes antenna diodes added at SRAM pins."
 global_connect
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_sram_diodes.rpt
+
+# repair margins
+# Nets that detour around the SRAM bank carry more capacitance after extraction than the global
+# route's estimate shows. A 1.4 mm read-select net passed repair and then missed its slew limit by
+# 0.65 ns, and a margin of 30% still left such nets on their smallest drivers. The repair after
+# global routing therefore aims at half of each slew and capacitance limit.
+set ::env(SLEW_MARGIN) 50
+set ::env(CAP_MARGIN) 50

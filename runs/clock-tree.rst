@@ -1,0 +1,91 @@
+Clock tree
+==========
+
+The tree is built by ``clock_tree_synthesis`` with clusters of at most 8 sinks, because the Liberty fanout limit of 8 holds on clock nets too. The SRAM clock pins are taken off ``core_clk`` before the tree (``flow/cts.tcl``) and hung on the register tree after it (``flow/post_cts.tcl``). The same script then reads the SDC again, so that the port delays refer to the mean register arrival, and repairs setup and hold at the slow and fast corners.
+
+The builder treats the 58 clock gates as macro sinks and balances each gated branch by the insertion delay below it:
+
+.. code-block:: text
+
+   [INFO CTS-0011]  Clock net "core_clk" for macros has 58 sinks.
+   [INFO CTS-0011]  Clock net "core_clk_regs" for registers has 4156 sinks.
+   [INFO CTS-0010]  Clock net "u_syndrome_unit/u_queue/g_entry\[4\].gated_clock" has 352 sinks.
+
+Gated and free registers come out together. On the current placement 90% of the ``core_clk`` registers lie within 0.07 ns of the mean arrival at the slow corner.
+
+Buffer distance
+---------------
+
+The first tree used a buffer every 100 um on its trunks. Each trunk level then carried two or three ``sg13g2_buf_16`` of about 0.14 ns, and the mean register arrival at the slow corner was 2.56 ns. At 200 um the arrival fell by 0.3 ns with the same spread, and repair needed fewer hold buffers. Both trees were built on the same placement (6,832 flip-flops), and latencies are from placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer distance
+     - mean arrival, slow (ns)
+     - earliest and latest (ns)
+     - 5% and 95% (ns)
+     - hold buffers
+     - setup WNS after repair (ns)
+   * - 100 um
+     - 2.56
+     - 2.35, 2.87
+     - 2.49, 2.70
+     - 873
+     - +0.057
+   * - 200 um
+     - 2.25
+     - 2.06, 2.58
+     - 2.19, 2.32
+     - 738
+     - +0.086
+
+``flow/backend.mk`` sets 200 um.
+
+SRAM clocks
+-----------
+
+The first version joined each SRAM clock pin to the nearest leaf net that had room under the fanout limit. The SRAM pin sits on the macro edge, about 50 um from the leaf buffer, and that leaf became slow for every register on it:
+
+.. code-block:: text
+
+   0.12    2.20 ^ clkbuf_7_10__f_core_clk_regs/X (sg13g2_buf_16)
+   0.49    2.68 ^ clkbuf_leaf_60_core_clk_regs/X (sg13g2_buf_16)
+   0.00    2.68 ^ u_sector_buffers/channel[0].bank[2].u_sram/u_macro/A_CLK
+
+Other leaves take 0.13 ns, so the seven registers on that leaf were clocked 0.36 ns late. Each SRAM now has a buffer of its own, of the leaf buffers' cell, beside its clock pin, fed by the net that drives the nearest leaf buffer:
+
+.. code-block:: text
+
+   [INFO FLW-0814] u_sector_buffers/channel\[0\].bank\[2\].u_sram/u_macro/A_CLK on clknet_7_10__leaf_core_clk_regs beside clkbuf_leaf_59_core_clk_regs, 53.2 um away.
+
+No leaf carries an SRAM pin any more. The SRAMs are clocked between 2.22 and 2.74 ns at the slow corner, as late as the registers in the bank's corner of the die (latest 2.63 ns). The read path from the latest SRAM to its read register still has 0.87 ns of setup slack at 7.6 ns.
+
+Current placement
+-----------------
+
+On the placement of 7,550 flip-flops the tree and its repair gave the figures below (placement parasitics, after ``post_cts.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - ``core_clk`` arrival, slow corner
+     - mean 2.28 ns, 2.07 to 2.63 ns
+   * - ``core_clk`` arrival, fast corner
+     - mean 1.22 ns, 1.10 to 1.56 ns
+   * - ``reg_clk`` arrival, slow corner
+     - 0.35 ns, 51 registers
+   * - tree cells
+     - 2,943
+   * - hold buffers
+     - 931
+   * - worst setup, slow corner
+     - +0.056 ns
+   * - worst hold, fast corner
+     - +0.090 ns
+
+The spread comes mostly from the last trunk level. Its nets span up to 700 um (``clknet_7_10__leaf_core_clk_regs`` carries 0.24 pF), and the slew at the far leaf buffers reaches 0.49 ns at the slow corner. Other settings of the tree builder were not tried.
+
+The 931 hold buffers exceed the 600 delay cells of the plan. They were not broken down by endpoint at this stage.
