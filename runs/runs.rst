@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the netlist named in it, in order. Timing is at placement with estimated wires and ideal clocks: setup at the slow corner and hold at the fast corner, before hold repair. Overflow is that of a trial global route of the placed database. No run has been routed yet, so there is no DRC count. Cell area is the standard-cell area after placement, SRAMs left out.
+Each row is one run of the flow on the netlist named in it, in order. Timing is at placement with estimated wires and ideal clocks: setup at the slow corner and hold at the fast corner, before hold repair. Overflow is that of a trial global route of the placed database. For a run that goes past placement, timing and area are those of the last stage named, with the flow's own repair included, and DRC is the detailed router's count. Cell area is the standard-cell area after placement, SRAMs left out.
 
 .. list-table::
    :header-rows: 1
@@ -113,4 +113,29 @@ Each row is one run of the flow on the netlist named in it, in order. Timing is 
      -
      - not recorded
 
-The picture ``placement.png`` is of the timing-driven run, the row before the last.
+   * - 7,550 flip-flops, outline regenerated, back end from its placed database (record Clock tree)
+     - global route, timing from global-route parasitics
+     - +0.079
+     - 0
+     - +0.092
+     - 0
+     -
+     - 1,179,870
+   * - same, SRAM diodes added after global routing (record Routing, section Diodes after global routing)
+     - GDS, timing from the final report with extracted parasitics
+     - -1.22
+     - -4.18
+     - +0.059
+     - 0
+     - 0
+     - 1,188,080
+   * - same, SRAM diodes before global routing and a 50% repair margin (record Routing, section Diodes before global routing)
+     - GDS, timing from the final report with extracted parasitics
+     - +0.043
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 1,190,140
+
+The picture ``placement.png`` is of the timing-driven run, and ``layout.png`` of the last routed run.
