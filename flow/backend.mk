@@ -13,7 +13,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # SDC_FILE is no longer set at that stage, so the path goes under a name of its own.
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC = $(SDC_FILE)
-export SETUP_SLACK_MARGIN = 0.05
+# Sign-off extracts the slow corner at 1.12 times the nominal capacitance, and its setup slack on
+# the wire-heavy paths of bm_solver came out 0.45 ns below the final report's. Repair after the
+# tree and after global routing therefore keeps 0.6 ns in hand.
+export SETUP_SLACK_MARGIN = 0.6
 export HOLD_SLACK_MARGIN = 0.1
 
 # global route

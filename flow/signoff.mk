@@ -6,6 +6,7 @@ OWN_LOG := build/signoff/own_checks.log
 CTS_INPUTS = flow/backend.mk flow/cts.tcl flow/post_cts.tcl
 GRT_INPUTS = flow/backend.mk flow/route.tcl flow/fastroute.tcl
 ROUTE_INPUTS = flow/backend.mk
+FINAL_INPUTS = flow/backend.mk flow/final.tcl
 
 .PHONY: flow-cts flow-grt flow-route flow-final flow-gds flow-layout-picture signoff
 
@@ -19,7 +20,7 @@ flow-route: flow-grt
 	$(call stage,route,$(ROUTE_INPUTS),grt,NUM_CORES=$(SIGNOFF_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
 
 flow-final: flow-route
-	$(call stage,final,$(ROUTE_INPUTS),route,NUM_CORES=$(SIGNOFF_CORES) do-finish,6_final.odb)
+	$(call stage,final,$(FINAL_INPUTS),route,NUM_CORES=$(SIGNOFF_CORES) do-finish,6_final.odb)
 
 flow-gds: flow-final
 	$(call stage,gds,$(ROUTE_INPUTS),final,NUM_CORES=$(SIGNOFF_CORES) do-gds,6_final.gds)

@@ -64,7 +64,7 @@ No leaf carries an SRAM pin any more. The SRAMs are clocked between 2.22 and 2.7
 Current placement
 -----------------
 
-On the placement of 7,550 flip-flops the tree and its repair gave the figures below (placement parasitics, after ``post_cts.tcl``).
+On the placement of 7,550 flip-flops the tree and its repair gave the figures below (placement parasitics, after ``post_cts.tcl``, with a setup margin of 0.05 ns). With the margin of 0.6 ns that the record Sign-off of the routed database led to, the same tree left +0.390 ns at the slow corner.
 
 .. list-table::
    :header-rows: 1

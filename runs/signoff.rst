@@ -1,0 +1,71 @@
+Sign-off of the routed database
+===============================
+
+The last routed run of the record Routing was judged by ``signoff run`` with every check, on 4 cores, with the configuration's ``[files]`` pointed at the back end's own work folder. The synthesized netlist was the one that the placement came from. The run took 41 minutes. DRC, with the extra rules, finished last, and LVS was done after 30 minutes.
+
+.. code-block:: text
+
+   SIGNOFF FAIL jinsha_bch (not signed off): 23 passed; failed: equiv, rtl, structure, crossings, slack, sdc, record; not applicable: frozen, rebuilt, levels, faults
+
+The layout checks passed: drc (main and extra rules, no marker), lvs, routing (no router marker, no open or short, no wire above Metal5), antenna, grid, macros, placement and ir. Timing passed hold in both modes at all three corners, the clock and electrical checks, and setup in shift mode and at the fast and typical corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, slow corner
+     - -0.410 ns, 19 of 15,736 endpoints, 5.555 ns in all
+   * - setup slack, func, typical and fast corners
+     - +1.649 ns, +2.338 ns
+   * - hold slack, worst (func and shift, fast corner)
+     - +0.064 ns
+   * - mean ``core_clk`` arrival, slow corner
+     - 2.01 ns
+   * - clock skew, port skew
+     - 0.366 ns, 0.133 ns
+   * - clock pin slew, typical corner
+     - 139 ps (limit 150 ps)
+   * - static IR drop
+     - 0.20% (2.45 mV)
+   * - power on the workload
+     - 70.8 mW
+   * - wire, vias
+     - 3,847,443 um, 454,870
+   * - cell area, utilization
+     - 1,190,136 um2, 39.0%
+
+The project's own checks (``make own-checks``) passed on the same database, with the sign-off run's parasitics:
+
+.. code-block:: text
+
+   scan shift: PASS, 8 chains return the pattern, 7539 flip-flops
+   xcheck: PASS, no control output unknown in 1205 samples after reset
+   clocks func slow_1p08V_125C: PASS, core_clk insertion 1.898-2.282 skew 0.385 slew 0.350 (no limit); reg_clk insertion 0.357-0.362 skew 0.006 slew 0.085 (no limit)
+   sram hold func fast_1p32V_m40C: PASS, 600 pins, worst 0.070 ns at u_sector_buffers/channel[0].bank[3].u_sram/u_macro/A_MEN, 0 negative, 0 untimed, 106 delay cells, 0 hold buffers
+   sram hold func slow_1p08V_125C: PASS, 600 pins, worst 0.273 ns at u_sector_buffers/channel[0].bank[3].u_sram/u_macro/A_DIN[1], 0 negative, 0 untimed, 104 delay cells, 0 hold buffers
+
+Every SRAM input meets hold at both corners in both modes, with 106 delay cells on the worst hold paths into the SRAMs. The repairs after the tree and after global routing inserted 995 hold buffers in all, against about 600 delay cells in the plan.
+
+Setup
+-----
+
+Every setup miss lies in ``bm_solver``, on paths made of long chains of ``sg13g2_buf_1`` fanout buffers:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.40955 ns (at least 0), u_bm_solver/iteration[0]$_DFFE_PN0P_/Q to u_bm_solver/scale_row[0]$_DFF_PN0_/D; 19 of 15736 endpoints miss, by 5.555 ns in all
+
+The flow's final report gave this database +0.043 ns. Sign-off extracts the slow corner at 1.12 times the nominal capacitance, and on these wire-heavy paths that costs about 0.45 ns, partly through the setup time of the capturing flip-flop (0.52 ns at a data slew of 0.59 ns, against 0.35 ns in the flow). The flow now repairs setup with a margin of 0.6 ns after the tree and after global routing (``SETUP_SLACK_MARGIN``).
+
+Other misses
+------------
+
+None of the other misses comes from the back end, and each needs an entry in the sign-off configuration or a newer netlist:
+
+- structure: 30 unread inputs (``rp_wdata[10]`` and upward) have no ``[[allow]]`` entry.
+- crossings: 794 crossings have no ``[[crossing]]`` entry. The run wrote drafts for them.
+- equiv: the scan chains are stitched during layout, and no ``[[inserted]]`` entry holds ``scan_en`` at 0, so 7,524 of 7,539 next states and the 8 ``scan_out`` ports differ.
+- rtl: the same cause, and the RTL had changed since this netlist was synthesized.
+- sdc: the scan ports in func mode, and every port in shift mode, have no ``[[timing.port]]`` budget.
+- record: ``runs/signoff.csv`` has no row yet.
