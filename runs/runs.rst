@@ -138,4 +138,21 @@ Each row is one run of the flow on the netlist named in it, in order. Timing is 
      - 0
      - 1,190,140
 
+   * - same, sign-off of that database (record Sign-off of the routed database)
+     - sign-off, 23 checks passed, setup missed
+     - -0.410
+     - -5.555
+     - +0.064
+     - 0
+     - 0
+     - 1,190,136
+   * - same, setup margin 0.6 ns, sign-off (record Sign-off of the routed database, section Setup margin of 0.6 ns)
+     - sign-off open, 23 checks passed, setup missed
+     - -0.053
+     - -0.104
+     - +0.065
+     - 0
+     - 0
+     - 1,190,397
+
 The picture ``placement.png`` is of the timing-driven run, and ``layout.png`` of the last routed run.

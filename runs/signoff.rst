@@ -69,3 +69,45 @@ None of the other misses comes from the back end, and each needs an entry in the
 - rtl: the same cause, and the RTL had changed since this netlist was synthesized.
 - sdc: the scan ports in func mode, and every port in shift mode, have no ``[[timing.port]]`` budget.
 - record: ``runs/signoff.csv`` has no row yet.
+
+Setup margin of 0.6 ns
+----------------------
+
+With ``SETUP_SLACK_MARGIN`` at 0.6 ns the repair after the tree left +0.390 ns and the repair after global routing +0.616 ns, for 7 buffers and 21 larger cells. The final report gave +0.380 ns, and sign-off found two endpoints still short:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.053471 ns (at least 0), u_bm_solver/iteration[2]$_DFFE_PN0P_/Q to u_bm_solver/square_source[5]$_DFF_P_/D; 2 of 15736 endpoints miss, by 0.1036 ns in all
+   SIGNOFF OPEN jinsha_bch (not signed off): 23 passed; open: equiv, rtl, structure, crossings, slack, sdc, record; not applicable: frozen, rebuilt, levels, faults
+
+On this path the global route's estimate was 0.67 ns above sign-off. Its nets are fanout trees of ``sg13g2_buf_1`` that each carry 80 to 130 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - no margin
+     - margin 0.6 ns
+   * - setup slack, func, slow corner (ns)
+     - -0.410
+     - -0.053
+   * - failing endpoints
+     - 19
+     - 2
+   * - setup slack, typical and fast corners (ns)
+     - +1.649, +2.338
+     - +1.895, +2.488
+   * - hold slack, worst (ns)
+     - +0.064
+     - +0.065
+   * - clock pin slew, typical corner (ps)
+     - 139
+     - 140
+   * - cell area (um2)
+     - 1,190,136
+     - 1,190,397
+   * - drc, lvs, routing, antenna, ir
+     - pass
+     - pass
+
+The own checks passed again on the new database (SRAM input hold at least +0.071 ns, 107 delay cells on the worst paths).
