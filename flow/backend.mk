@@ -14,9 +14,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC = $(SDC_FILE)
 # Sign-off extracts the slow corner at 1.12 times the nominal capacitance, and its setup slack on
-# the wire-heavy paths of bm_solver came out 0.45 ns below the final report's. Repair after the
-# tree and after global routing therefore keeps 0.6 ns in hand.
-export SETUP_SLACK_MARGIN = 0.6
+# the wire-heavy paths of bm_solver came out 0.45 ns below the final report's. With 0.6 ns in hand
+# two endpoints still missed by 0.053 ns (record Sign-off of the routed database), so repair after
+# the tree and after global routing keeps 0.8 ns.
+export SETUP_SLACK_MARGIN = 0.8
 export HOLD_SLACK_MARGIN = 0.1
 
 # global route

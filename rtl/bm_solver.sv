@@ -70,6 +70,7 @@ module bm_solver
   logic                done_next;
 
   logic [4:0]          iteration;
+  logic [T-1:0]        position;
   logic                last_iteration;
   logic                ring;
   logic [M-1:0]        gamma;
@@ -85,6 +86,7 @@ module bm_solver
   logic [T:0][M-1:0]   window;
   logic [STORE_DEPTH-1:0][M-1:0] store;
   logic [M-1:0]        square_source;
+  logic [M-1:0]        square_window;
   logic [M-1:0]        square_out;
 
   logic                hold_free;
@@ -130,7 +132,9 @@ module bm_solver
   assign hold_load = pass | finish;
 
   // control
-  assign last_iteration = iteration == 5'(T - 1);
+  // The last iteration is read from the one-hot position register rather than decoded from the
+  // iteration count, so the step chain's next state starts at a flip-flop.
+  assign last_iteration = position[T-1];
 
   always_comb begin
     idle_next = (idle & ~start) | finish;
@@ -165,6 +169,20 @@ module bm_solver
       iteration <= 5'd1;
     end else if (step[STEP_HIGH]) begin
       iteration <= iteration + 5'd1;
+    end
+  end
+
+  // One-hot copy of the iteration count, position[r] set in iteration r. It selects the square's
+  // source in the window with one AND-OR level, where the binary count drove a five-level select
+  // tree through fan-out buffers, and it gives last_iteration.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position <= T'(1);
+    end else if (init) begin
+      position <= T'(2);
+    end else if (step[STEP_HIGH]) begin
+      position <= {position[T-2:0], 1'b0};
     end
   end
 
@@ -435,8 +453,15 @@ module bm_solver
     .gated_clk(square_clock)
   );
 
+  always_comb begin
+    square_window = '0;
+    for (int r = 0; r < T; r++) begin
+      square_window |= window[r] & {M{position[r]}};
+    end
+  end
+
   always_ff @(posedge square_clock) begin
-    square_source <= loading[ROWS + 1] ? syn_odd[0] : window[iteration];
+    square_source <= loading[ROWS + 1] ? syn_odd[0] : square_window;
   end
 
   // Syndrome window, window[k] = S(2r+1-k) in iteration r. It moves up two places per iteration and takes
