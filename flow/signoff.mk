@@ -1,4 +1,4 @@
-SIGNOFF_CORES := 4
+SIGNOFF_CORES := 8
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_LOG := build/signoff/full.log
 OWN_LOG := build/signoff/own_checks.log
