@@ -19,7 +19,6 @@ module error_list
   output logic                   sector_uncorrectable,
   input  logic                   sector_start,
   input  logic                   word_req,
-  input  logic [7:0]             word_index,
   output logic [31:0]            flip_mask,
   input  logic                   sector_end
 );
@@ -182,7 +181,7 @@ module error_list
   end
 
   // Words are requested in order, so the list counts the requests itself and compares the
-  // entries with the next word one cycle ahead; word_index is not used. The entries are final
+  // entries with the next word one cycle ahead. The entries are final
   // by then even for word 0, because sector_valid waits for the result, which follows the last
   // entry, and a request follows sector_start by at least one edge.
   if (WHOLE_GROUPS) begin : whole

@@ -84,7 +84,6 @@ module jinsha_bch
   logic                  sector_uncorrectable;
   logic                  sector_start;
   logic                  word_req;
-  logic [7:0]            word_index;
   logic [31:0]           flip_mask;
   logic                  sector_end;
 
@@ -233,7 +232,6 @@ module jinsha_bch
     .sector_uncorrectable (sector_uncorrectable),
     .sector_start         (sector_start),
     .word_req             (word_req),
-    .word_index           (word_index),
     .flip_mask            (flip_mask),
     .sector_end           (sector_end)
   );
@@ -248,7 +246,6 @@ module jinsha_bch
     .sector_uncorrectable (sector_uncorrectable),
     .sector_start         (sector_start),
     .word_req             (word_req),
-    .word_index           (word_index),
     .flip_mask            (flip_mask),
     .sector_end           (sector_end),
     .rd_valid             (rd_valid),

@@ -10,7 +10,6 @@ module stream_out
   input  logic        sector_uncorrectable,
   output logic        sector_start,
   output logic        word_req,
-  output logic [7:0]  word_index,
   input  logic [31:0] flip_mask,
   output logic        sector_end,
 
@@ -137,7 +136,6 @@ module stream_out
       rd_keep <= '0;
       pipe_valid <= '0;
       pipe_keep <= '0;
-      word_index <= '0;
     end else begin
       rd_valid <= issue;
       outstanding <= outstanding + (FIFO_BITS + 1)'(issue) - (FIFO_BITS + 1)'(pop);
@@ -152,9 +150,6 @@ module stream_out
       end
       pipe_valid <= {pipe_valid[RD_LATENCY-1:1], rd_valid};
       pipe_keep <= {pipe_keep[RD_LATENCY-1:1], rd_keep};
-      if (word_req) begin
-        word_index <= word_index + 8'd1;
-      end
     end
   end
 
