@@ -9,6 +9,7 @@ from block import Block, frames
 
 PARITY_POSITIONS = range(bch.PARITY_BITS)
 ALL_POSITIONS = range(bch.CODE_BITS)
+DATA_POSITIONS = range(bch.PARITY_BITS, bch.CODE_BITS)
 
 
 class Item:
@@ -79,6 +80,63 @@ def case_t25(rng):
              for n in (25, 26, 32, 100, 25, 26, 32, 100)]
     items.append(sector(rng, product_positions(45, 4000), "S1 to S46 zero, L = 47"))
     items.append(sector(rng, product_positions(29, 7000), "S1 to S30 zero, L = 31"))
+    return items
+
+
+def solver_lengths(s):
+    # L after each step of the binary inversion-free form, and gamma at the end
+    locator = [1]
+    correction = [0, 1]
+    gamma = 1
+    length = 0
+    lengths = []
+    for k in range(gf.T):
+        n = 2 * k
+        delta = 0
+        for i in range(min(len(locator) - 1, n) + 1):
+            delta ^= gf.mul(locator[i], s[n + 1 - i])
+        new = [gf.mul(gamma, v) for v in locator] + [0] * max(0, len(correction) - len(locator))
+        for i, v in enumerate(correction):
+            new[i] ^= gf.mul(delta, v)
+        if delta != 0 and 2 * length <= n:
+            correction = [0, 0] + locator
+            length = n + 1 - length
+            gamma = delta
+        else:
+            correction = [0, 0] + correction
+        locator = new
+        lengths.append(length)
+    return lengths, gamma
+
+
+def position_syndromes(positions):
+    s = [0] * (2 * gf.T + 1)
+    for j in gf.ODD_ROOTS:
+        for p in positions:
+            s[j] ^= gf.power(j * p)
+    for j in range(2, 2 * gf.T + 1, 2):
+        s[j] = gf.mul(s[j // 2], s[j // 2])
+    return s
+
+
+def early_length_positions(rng):
+    # About one draw in 16,000 has a zero discrepancy in step 22, so L jumps to 24 in step 23
+    # and the last step only scales the locator by a gamma other than 1.
+    while True:
+        positions = rng.sample(DATA_POSITIONS, gf.T)
+        lengths, gamma = solver_lengths(position_syndromes(positions))
+        if lengths[gf.T - 2] == gf.T and gamma != 1:
+            return positions
+
+
+def case_early(rng):
+    items = []
+    for _ in range(2):
+        item = sector(rng, early_length_positions(rng), "L reaches 24 at step 23 of 24")
+        decoded = bch.decode(bch.bytes_from_beats([h for h, _ in item.beats]))
+        if decoded.uncorrectable or decoded.length != gf.T or decoded.count != gf.T:
+            raise ValueError("a sector of the early case does not decode with 24 data errors")
+        items.append(item)
     return items
 
 
@@ -160,6 +218,7 @@ CASES = [
     ("framing_notlast", 1011, case_framing_notlast, "A full frame without tlast, then good sectors."),
     ("framing_one", 1012, case_framing_one, "A one-beat frame, then good sectors."),
     ("mixed", 1013, case_mixed, "Clean, correctable and uncorrectable sectors in random order."),
+    ("early", 1014, case_early, "Exactly t = 24 data errors, with L at 24 one solver step before the last, so that step only scales the locator."),
 ]
 
 

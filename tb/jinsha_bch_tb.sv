@@ -1619,8 +1619,8 @@ module jinsha_bch_tb;
   endtask
 
   task automatic test_cases();
-    string names[6];
-    names = '{"clean", "single", "t24", "t25", "parity", "dense"};
+    string names[7];
+    names = '{"clean", "single", "t24", "t25", "parity", "dense", "early"};
     fs_gap_percent = 10 + 10 * (seed % 3);
     host_mode = HOST_RANDOM;
     host_ready_percent = 60 + 10 * (seed % 3);
@@ -1690,6 +1690,7 @@ module jinsha_bch_tb;
   task automatic test_stall();
     int index;
     int n;
+    int target;
     index = load_case("stall");
     if (index < 0) return;
     void'(load_case("single"));
@@ -1737,7 +1738,48 @@ module jinsha_bch_tb;
       host_mode = HOST_READY;
       drain("fragment with the host stalled");
     end
+
+    // A sector with errors in many bytes is decoded in full while the host holds the one before it.
+    // The stall lasts 3000 cycles past both verdicts, which covers both solves and both searches.
+    void'(load_case("t24"));
+    sort_library();
+    host_mode = HOST_STALL;
+    target = verdicts_seen + 2;
+    queue_library(pick_from(library_flips));
+    queue_library(most_error_bytes());
+    wait_for("verdicts of two sectors with the host stalled", 3 * FRAME_BEATS, verdicts_seen, target);
+    core_cycles(3000);
+    host_mode = HOST_READY;
+    drain("many error bytes behind a stalled sector");
   endtask
+
+  // the library sector whose correction changes the most data bytes
+  function automatic int most_error_bytes();
+    int best;
+    int best_bytes;
+    best = -1;
+    best_bytes = -1;
+    foreach (library_flips[i]) begin
+      int first;
+      int bytes;
+      first = sector_pool[library_flips[i]].word_first;
+      bytes = 0;
+      for (int w = 0; w < SECTOR_WORDS; w++)
+        for (int b = 0; b < 4; b++)
+          bytes += word_store[first + w][8 * b +: 8] != raw_store[first + w][8 * b +: 8];
+      if (bytes > best_bytes) begin
+        best = library_flips[i];
+        best_bytes = bytes;
+      end
+    end
+    if (best < 0) begin
+      fail("the case files give no sector with corrected bytes");
+      return 0;
+    end
+    note($sformatf("%s sector %0d corrects %0d bytes", case_names[sector_pool[best].case_index],
+                   sector_pool[best].sector_index, best_bytes));
+    return best;
+  endfunction
 
   // requests placed a sweeping distance before a predicted core edge
   task automatic access_before(input int target_edge, input real cycles_before, input bit write,
