@@ -111,3 +111,50 @@ On this path the global route's estimate was 0.67 ns above sign-off. Its nets ar
      - pass
 
 The own checks passed again on the new database (SRAM input hold at least +0.071 ns, 107 delay cells on the worst paths).
+
+Current netlist from a clean checkout
+-------------------------------------
+
+``make signoff`` ran in a clean checkout of commit 53d7aa2, with the one-hot iteration position in ``bm_solver`` and a setup margin of 0.8 ns in the repairs. Synthesis to GDS took 33 minutes on 8 threads and the sign-off run 34, of which DRC took 28.
+
+.. code-block:: text
+
+   [INFO FLW-0815] slow: worst setup 0.932 ns, worst hold 0.290 ns, setup TNS 0.000 ns
+   SIGNOFF FAIL jinsha_bch (not signed off): 21 passed; failed: equiv, rtl, structure, slack, clocks, electrical, sdc; open: crossings, record
+
+Setup and hold were met at every corner in both modes. Equiv, rtl, structure, slack and sdc failed only on pending rows left from the earlier netlist, and crossings on the missing ``[[crossing]]`` entries, which were added after the run started (both pass on this netlist with the current configuration). The real misses are electrical and clocks:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 33 pins over; worst u_sector_buffers/channel[1].bank[3].u_sram/u_macro/A_DIN[13] 0.9064 ns (at most 0.5952)
+   fail slew/func/typ_1p20V_25C: 158.08 ps (at most 150), u_sector_buffers/channel[0].bank[2].read_data[0]$_DFF_P_/CLK; 1 of 7563 pins over
+
+The SRAM data and mask inputs over their limit are each driven by one ``sg13g2_buf_1`` that repair inserted, with about 100 fF of wire to two SRAMs. Two more pins (``u_sector_buffers/_1055_``) are over the standard cells' 2.51 ns. The clock pin belongs to one of two flip-flops that the tree left on a net of the seventh level, 820 um from its driver.
+
+The setup slack was +0.009 ns at the slow corner, against +0.932 ns in the flow's final report. The worst path is the SRAM read select into ``rd_data``, where three ``nand2_1`` and ``nor2_1`` gates each drive 90 to 210 fF and take 1.1 to 2.0 ns. These misses and the thin setup slack are what the post-route ECO stage (record Post-route ECO) repairs with the sign-off parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, slow, typical and fast corners
+     - +0.009, +2.058, +2.597 ns
+   * - hold slack, worst (fast corner)
+     - +0.068 ns
+   * - clock latency, skew, port skew (slow corner)
+     - 2.001 ns, 0.394 ns, 0.146 ns
+   * - clock pin slew, typical corner
+     - 158 ps (limit 150)
+   * - static IR drop
+     - 0.12% (1.42 mV)
+   * - power on the workload
+     - 69.9 mW
+   * - cells after synthesis, placed cells, registers
+     - 56,250, 68,504, 7,574
+   * - cell area, utilization
+     - 1,162,207 um2, 38.3%
+   * - DRC, router violations
+     - 0, 0
+
+The own checks passed on the same database: scan shift through 8 chains and 7,563 flip-flops, no unknown control output in 1,205 samples, and every SRAM input meeting hold with 119 delay cells on the worst paths at the fast corner (worst +0.079 ns at ``A_ADDR[4]`` of ``channel[1].bank[3]``).
