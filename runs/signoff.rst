@@ -129,7 +129,7 @@ Setup and hold were met at every corner in both modes. Equiv, rtl, structure, sl
    fail slew/func/slow_1p08V_125C: 33 pins over; worst u_sector_buffers/channel[1].bank[3].u_sram/u_macro/A_DIN[13] 0.9064 ns (at most 0.5952)
    fail slew/func/typ_1p20V_25C: 158.08 ps (at most 150), u_sector_buffers/channel[0].bank[2].read_data[0]$_DFF_P_/CLK; 1 of 7563 pins over
 
-The SRAM data and mask inputs over their limit are each driven by one ``sg13g2_buf_1`` that repair inserted, with about 100 fF of wire to two SRAMs. Two more pins (``u_sector_buffers/_1055_``) are over the standard cells' 2.51 ns. The clock pin belongs to one of two flip-flops that the tree left on a net of the seventh level, 820 um from its driver.
+The worst net, to ``A_DIN[13]`` and ``A_DIN[29]`` of two SRAMs, is driven by one ``sg13g2_buf_1`` that repair inserted and carries 99 fF, 77 fF of it wire. The other SRAM data and mask pins over their limit were not traced one by one. Two more pins (``u_sector_buffers/_1055_``) are over the standard cells' 2.51 ns. The clock pin belongs to one of two flip-flops that the tree left on a net of the seventh level, 820 um from its driver.
 
 The setup slack was +0.009 ns at the slow corner, against +0.932 ns in the flow's final report. The worst path is the SRAM read select into ``rd_data``, where three ``nand2_1`` and ``nor2_1`` gates each drive 90 to 210 fF and take 1.1 to 2.0 ns. These misses and the thin setup slack are what the post-route ECO stage (record Post-route ECO) repairs with the sign-off parasitics.
 
