@@ -8,6 +8,8 @@ GRT_INPUTS = flow/backend.mk flow/route.tcl flow/fastroute.tcl
 ROUTE_INPUTS = flow/backend.mk
 FINAL_INPUTS = flow/backend.mk flow/final.tcl
 
+include flow/eco.mk
+
 .PHONY: flow-cts flow-grt flow-route flow-final flow-gds flow-layout-picture signoff
 
 flow-cts: flow-place
@@ -28,13 +30,14 @@ flow-gds: flow-final
 flow-layout-picture: flow-gds
 	klayout -zz -r flow/layout_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds -rd image=runs/layout.png
 
+# Sign-off judges the ECO variant, built from the routed base and sign-off's own parasitics of it.
 # Both parts always run, so that one failure does not hide the other, and the target fails if
 # either does. Only the own-checks line calls make, so 'make -n signoff' starts no sign-off run.
-signoff: flow-gds
+signoff: flow-eco-final
 	@mkdir -p $(dir $(SIGNOFF_LOG))
-	@set -o pipefail; signoff run signoff/jinsha_bch.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) 2>&1 \
+	@set -o pipefail; signoff run signoff/jinsha_bch.toml -D variant=$(ECO_VARIANT) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) 2>&1 \
 	  | tee $(SIGNOFF_LOG); echo $$? > $(SIGNOFF_LOG).status
-	@set -o pipefail; $(MAKE) --no-print-directory own-checks DB=$(FLOW_RESULTS)/6_final.odb \
+	@set -o pipefail; $(MAKE) --no-print-directory own-checks DB=$(ECO_RESULTS)/6_final.odb \
 	  OWN_SPEF_DIR=$(SIGNOFF_OUT)/parasitics 2>&1 | tee $(OWN_LOG); echo $$? > $(OWN_LOG).status
 	@test "$$(cat $(SIGNOFF_LOG).status)" = 0 || { echo "signoff: the sign-off run failed, see $(SIGNOFF_LOG)"; exit 1; }
 	@test "$$(cat $(OWN_LOG).status)" = 0 || { echo "signoff: the own checks failed, see $(OWN_LOG)"; exit 1; }

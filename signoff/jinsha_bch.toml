@@ -2,10 +2,14 @@ include = "signoff/jinsha_bch.limits.toml"
 design = "design.json"
 patience = 4
 
+# the post-route ECO's result is signed off; -D variant=base judges the routed base
+[vars]
+variant = "signed"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/jinsha_bch/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/jinsha_bch/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/jinsha_bch/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/jinsha_bch/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/jinsha_bch/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
