@@ -155,4 +155,13 @@ Each row is one run of the flow on the netlist named in it, in order. Timing is 
      - 0
      - 1,190,397
 
+   * - commit 53d7aa2, one-hot iteration position, setup margin 0.8 ns, ``make signoff`` in a clean checkout (record Sign-off of the routed database, section Current netlist from a clean checkout)
+     - sign-off failed: SRAM input slew, two clock pins, stale pending rows
+     - +0.009
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 1,162,207
+
 The picture ``placement.png`` is of the timing-driven run, and ``layout.png`` of the last routed run.
