@@ -158,3 +158,41 @@ The setup slack was +0.009 ns at the slow corner, against +0.932 ns in the flow'
      - 0, 0
 
 The own checks passed on the same database: scan shift through 8 chains and 7,563 flip-flops, no unknown control output in 1,205 samples, and every SRAM input meeting hold with 119 delay cells on the worst paths at the fast corner (worst +0.079 ns at ``A_ADDR[4]`` of ``channel[1].bank[3]``).
+
+Post-route ECO
+--------------
+
+The ECO stage (``flow/eco.tcl``) was run on the routed base of the run above, with that run's own parasitics, in a work folder of its own and through the same ORFS call that ``flow/eco.mk`` makes. Its slack before repair equalled sign-off's at every corner.
+
+.. code-block:: text
+
+   [INFO FLW-0841] before, slow: worst setup 0.009 ns, worst hold 0.266 ns, setup TNS 0.000 ns
+   [INFO FLW-0841] before, fast: worst setup 2.596 ns, worst hold 0.068 ns, setup TNS 0.000 ns
+   [INFO FLW-0848] 2 clock pins over 0.140 ns at the typical corner, 1 clock buffers inserted.
+   [INFO RSZ-0034] Found 9 slew violations.
+   [INFO FLW-0842] routed: 9 inserted, 2 resized, 0 removed, 0 with pins swapped, 11 of 68512 instances changed (0.016%); 36 reconnected, 0 moved
+
+The two registers left on the seventh level of the tree got a ``sg13g2_buf_8`` between them. ``repair_design`` buffered or resized the nets to the SRAM inputs, and one resized gate on the SRAM read select gave the setup margin. Legalization moved the neighbours of the new cells, so 1,198 nets were rerouted. Detailed routing took 8.5 minutes on 4 threads and left no violation.
+
+``signoff run --only slack,electrical,clocks`` on the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed base
+     - after the ECO
+   * - setup slack, slow corner (ns)
+     - +0.009
+     - +0.916
+   * - hold slack, fast corner (ns)
+     - +0.068
+     - +0.067
+   * - SRAM input pins over their slew limit
+     - 33
+     - 0
+   * - clock pins over 150 ps, typical corner
+     - 2
+     - 0
+
+The picture ``layout.png`` is of this result. It was built by hand from the run above, not by ``make signoff`` in one go, and the whole sign-off run of it is in the next section.
