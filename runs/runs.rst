@@ -164,4 +164,13 @@ Each row is one run of the flow on the netlist named in it, in order. Timing is 
      - 0
      - 1,162,207
 
+   * - earlier netlist, setup margin 0.6 ns, post-route ECO from sign-off parasitics, variant ``signed`` (record Timing ECO from sign-off parasitics)
+     - sign-off of timing, layout, DRC, LVS and equivalence passed
+     - +0.187
+     - 0
+     - +0.062
+     -
+     - 0
+     - 1,190,402
+
 The picture ``placement.png`` is of the timing-driven run, and ``layout.png`` of the last routed run.
