@@ -196,3 +196,16 @@ The two registers left on the seventh level of the tree got a ``sg13g2_buf_8`` b
      - 0
 
 The picture ``layout.png`` is of this result. It was built by hand from the run above, not by ``make signoff`` in one go, and the whole sign-off run of it is in the next section.
+
+Whole sign-off run of the ECO result
+------------------------------------
+
+``signoff run`` with every check, in both modes, on 6 threads, with the configuration's ``[files]`` pointed at the ECO result above and the synthesized netlist of commit 53d7aa2. It took 31 minutes, DRC most of it.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1819 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF OPEN jinsha_bch (not signed off): 29 passed; open: record; not applicable: frozen, rebuilt, levels, faults
+
+Every check passed except ``record``, which is pending because ``runs/signoff.csv`` has not been written. The project's own checks were not run on this database, and it was not built by one ``make signoff`` from a clean checkout.
