@@ -2,6 +2,8 @@ SIGNOFF_CORES := 8
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_LOG := build/signoff/full.log
 OWN_LOG := build/signoff/own_checks.log
+# extra flags of the whole sign-off run; '--record' writes its figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 CTS_INPUTS = flow/backend.mk flow/cts.tcl flow/post_cts.tcl
 GRT_INPUTS = flow/backend.mk flow/route.tcl flow/fastroute.tcl
@@ -10,7 +12,7 @@ FINAL_INPUTS = flow/backend.mk flow/final.tcl
 
 include flow/eco.mk
 
-.PHONY: flow-cts flow-grt flow-route flow-final flow-gds flow-layout-picture signoff
+.PHONY: flow-cts flow-grt flow-route flow-final flow-gds flow-layout-picture eco-layout-picture signoff
 
 flow-cts: flow-place
 	$(call stage,cts,$(CTS_INPUTS),place,NUM_CORES=$(SIGNOFF_CORES) do-cts,4_cts.odb)
@@ -30,12 +32,16 @@ flow-gds: flow-final
 flow-layout-picture: flow-gds
 	klayout -zz -r flow/layout_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds -rd image=runs/layout.png
 
+# the picture of the layout that sign-off judges
+eco-layout-picture: flow-eco-final
+	klayout -zz -r flow/layout_picture.py -rd gds=$(ECO_RESULTS)/6_final.gds -rd image=runs/layout.png
+
 # Sign-off judges the ECO variant, built from the routed base and sign-off's own parasitics of it.
 # Both parts always run, so that one failure does not hide the other, and the target fails if
 # either does. Only the own-checks line calls make, so 'make -n signoff' starts no sign-off run.
 signoff: flow-eco-final
 	@mkdir -p $(dir $(SIGNOFF_LOG))
-	@set -o pipefail; signoff run signoff/jinsha_bch.toml -D variant=$(ECO_VARIANT) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) 2>&1 \
+	@set -o pipefail; signoff run signoff/jinsha_bch.toml -D variant=$(ECO_VARIANT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 \
 	  | tee $(SIGNOFF_LOG); echo $$? > $(SIGNOFF_LOG).status
 	@set -o pipefail; $(MAKE) --no-print-directory own-checks DB=$(ECO_RESULTS)/6_final.odb \
 	  OWN_SPEF_DIR=$(SIGNOFF_OUT)/parasitics 2>&1 | tee $(OWN_LOG); echo $$? > $(OWN_LOG).status
