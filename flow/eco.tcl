@@ -124,34 +124,39 @@ log_cmd global_route -start_incremental
 # clock pins over the slew limit
 # The tree can leave a few registers on an upper-level net far from its driver. Each such group
 # gets a clock buffer of its own at its centre, so that their clock slew at the typical corner,
-# where sign-off limits it, comes under the limit.
-set typical [list [sta::find_scene typ]]
-set slow_clock_pins {}
-foreach pin [all_registers -clock_pins] {
-  set vertex [lindex [$pin vertices] 0]
-  set slew 0.0
-  foreach edge {rise fall} {
-    set slew [expr {max($slew, [$vertex slew_scenes_string $edge $typical max 0 4])}]
+# where sign-off limits it, comes under the limit. A revision that keeps the tree as built leaves
+# ECO_CLOCK_SLEW empty.
+if {$::env(ECO_CLOCK_SLEW) ne ""} {
+  set typical [list [sta::find_scene typ]]
+  set slow_clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set slew 0.0
+    foreach edge {rise fall} {
+      set slew [expr {max($slew, [$vertex slew_scenes_string $edge $typical max 0 4])}]
+    }
+    if {$slew > $::env(ECO_CLOCK_SLEW)} {
+      dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    }
   }
-  if {$slew > $::env(ECO_CLOCK_SLEW)} {
-    dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  set count 0
+  dict for {net pins} $slow_clock_pins {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+      set x [expr {$x + [lindex $location 0]}]
+      set y [expr {$y + [lindex $location 1]}]
+    }
+    set scale [expr {[llength $pins] * [$block getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net $net -load_pins $pins \
+      -location [list [expr {$x / $scale}] [expr {$y / $scale}]] -buffer_name eco_clock_buffer_$count
+    incr count
   }
+  utl::info FLW 848 "[llength [concat {*}[dict values $slow_clock_pins]]] clock pins over $::env(ECO_CLOCK_SLEW) ns at the typical corner, $count clock buffers inserted."
+} else {
+  utl::info FLW 849 "Clock tree kept as built, no clock buffers inserted."
 }
-set count 0
-dict for {net pins} $slow_clock_pins {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-    set x [expr {$x + [lindex $location 0]}]
-    set y [expr {$y + [lindex $location 1]}]
-  }
-  set scale [expr {[llength $pins] * [$block getDbUnitsPerMicron]}]
-  insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net $net -load_pins $pins \
-    -location [list [expr {$x / $scale}] [expr {$y / $scale}]] -buffer_name eco_clock_buffer_$count
-  incr count
-}
-utl::info FLW 848 "[llength [concat {*}[dict values $slow_clock_pins]]] clock pins over $::env(ECO_CLOCK_SLEW) ns at the typical corner, $count clock buffers inserted."
 
 # slew and capacitance
 repair_design -verbose
