@@ -42,7 +42,7 @@ endef
 # The digest leaves out the SPEF's date line, so that a new extraction of the same layout, after
 # an edit of the sign-off configuration, does not start the ECO again.
 eco-parasitics: $(ECO_BASE_STAGE)
-	$(call eco_stage,parasitics,$(ECO_BASE)/6_final.odb $(ECO_CONFIG) signoff/jinsha_bch.limits.toml,,\
+	$(call eco_stage,parasitics,$(ECO_BASE)/6_final.odb $(ECO_CONFIG) signoff/jinsha_bch_design.toml signoff/jinsha_bch.limits.toml,,\
 	  signoff run $(ECO_CONFIG) -D variant=base -j $(ECO_CORES) --only parasitics --out $(ECO_PARASITICS) \
 	  && grep -hv '^\*DATE' $(ECO_SPEFS) | sha256sum > $(ECO_PARASITICS)/spef.digest,$(ECO_PARASITICS)/spef.digest)
 

@@ -11,8 +11,9 @@ ROUTE_INPUTS = flow/backend.mk
 FINAL_INPUTS = flow/backend.mk flow/final.tcl
 
 include flow/eco.mk
+include flow/revision.mk
 
-.PHONY: flow-cts flow-grt flow-route flow-final flow-gds flow-layout-picture eco-layout-picture signoff
+.PHONY: flow-cts flow-grt flow-route flow-final flow-gds flow-layout-picture eco-layout-picture rev-layout-picture signoff
 
 flow-cts: flow-place
 	$(call stage,cts,$(CTS_INPUTS),place,NUM_CORES=$(SIGNOFF_CORES) do-cts,4_cts.odb)
@@ -36,14 +37,22 @@ flow-layout-picture: flow-gds
 eco-layout-picture: flow-eco-final
 	klayout -zz -r flow/layout_picture.py -rd gds=$(ECO_RESULTS)/6_final.gds -rd image=runs/layout.png
 
-# Sign-off judges the ECO variant, built from the routed base and sign-off's own parasitics of it.
+# make signoff builds and judges both revisions, the base at 7.6 ns and the ECO revision at 7.3 ns,
+# and fails if either fails. Both always run, so that one failure does not hide the other.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-rev || status=1; \
+	exit $$status
+
+# The base's sign-off judges its ECO variant, built from the routed base and sign-off's own parasitics of it.
 # Both parts always run, so that one failure does not hide the other, and the target fails if
 # either does. Only the own-checks line calls make, so 'make -n signoff' starts no sign-off run.
-signoff: flow-eco-final
+signoff-base: flow-eco-final
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@set -o pipefail; signoff run signoff/jinsha_bch.toml -D variant=$(ECO_VARIANT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 \
 	  | tee $(SIGNOFF_LOG); echo $$? > $(SIGNOFF_LOG).status
 	@set -o pipefail; $(MAKE) --no-print-directory own-checks DB=$(ECO_RESULTS)/6_final.odb \
 	  OWN_SPEF_DIR=$(SIGNOFF_OUT)/parasitics 2>&1 | tee $(OWN_LOG); echo $$? > $(OWN_LOG).status
-	@test "$$(cat $(SIGNOFF_LOG).status)" = 0 || { echo "signoff: the sign-off run failed, see $(SIGNOFF_LOG)"; exit 1; }
-	@test "$$(cat $(OWN_LOG).status)" = 0 || { echo "signoff: the own checks failed, see $(OWN_LOG)"; exit 1; }
+	@test "$$(cat $(SIGNOFF_LOG).status)" = 0 || { echo "signoff-base: the sign-off run failed, see $(SIGNOFF_LOG)"; exit 1; }
+	@test "$$(cat $(OWN_LOG).status)" = 0 || { echo "signoff-base: the own checks failed, see $(OWN_LOG)"; exit 1; }

@@ -11,6 +11,8 @@ OWN_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 OWN_LIBS_slow_1p08V_125C := $(OWN_STDCELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(OWN_SRAM_LIB)_slow_1p08V_125C.lib
 OWN_LIBS_fast_1p32V_m40C := $(OWN_STDCELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(OWN_SRAM_LIB)_fast_1p32V_m55C.lib
 OWN_MODES := func shift
+OWN_SDC_func ?= constraints/jinsha_bch_func.sdc
+OWN_SDC_shift ?= constraints/jinsha_bch_shift.sdc
 OWN_SPEF_DIR ?= build/signoff/jinsha_bch/parasitics
 OWN_EXTRA_SDC ?=
 OWN_FAULT ?=
@@ -84,7 +86,7 @@ own-clocks:
 	$(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS), \
 	  log=$(OWN_OUT)/clocks/$(mode)_$(corner).log; \
 	  OWN_DB=$(DB) OWN_MODE=$(mode) OWN_CORNER=$(corner) OWN_LIBS="$(OWN_LIBS_$(corner))" \
-	    OWN_SDC="constraints/jinsha_bch_$(mode).sdc $(OWN_EXTRA_SDC)" OWN_SPEF=$(OWN_SPEF_DIR)/$(corner).spef \
+	    OWN_SDC="$(OWN_SDC_$(mode)) $(OWN_EXTRA_SDC)" OWN_SPEF=$(OWN_SPEF_DIR)/$(corner).spef \
 	    OWN_REPORT=$(OWN_OUT)/clocks/$(mode)_$(corner).rpt $(OWN_OPENROAD) scripts/clock_report.tcl > $$log 2>&1 \
 	    || status=1; \
 	  grep '^clocks $(mode) $(corner): ' $$log || { echo "clocks $(mode) $(corner): FAIL, stopped: $$(tail -n 1 $$log)"; status=1; };)) \
@@ -98,7 +100,7 @@ own-sram-hold:
 	$(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS), \
 	  log=$(OWN_OUT)/sram_hold/$(mode)_$(corner).log; \
 	  OWN_DB=$(DB) OWN_MODE=$(mode) OWN_CORNER=$(corner) OWN_LIBS="$(OWN_LIBS_$(corner))" \
-	    OWN_SDC="constraints/jinsha_bch_$(mode).sdc $(OWN_EXTRA_SDC)" OWN_SPEF=$(OWN_SPEF_DIR)/$(corner).spef \
+	    OWN_SDC="$(OWN_SDC_$(mode)) $(OWN_EXTRA_SDC)" OWN_SPEF=$(OWN_SPEF_DIR)/$(corner).spef \
 	    OWN_FAULT=$(OWN_FAULT) OWN_REPORT=$(OWN_OUT)/sram_hold/$(mode)_$(corner).rpt \
 	    $(OWN_OPENROAD) scripts/sram_hold.tcl > $$log 2>&1 || status=1; \
 	  grep '^sram hold $(mode) $(corner): ' $$log || { echo "sram hold $(mode) $(corner): FAIL, stopped: $$(tail -n 1 $$log)"; status=1; };)) \

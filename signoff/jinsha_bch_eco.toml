@@ -1,0 +1,30 @@
+include = ["signoff/jinsha_bch.limits.toml", "signoff/jinsha_bch_design.toml"]
+name = "jinsha_bch-eco"
+design = "design.json"
+patience = 4
+
+# the timing ECO revision at 7.3 ns, built on the signed-off base
+[files]
+synth = "build/flow/results/ihp-sg13g2/jinsha_bch/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/jinsha_bch/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/jinsha_bch/eco/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["eco/jinsha_bch_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jinsha_bch_shift.sdc"]
+
+# The locked clock entry bounds the period at 7.6 ns, and the first matching entry binds, so the
+# revision's own period is held by a goal on the functional mode's figure.
+[[goal]]
+figure = "period_core_clk_ns"
+max = 7.3
+
+# Cells may be resized, added and moved; function, pins, outline and clock tree stay as built.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/jinsha_bch/signed/6_final.odb"
+keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the raise to 7.3 ns is a timing ECO on the signed-off base, which may resize, add and move cells but keeps the function, pins, outline and clock tree"
