@@ -16,13 +16,14 @@ OWN_SDC_shift ?= constraints/jinsha_bch_shift.sdc
 OWN_SPEF_DIR ?= build/signoff/jinsha_bch/parasitics
 OWN_EXTRA_SDC ?=
 OWN_FAULT ?=
+OWN_FLOORPLAN_DB ?= build/flow/results/ihp-sg13g2/jinsha_bch/base/2_floorplan.odb
 
 OWN_CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 OWN_SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 OWN_SRAM_MODEL := $(OWN_SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(OWN_SRAM_VERILOG)/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 
-.PHONY: own-checks own-scan own-xcheck own-clocks own-sram-hold own-faults
+.PHONY: own-checks own-scan own-xcheck own-clocks own-sram-hold own-outline own-faults
 
 own_need_db = @test -f $(DB) || { echo "$@: FAIL, $(DB) does not exist"; exit 1; }
 
@@ -107,9 +108,22 @@ own-sram-hold:
 	if [ $$status -eq 0 ]; then echo "own-sram-hold: PASS, reports in $(OWN_OUT)/sram_hold"; \
 	else echo "own-sram-hold: FAIL, reports in $(OWN_OUT)/sram_hold"; exit 1; fi
 
+# the floorplan check on the final layout, which also gives its utilization over the L
+own-outline:
+	$(own_need_db)
+	@mkdir -p $(OWN_OUT)/outline
+	@FLOORPLAN_DB=$(OWN_FLOORPLAN_DB) PLACED_DB=$(DB) $(OWN_OPENROAD) scripts/check_floorplan.tcl \
+	  > $(OWN_OUT)/outline/check.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|INFO utilization)' $(OWN_OUT)/outline/check.log; \
+	if [ $$status -eq 0 ] && grep -q '^check_floorplan: all passed' $(OWN_OUT)/outline/check.log; then \
+	  echo "own-outline: PASS, see $(OWN_OUT)/outline/check.log"; \
+	else \
+	  echo "own-outline: FAIL, see $(OWN_OUT)/outline/check.log"; exit 1; \
+	fi
+
 own-checks:
 	@status=0; \
-	for check in own-scan own-xcheck own-clocks own-sram-hold; do \
+	for check in own-scan own-xcheck own-clocks own-sram-hold own-outline; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check DB=$(DB) || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "own-checks: PASS on $(DB)"; else echo "own-checks: FAIL on $(DB)"; exit 1; fi
