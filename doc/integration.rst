@@ -110,25 +110,78 @@ The shares hold in both revisions, so the outside time shrinks with the clock in
 Hand-off views
 --------------
 
-The Makefile will build the views below from a clean checkout, for the base revision at 7.6 ns and the ECO revision at 7.3 ns. None is built yet, and the Makefile has no target for them yet.
+``make handoff`` writes the views of both revisions from their signed databases, the base at 7.6 ns into ``build/handoff/base/`` and the ECO revision at 7.3 ns into ``build/handoff/eco/``. It depends on the flow, the ECO stages and the sign-off parasitics of each revision, so it builds from a clean checkout. The parasitics of the ECO revision are extracted for the hand-off by the sign-off command itself. The target ends with ``make handoff-check``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 40 60
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - layout of the block with the SRAMs
-   * - LEF
-     - outline, pins and obstructions for placement
-   * - Liberty
-     - timing model of the block at the slow and fast corners
-   * - netlist
-     - final Verilog netlist with scan
-   * - SPEF
-     - extracted parasitics of the block
-   * - SDC
-     - constraints by mode (functional and scan shift)
+   * - ``jinsha_bch.gds``
+     - final layout with the SRAMs, as signed off
+   * - ``jinsha_bch.lef``
+     - abstract for placement: outline, pins and obstructions
+   * - ``jinsha_bch_slow.lib``, ``jinsha_bch_typ.lib``, ``jinsha_bch_fast.lib``
+     - timing models of the functional mode at the corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+   * - ``jinsha_bch.v``
+     - final netlist with scan, without fill cells
+   * - ``jinsha_bch_pg.v``
+     - the same netlist with ``VDD`` and ``VSS`` on every cell and port, for LVS at the top
+   * - ``jinsha_bch_slow.spef``, ``jinsha_bch_typ.spef``, ``jinsha_bch_fast.spef``
+     - sign-off parasitics of the three corners
+   * - ``jinsha_bch_func.sdc``, ``jinsha_bch_shift.sdc``
+     - constraints of the functional and scan shift modes
+
+Abstract
+~~~~~~~~
+
+The signal pins are on Metal2 and Metal3, on the edges given under Pins. The supply pins ``VDD`` and ``VSS`` are the TopMetal1 straps described under Power. The abstract has no supply pin on Metal5, because the chip connects to the block on TopMetal1 only. Every layer up to TopMetal1 is obstructed over the whole L, and TopMetal2 is left free over the block for the chip's straps and wires. The L is also given as an obstruction on the OVERLAP layer, and the notch is free on every layer, so that the flash sequencer can be placed in it. OpenROAD's ``write_abstract_lef`` obstructs every layer of the notch and only the drawn shapes over the block, so its obstructions are replaced by these.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by ``write_timing_model`` from the routed database with the sign-off SPEF of its corner and the functional constraints of the revision, in an OpenROAD session with only that corner's Liberty loaded. Clocks are propagated with a source latency of 0. Each clock pin therefore carries the block's insertion delay as its minimum and maximum clock tree path, and the clock-to-output, setup and hold figures count from the clock pin. The inputs have no driving cell, so the top's own drivers count. Each output pin carries the capacitance of the block's output net, which the top adds to the load. The supply pins are ``pg_pin`` groups at the corner's voltage.
+
+The models must be timed with propagated clocks, because with an ideal clock OpenSTA takes the clock tree path out of the clock-to-output arcs. They hold no on-chip variation, since ``write_timing_model`` does not apply ``set_timing_derate``. The top's derates apply to the block's delay arcs as to any cell, but the setup and hold figures of the inputs contain no derate of the paths inside the block.
+
+Every input and output has at least one arc, except those below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - pins
+     - reason
+   * - ``scan_en``, ``scan_mode``
+     - held at 0 by the case analysis of the functional mode
+   * - ``rp_wdata[31:2]``
+     - read by no register (Interface, section Register port)
+
+Parasitics and netlist
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SPEF files use ``|`` as the hierarchy divider, and the names of the nets behind clock gates contain plain slashes, as in the netlist. OpenSTA reads them onto ``jinsha_bch.v`` as they are. In an OpenROAD session on the database, the escaped slashes that the tree builder left in those names must be taken out and the path divider set to ``|`` while the SPEF is read. Every net with a load is annotated at every corner. Drivers without a load, such as the dummy clock loads of the tree and the unread bits of ``rp_wdata``, have no parasitics.
+
+Constraints
+~~~~~~~~~~~
+
+The source constraints refer the port delays to the clock at a register near the mean insertion delay of the block's tree. That register is picked from the routed database by a helper of the sign-off command, so the source files give these delays only with that command and the database. The hand-off files are therefore written by ``write_sdc`` after the source constraints are read on the routed database with all three corners loaded, and each port delay names its reference register in ``-reference_pin``. At the top, those pins and the other instance names need the block's instance path as a prefix.
+
+The written files keep every constraint, but lose the comments and the derivation of the figures. Port budgets appear as times (3.04 ns is 40% of 7.6 ns), patterns as lists of objects, and the reasons for the exceptions remain in the source constraints. Both revisions use the same source constraints for scan shift, so their written files differ only where the ECO changed the database, as in the choice of reference registers.
+
+Check
+~~~~~
+
+``make handoff-check`` reads the views of each revision as the top would, in OpenSTA. It fails unless:
+
+- every view exists and is not empty,
+- the abstract's pins equal the ports of the netlist with supplies, with the same directions, and both supply pins are on TopMetal1,
+- each model has the cell ``jinsha_bch`` with pins equal to the ports, and an arc on every pin except those listed above,
+- every loaded net of the netlist is annotated from each SPEF,
+- both SDC files read onto the netlist without a warning.
+
+``make handoff-check-fault`` runs the check on a copy of the base views whose abstract has lost the pin ``rp_ack``, and passes only when the check fails on that pin.
 
 SRAM model caveat
 -----------------

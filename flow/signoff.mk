@@ -12,6 +12,7 @@ FINAL_INPUTS = flow/backend.mk flow/final.tcl
 
 include flow/eco.mk
 include flow/revision.mk
+include flow/handoff.mk
 
 .PHONY: flow-cts flow-grt flow-route flow-final flow-gds flow-layout-picture eco-layout-picture rev-layout-picture signoff
 
