@@ -166,7 +166,7 @@ The SPEF files use ``|`` as the hierarchy divider, and the names of the nets beh
 Constraints
 ~~~~~~~~~~~
 
-The source constraints refer the port delays to the clock at a register near the mean insertion delay of the block's tree. That register is picked from the routed database by a helper of the sign-off command, so the source files give these delays only with that command and the database. The hand-off files are therefore written by ``write_sdc`` after the source constraints are read on the routed database with all three corners loaded, and each port delay names its reference register in ``-reference_pin``. At the top, those pins and the other instance names need the block's instance path as a prefix.
+The source constraints refer the port delays to the clock at a register near the mean insertion delay of the block's tree. That register is picked from the routed database by ``at_mean_arrival``, a procedure that comes with the sign-off command, so the source files give these delays only with that command and the database. The hand-off files are therefore written by ``write_sdc`` after the source constraints are read on the routed database with all three corners loaded, and each port delay names its reference register in ``-reference_pin``. At the top, those pins and the other instance names need the block's instance path as a prefix.
 
 The written files keep every constraint, but lose the comments and the derivation of the figures. Port budgets appear as times (3.04 ns is 40% of 7.6 ns), patterns as lists of objects, and the reasons for the exceptions remain in the source constraints. Both revisions use the same source constraints for scan shift, so their written files differ only where the ECO changed the database, as in the choice of reference registers.
 

@@ -3,6 +3,8 @@ ECO_VARIANT := signed
 ECO_SDC := constraints/jinsha_bch_flow.sdc
 ECO_SETUP_MARGIN := 0.1
 ECO_HOLD_MARGIN := 0.05
+# percent of each slew limit
+ECO_SLEW_MARGIN := 20
 ECO_MAX_CHANGED_PCT := 5
 # sign-off limits clock-pin slew to 150 ps at the typical corner
 ECO_CLOCK_SLEW := 0.140
@@ -47,10 +49,10 @@ eco-parasitics: $(ECO_BASE_STAGE)
 	  && grep -hv '^\*DATE' $(ECO_SPEFS) | sha256sum > $(ECO_PARASITICS)/spef.digest,$(ECO_PARASITICS)/spef.digest)
 
 flow-eco: eco-parasitics
-	$(call eco_stage,eco,$(ECO_INPUTS),$(ECO_SDC) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_CHANGED_PCT) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER),\
+	$(call eco_stage,eco,$(ECO_INPUTS),$(ECO_SDC) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_MAX_CHANGED_PCT) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER),\
 	  rm -f $(ECO_RESULTS)/6_1_fill.odb && ECO_BASE_DB=$(CURDIR)/$(ECO_BASE)/6_final.odb \
 	  ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics ECO_SDC=$(CURDIR)/$(ECO_SDC) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_CHANGED_PCT=$(ECO_MAX_CHANGED_PCT) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_MAX_CHANGED_PCT=$(ECO_MAX_CHANGED_PCT) \
 	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco,$(ECO_RESULTS)/6_1_fill.odb)
 

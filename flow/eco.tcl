@@ -159,7 +159,9 @@ if {$::env(ECO_CLOCK_SLEW) ne ""} {
 }
 
 # slew and capacitance
-repair_design -verbose
+# New nets are timed here on global-route estimates, and sign-off extracts the slow corner at 1.12
+# times the nominal capacitance, so the slew limits are repaired with a margin.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 
 # repair, setup first
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
