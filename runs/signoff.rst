@@ -209,3 +209,25 @@ Whole sign-off run of the ECO result
    SIGNOFF OPEN jinsha_bch (not signed off): 29 passed; open: record; not applicable: frozen, rebuilt, levels, faults
 
 Every check passed except ``record``, which is pending because ``runs/signoff.csv`` has not been written. The project's own checks were not run on this database, and it was not built by one ``make signoff`` from a clean checkout.
+
+Frozen RTL from a clean checkout
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of commit d8da5b6, whose RTL is the frozen one. Synthesis to the base GDS took 32 minutes on 8 threads, the ECO stage with its extraction 9, and the sign-off run of the ECO result 34, of which DRC took 31. This netlist closed setup far better than the earlier one before any ECO, and its base kept a hold slack under the ECO's margin:
+
+.. code-block:: text
+
+   [INFO FLW-0815] slow: worst setup 0.929 ns, worst hold 0.157 ns, setup TNS 0.000 ns
+   [INFO FLW-0841] before, slow: worst setup 1.009 ns, worst hold 0.208 ns, setup TNS 0.000 ns
+   [INFO FLW-0841] before, fast: worst setup 2.598 ns, worst hold 0.041 ns, setup TNS 0.000 ns
+   [INFO RSZ-0034] Found 10 slew violations.
+   [INFO RSZ-0038] Inserted 12 buffers in 10 nets.
+   [INFO FLW-0842] routed: 13 inserted, 0 resized, 0 removed, 0 with pins swapped, 13 of 68570 instances changed (0.019%); 41 reconnected, 0 moved
+   SIGNOFF FAIL jinsha_bch (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+   fail slew/func/slow_1p08V_125C: 4 pins over; worst u_sector_buffers/channel[1].bank[1].u_sram/u_macro/A_BM[31] 0.6439 ns (at most 0.5952), u_sector_buffers/channel[1].bank[1].u_sram/u_macro/A_BM[30] 0.6439 ns (at most 0.5952)
+
+Every other check passed, setup at +0.992 ns and hold at +0.067 ns among them, and so did the own checks (scan shift through 8 chains and 7,563 flip-flops, no unknown control output in 1,205 samples, SRAM input hold at least +0.072 ns with 119 delay cells at the fast corner).
+
+On the routed base, with its sign-off parasitics, many SRAM data and mask pins were over their limit (``A_DIN[3]`` of ``channel[0].bank[3]`` at 0.729 ns, ``A_BM[31]`` of ``channel[1].bank[1]`` at 0.919 ns). The ECO's ``repair_design`` split those nets, but it times a new net on global-route estimates, and it placed an ``sg13g2_buf_1`` (``wire22232``) 290 um from the two mask pins of ``channel[1].bank[1]`` that it drives. Sign-off extracts that 70 fF net at 0.644 ns. The same happened on ``A_DIN[24]`` of two SRAMs at 0.604 ns.
+
+The ECO stage now repairs slew with a margin of 20% of each limit (``ECO_SLEW_MARGIN``), which covers sign-off's 1.12 times nominal capacitance at the slow corner and some detour. Run on the same routed base and parasitics in a scratch variant, it found 14 nets, inserted 17 buffers and resized 3 cells (23 of 68,570 instances with the hold buffers), and ``signoff run --only parasitics,electrical`` on the result passed, with the worst SRAM pin at 0.543 ns. The runs that follow are of commit f6e4e17, which carries this margin.

@@ -28,3 +28,7 @@ max = 7.3
 start = "build/flow/results/ihp-sg13g2/jinsha_bch/signed/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the raise to 7.3 ns is a timing ECO on the signed-off base, which may resize, add and move cells but keeps the function, pins, outline and clock tree"
+
+# the power workload runs at the revision's clock; the bench takes the first +period_ns it is given
+[power]
+workload = "test=workload +period_ns=7.3"
