@@ -8,7 +8,7 @@ Outline and neighbour
 
 The block is an L, a rectangle of about 1.6:1 (east-west to north-south) with its southwest quarter left out. The flash sequencer sits in that notch, against the two inner edges of the L. The notch contains no rows, cells, wires or straps of the block, so the sequencer may use every layer there.
 
-The outline is fixed at RTL freeze and follows the synthesized area until then (Specification, Outline). With the first synthesis the die is 2,499.84 um by 1,572.48 um and the notch 1,239.84 um by 774.90 um. The first estimate was about 2.26 mm by 1.41 mm for the core, and the difference comes from a cell area 31% above that estimate.
+The outline was fixed at RTL freeze for 46% utilization over the L (Specification, Outline). The die is 2,572.80 um by 1,617.84 um and the notch 1,276.32 um by 797.58 um, so the L's north edge is 2,572.80 um, its east edge 1,617.84 um, its south edge 1,296.48 um and its west edge 820.26 um. The plan's first estimate was about 2.26 mm by 1.41 mm for the core, and the difference comes from a synthesized cell area well above that estimate.
 
 Over the block the chip may route only on TopMetal2. The block uses Metal1 to Metal5 for signals and Metal1, Metal5 and TopMetal1 for its grid, and the SRAMs in the northwest quarter obstruct Metal1 to Metal4.
 
@@ -51,7 +51,7 @@ Clocks
      - 25 ns
      - 40 ns
 
-Both streams and the verdict are synchronous to ``core_clk`` with no crossing inside the block, so the flash sequencer and the host-side logic must run on the same clock. The port delays of the block are referred to the clock at one of its registers that sits at the mean insertion delay of the block's tree. The chip's clock tree must therefore reach the neighbours' registers at that same time. The block's insertion delay is reported after its clock tree is built (not yet built).
+Both streams and the verdict are synchronous to ``core_clk`` with no crossing inside the block, so the flash sequencer and the host-side logic must run on the same clock. The port delays of the block are referred to the clock at one of its registers that sits at the mean insertion delay of the block's tree. The chip's clock tree must therefore reach the neighbours' registers at that same time. The insertion delay of ``core_clk`` to the registers is 1.899 ns to 2.320 ns at the slow corner and 0.820 ns to 1.051 ns at the fast corner, and that of ``reg_clk`` 0.357 ns to 0.365 ns and 0.150 ns to 0.158 ns (``make own-clocks`` on the signed-off base of the clean-checkout run of commit 415634a). The ECO revision keeps that tree.
 
 Resets
 ------
@@ -73,7 +73,7 @@ Scan
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - eight chains, 0 to 6 on ``core_clk`` and 7 on ``reg_clk``
 
-``scan_en`` and ``scan_mode`` are held at 0 in functional operation. Shift runs at 25 MHz on both clocks, and the constraints leave half of the shift period to the tester side of ``scan_in`` and ``scan_out``. The chains are stitched during layout, and their lengths are not known until then (not yet built).
+``scan_en`` and ``scan_mode`` are held at 0 in functional operation. Shift runs at 25 MHz on both clocks, and the constraints leave half of the shift period to the tester side of ``scan_in`` and ``scan_out``. The chains are stitched by location during layout. In the signed-off base, chains 0 to 6 hold 1,072 to 1,074 flip-flops each and chain 7 holds 51, 7,563 in all (``make own-scan``, same run). The ECO revision adds no flip-flop.
 
 Power
 -----
@@ -182,6 +182,8 @@ Check
 - both SDC files read onto the netlist without a warning.
 
 ``make handoff-check-fault`` runs the check on a copy of the base views whose abstract has lost the pin ``rp_ack``, and passes only when the check fails on that pin.
+
+``make handoff`` wrote the views of both revisions from the clean-checkout run of commit 415634a, in about two minutes each, and ``make handoff-check`` passed on both.
 
 SRAM model caveat
 -----------------

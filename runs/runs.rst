@@ -173,4 +173,49 @@ Each row is one run of the flow on the netlist named in it, in order. Timing is 
      - 0
      - 1,190,402
 
-The picture ``placement.png`` is of the timing-driven run, and ``layout.png`` of the last routed run.
+   * - commit 53d7aa2, post-route ECO on the clean-checkout base, whole sign-off run (record Sign-off of the routed database, sections Post-route ECO and Whole sign-off run of the ECO result)
+     - sign-off open, 29 checks passed, ``record`` pending
+     - +0.916
+     - 0
+     - +0.067
+     -
+     - 0
+     - 1,162,296
+
+   * - commit d8da5b6, frozen RTL, ``make signoff`` in a clean checkout, base with the post-route ECO (record Sign-off of the routed database, section Frozen RTL from a clean checkout)
+     - sign-off failed: four SRAM input pins over their slew limit
+     - +0.992
+     - 0
+     - +0.067
+     -
+     - 0
+     - 1,163,079
+
+   * - same netlist, ECO revision trial at 7.3 ns on that base (record ECO revision at 7.3 ns, section Trial on the frozen RTL's first clean run)
+     - sign-off failed: power workload at 7.6 ns, IR drop without power
+     - +0.685
+     - 0
+     - +0.067
+     -
+     - 0
+     - 1,163,094
+
+   * - commits f6e4e17 and 415634a, ECO with a 20% slew margin, ``make signoff`` in a clean checkout, base (record Sign-off of the routed database, section Signed-off base and revision)
+     - SIGNOFF PASS
+     - +0.978
+     - 0
+     - +0.067
+     -
+     - 0
+     - 1,163,137
+
+   * - same run, ECO revision at 7.3 ns on the signed-off base (record ECO revision at 7.3 ns, section Signed-off revision)
+     - SIGNOFF PASS, no instance changed
+     - +0.678
+     - 0
+     - +0.067
+     -
+     - 0
+     - 1,163,137
+
+The picture ``placement.png`` is of the timing-driven run, and ``layout.png`` of the signed-off base.

@@ -231,3 +231,58 @@ Every other check passed, setup at +0.992 ns and hold at +0.067 ns among them, a
 On the routed base, with its sign-off parasitics, many SRAM data and mask pins were over their limit (``A_DIN[3]`` of ``channel[0].bank[3]`` at 0.729 ns, ``A_BM[31]`` of ``channel[1].bank[1]`` at 0.919 ns). The ECO's ``repair_design`` split those nets, but it times a new net on global-route estimates, and it placed an ``sg13g2_buf_1`` (``wire22232``) 290 um from the two mask pins of ``channel[1].bank[1]`` that it drives. Sign-off extracts that 70 fF net at 0.644 ns. The same happened on ``A_DIN[24]`` of two SRAMs at 0.604 ns.
 
 The ECO stage now repairs slew with a margin of 20% of each limit (``ECO_SLEW_MARGIN``), which covers sign-off's 1.12 times nominal capacitance at the slow corner and some detour. Run on the same routed base and parasitics in a scratch variant, it found 14 nets, inserted 17 buffers and resized 3 cells (23 of 68,570 instances with the hold buffers), and ``signoff run --only parasitics,electrical`` on the result passed, with the worst SRAM pin at 0.543 ns. The runs that follow are of commit f6e4e17, which carries this margin.
+
+Signed-off base and revision
+----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of commit f6e4e17, which carries the slew margin. While the base's ECO stage ran, the checkout was moved to commit 415634a, whose only other changes are the revision's power workload and the previous section of this record; no makefile, script, constraint or RTL differs between the two. Synthesis to the base GDS took 47 minutes on 8 threads, with the revision trial of the previous run sharing the machine, the ECO stage with its extraction 17, and the base's sign-off run 31. The revision is in record ECO revision at 7.3 ns.
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 14 slew violations.
+   [INFO RSZ-0039] Resized 3 instances.
+   [INFO RSZ-0038] Inserted 17 buffers in 11 nets.
+   [INFO FLW-0842] routed: 20 inserted, 3 resized, 0 removed, 0 with pins swapped, 23 of 68570 instances changed (0.034%); 42 reconnected, 0 moved
+   PASS  electrical   19 of 19 items passed, 113 s
+   PASS  drc          3 of 3 items passed, 1817 s
+   SIGNOFF PASS jinsha_bch: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``record`` is not applicable in a run that writes ``runs/signoff.csv``. That file is written by ``signoff run --record`` and was committed from this run, with one row set for the base (``jinsha_bch``) and one for the revision (``jinsha_bch-eco``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, slow, typical and fast corners
+     - +0.978, +2.043, +2.596 ns
+   * - hold slack, func, slow, typical and fast corners
+     - +0.218, +0.121, +0.067 ns
+   * - setup and hold slack, shift, worst
+     - +17.263, +0.067 ns
+   * - clock latency, skew, port skew (slow corner)
+     - 1.997 ns, 0.401 ns, 0.149 ns
+   * - clock pin slew, typical corner
+     - 121 ps
+   * - static IR drop, power on the workload
+     - 0.16% (1.90 mV), 69.7 mW
+   * - cells after synthesis, placed cells, registers
+     - 56,308, 68,582, 7,566
+   * - cell area, utilization
+     - 1,163,137 um2, 38.3%
+   * - DRC, router violations
+     - 0, 0
+
+The own checks passed on the same database with the sign-off run's parasitics:
+
+.. code-block:: text
+
+   scan shift: PASS, 8 chains return the pattern, 7563 flip-flops
+   xcheck: PASS, no control output unknown in 1205 samples after reset
+   clocks func slow_1p08V_125C: PASS, core_clk insertion 1.899-2.320 skew 0.421 slew 0.354 (no limit); reg_clk insertion 0.357-0.365 skew 0.008 slew 0.086 (no limit)
+   clocks func fast_1p32V_m40C: PASS, core_clk insertion 0.820-1.051 skew 0.231 slew 0.165 (no limit); reg_clk insertion 0.150-0.158 skew 0.008 slew 0.044 (no limit)
+   sram hold func fast_1p32V_m40C: PASS, 600 pins, worst 0.072 ns at u_sector_buffers/channel[0].bank[1].u_sram/u_macro/A_DIN[28], 0 negative, 0 untimed, 119 delay cells, 0 hold buffers
+   INFO utilization over the L of build/flow/results/ihp-sg13g2/jinsha_bch/signed/6_final.odb, fill left out, 51.1%
+   INFO chain lengths 1072 1074 1074 1073 1073 1073 1073 51
+
+The chains on ``core_clk`` hold 1,072 to 1,074 flip-flops and the chain on ``reg_clk`` 51. The picture ``layout.png`` is of this base.
