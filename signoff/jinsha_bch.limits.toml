@@ -71,3 +71,9 @@ max = 1095
 [[goal]]
 figure = "bench_verdict_latency"
 max = 5
+
+# outline fixed at RTL freeze: bounding box of the L, 2,572.80 x 1,617.84 um
+[[goal]]
+figure = "die_area_um2"
+min = 4162300
+max = 4162400
