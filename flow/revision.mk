@@ -13,6 +13,7 @@ REV_PARASITICS := build/signoff/$(ECO_VARIANT)
 REV_OUT := build/signoff/eco
 REV_LOG := build/signoff/eco.log
 REV_OWN_LOG := build/signoff/own_checks_eco.log
+REV_FROZEN_LOG := build/signoff/own_frozen_eco.log
 REV_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(ECO_WORK) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=$(REV_VARIANT)
 
@@ -59,10 +60,14 @@ rev-layout-picture: flow-rev-final
 # the revision's whole sign-off run and the own checks on its database
 signoff-rev: flow-rev-final
 	@mkdir -p $(dir $(REV_LOG))
-	@set -o pipefail; signoff run $(REV_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(REV_OUT) 2>&1 \
+	@set -o pipefail; signoff run $(REV_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REV_OUT) 2>&1 \
 	  | tee $(REV_LOG); echo $$? > $(REV_LOG).status
 	@set -o pipefail; $(MAKE) --no-print-directory own-checks DB=$(REV_RESULTS)/6_final.odb \
 	  OWN_SPEF_DIR=$(REV_OUT)/parasitics OWN_OUT=build/ownchecks/eco OWN_SDC_func=eco/jinsha_bch_func.sdc 2>&1 \
 	  | tee $(REV_OWN_LOG); echo $$? > $(REV_OWN_LOG).status
+	@set -o pipefail; { $(MAKE) --no-print-directory own-frozen DB=$(REV_RESULTS)/6_final.odb FROZEN_START=$(REV_START)/6_final.odb \
+	  OWN_OUT=build/ownchecks/eco && $(MAKE) --no-print-directory own-frozen-fault DB=$(REV_START)/6_final.odb; } 2>&1 \
+	  | tee $(REV_FROZEN_LOG); echo $$? > $(REV_FROZEN_LOG).status
 	@test "$$(cat $(REV_LOG).status)" = 0 || { echo "signoff-rev: the sign-off run failed, see $(REV_LOG)"; exit 1; }
 	@test "$$(cat $(REV_OWN_LOG).status)" = 0 || { echo "signoff-rev: the own checks failed, see $(REV_OWN_LOG)"; exit 1; }
+	@test "$$(cat $(REV_FROZEN_LOG).status)" = 0 || { echo "signoff-rev: SRAM places or supply wiring changed, see $(REV_FROZEN_LOG)"; exit 1; }

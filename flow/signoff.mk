@@ -1,7 +1,15 @@
 SIGNOFF_CORES := 8
+# The base's sign-off run shares the machine with the revision's build, so each sign-off run
+# takes 7 threads and the flows keep their 8.
+SIGNOFF_JOBS := 7
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_LOG := build/signoff/full.log
 OWN_LOG := build/signoff/own_checks.log
+SIGNOFF_BASE_OUT := build/signoff/signoff_base.out
+RELEASE_OUT := build/signoff/release
+RELEASE_LOG := build/signoff/release.log
+REV_RELEASE_OUT := build/signoff/release_eco
+REV_RELEASE_LOG := build/signoff/release_eco.log
 # extra flags of the whole sign-off run; '--record' writes its figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
@@ -14,7 +22,7 @@ include flow/eco.mk
 include flow/revision.mk
 include flow/handoff.mk
 
-.PHONY: flow-cts flow-grt flow-route flow-final flow-gds flow-layout-picture eco-layout-picture rev-layout-picture signoff
+.PHONY: flow-cts flow-grt flow-route flow-final flow-gds flow-layout-picture eco-layout-picture rev-layout-picture signoff release
 
 flow-cts: flow-place
 	$(call stage,cts,$(CTS_INPUTS),place,NUM_CORES=$(SIGNOFF_CORES) do-cts,4_cts.odb)
@@ -39,11 +47,31 @@ eco-layout-picture: flow-eco-final
 	klayout -zz -r flow/layout_picture.py -rd gds=$(ECO_RESULTS)/6_final.gds -rd image=runs/layout.png
 
 # make signoff builds and judges both revisions, the base at 7.6 ns and the ECO revision at 7.3 ns,
-# and fails if either fails. Both always run, so that one failure does not hide the other.
+# and fails if either fails. Both always run, so that one failure does not hide the other. Once
+# the base is built, its sign-off run goes side by side with the revision's build.
 signoff:
+	@$(MAKE) --no-print-directory flow-eco-final
+	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-base > $(SIGNOFF_BASE_OUT) 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory signoff-rev || status=1; \
+	wait $$base || status=1; \
+	cat $(SIGNOFF_BASE_OUT); \
+	exit $$status
+
+# the release bars on both revisions, on the databases that make signoff judged
+release:
+	@mkdir -p $(dir $(SIGNOFF_LOG))
+	@status=0; \
+	{ signoff run signoff/jinsha_bch.toml -D variant=$(ECO_VARIANT) --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT) \
+	  > $(RELEASE_LOG) 2>&1; echo $$? > $(RELEASE_LOG).status; } & base=$$!; \
+	signoff run $(REV_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(REV_RELEASE_OUT) > $(REV_RELEASE_LOG) 2>&1; \
+	echo $$? > $(REV_RELEASE_LOG).status; \
+	wait $$base; \
+	for log in $(RELEASE_LOG) $(REV_RELEASE_LOG); do \
+	  tail -n 1 $$log; \
+	  [ "$$(cat $$log.status)" = 0 ] && tail -n 1 $$log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
 	exit $$status
 
 # The base's sign-off judges its ECO variant, built from the routed base and sign-off's own parasitics of it.
@@ -51,7 +79,7 @@ signoff:
 # either does. Only the own-checks line calls make, so 'make -n signoff' starts no sign-off run.
 signoff-base: flow-eco-final
 	@mkdir -p $(dir $(SIGNOFF_LOG))
-	@set -o pipefail; signoff run signoff/jinsha_bch.toml -D variant=$(ECO_VARIANT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 \
+	@set -o pipefail; signoff run signoff/jinsha_bch.toml -D variant=$(ECO_VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 \
 	  | tee $(SIGNOFF_LOG); echo $$? > $(SIGNOFF_LOG).status
 	@set -o pipefail; $(MAKE) --no-print-directory own-checks DB=$(ECO_RESULTS)/6_final.odb \
 	  OWN_SPEF_DIR=$(SIGNOFF_OUT)/parasitics 2>&1 | tee $(OWN_LOG); echo $$? > $(OWN_LOG).status

@@ -23,7 +23,7 @@ OWN_SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 OWN_SRAM_MODEL := $(OWN_SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(OWN_SRAM_VERILOG)/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 
-.PHONY: own-checks own-scan own-xcheck own-clocks own-sram-hold own-outline own-faults
+.PHONY: own-checks own-scan own-xcheck own-clocks own-sram-hold own-outline own-faults own-frozen own-frozen-fault
 
 own_need_db = @test -f $(DB) || { echo "$@: FAIL, $(DB) does not exist"; exit 1; }
 
@@ -127,6 +127,54 @@ own-checks:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check DB=$(DB) || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "own-checks: PASS on $(DB)"; else echo "own-checks: FAIL on $(DB)"; exit 1; fi
+
+# SRAM places and the supply wiring of the final layout against the start of the ECO. The
+# sign-off command's frozen check keeps TopMetal1 and its vias, but not the SRAM places or the
+# Metal5 straps, which share their layer with signal wires.
+FROZEN_START ?=
+own-frozen:
+	$(own_need_db)
+	@test -f "$(FROZEN_START)" || { echo "$@: FAIL, no start database '$(FROZEN_START)'"; exit 1; }
+	@mkdir -p $(OWN_OUT)/frozen
+	@for side in start final; do \
+	  db=$$([ $$side = start ] && echo $(FROZEN_START) || echo $(DB)); \
+	  FROZEN_DB=$$db FROZEN_DUMP=$(OWN_OUT)/frozen/$$side.txt $(OWN_OPENROAD) scripts/frozen/dump.tcl \
+	    > $(OWN_OUT)/frozen/$$side.log 2>&1 || { tail -n 5 $(OWN_OUT)/frozen/$$side.log; echo "$@: FAIL, $$db not read"; exit 1; }; \
+	done
+	@status=0; \
+	for side in start final; do \
+	  srams=$$(grep -c '^sram ' $(OWN_OUT)/frozen/$$side.txt); \
+	  straps=$$(grep -c '^wire \S* Metal5 ' $(OWN_OUT)/frozen/$$side.txt); \
+	  top=$$(grep -c '^wire \S* TopMetal1 ' $(OWN_OUT)/frozen/$$side.txt); \
+	  echo "frozen $$side: $$srams SRAMs, $$straps Metal5 and $$top TopMetal1 supply wires, $$(wc -l < $(OWN_OUT)/frozen/$$side.txt) lines"; \
+	  [ $$srams -eq 8 ] && [ $$straps -gt 0 ] && [ $$top -gt 0 ] || { echo "FAIL $$side: SRAMs or supply straps missing"; status=1; }; \
+	done; \
+	diff $(OWN_OUT)/frozen/start.txt $(OWN_OUT)/frozen/final.txt > $(OWN_OUT)/frozen/diff.txt; \
+	changed=$$(grep -c '^[<>]' $(OWN_OUT)/frozen/diff.txt); \
+	if [ $$changed -gt 0 ]; then \
+	  grep -m 5 '^[<>]' $(OWN_OUT)/frozen/diff.txt | sed 's/^/FAIL changed: /'; status=1; \
+	fi; \
+	if [ $$status -eq 0 ]; then \
+	  echo "own-frozen: PASS, SRAM places and supply wiring equal to $(FROZEN_START)"; \
+	else \
+	  echo "own-frozen: FAIL, $$changed lines differ, see $(OWN_OUT)/frozen/diff.txt"; exit 1; \
+	fi
+
+# the comparison must fail on a moved SRAM and on a removed Metal5 strap
+own-frozen-fault:
+	$(own_need_db)
+	@mkdir -p $(OWN_FAULTS)
+	@status=0; \
+	for fault in sram_moved strap_removed; do \
+	  PLANT_DB=$(DB) PLANT_FAULT=$$fault PLANT_OUTPUT=$(OWN_FAULTS)/$$fault.odb \
+	    $(OWN_OPENROAD) scripts/frozen/plant.tcl > $(OWN_FAULTS)/$$fault.plant.log 2>&1 || status=1; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-frozen FROZEN_START=$(DB) \
+	    DB=$(OWN_FAULTS)/$$fault.odb OWN_OUT=$(OWN_FAULTS)/$$fault > $(OWN_FAULTS)/$$fault.log 2>&1 && status=1; \
+	  grep -q '^FAIL changed: ' $(OWN_FAULTS)/$$fault.log || status=1; \
+	  echo "$$fault: $$(grep '^planted' $(OWN_FAULTS)/$$fault.plant.log), $$(grep '^own-frozen' $(OWN_FAULTS)/$$fault.log)"; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "own-frozen-fault: PASS, the comparison fails on both faults"; \
+	else echo "own-frozen-fault: FAIL, a planted fault was missed or a fault run stopped, logs in $(OWN_FAULTS)"; exit 1; fi
 
 # Each check must fail on its planted fault, and say so in its summary line; a crash is no catch.
 OWN_FAULTS := $(OWN_BUILD)/faults

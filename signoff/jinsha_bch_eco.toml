@@ -23,11 +23,14 @@ sdc = ["constraints/jinsha_bch_shift.sdc"]
 figure = "period_core_clk_ns"
 max = 7.3
 
-# Cells may be resized, added and moved; function, pins, outline and clock tree stay as built.
+# Cells may be resized, added and moved. Function, pins, outline and clock tree stay as built, and
+# so do TopMetal1 and its vias, which carry only the grid. The SRAM places and the Metal5 straps
+# are compared by make own-frozen, since Metal5 also carries signal wires.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/jinsha_bch/signed/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the raise to 7.3 ns is a timing ECO on the signed-off base, which may resize, add and move cells but keeps the function, pins, outline and clock tree"
+layers = ["TopMetal1", "TopVia1"]
+reason = "the raise to 7.3 ns is a timing ECO on the signed-off base, which may resize, add and move cells but keeps the function, pins, outline, clock tree and power grid"
 
 # the power workload runs at the revision's clock; the bench takes the first +period_ns it is given
 [power]
