@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by reviewers who had no part in it. Each finding is a failing case worked through the plan step by step. The plan and the Specification carry every fix below, and each case names the testbench run or flow run that covers it. Testbench runs are named by their plusargs, as the sign-off command names them, and test cases by their names in the test vectors. A check marked not yet written does not exist in the repository yet.
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in it. Each finding is a failing case worked through the plan step by step. The plan and the Specification carry every fix below, and each case names the testbench run or flow run that covers it. Testbench runs are named by their plusargs, as the sign-off command names them, and test cases by their names in the test vectors.
 
 First review
 ------------
@@ -59,7 +59,7 @@ First review
      - SRAM inputs need 0.89 ns of hold at the slow corner. A register beside the pins left -0.61 ns on 576 pins, which takes about 600 to 1,150 delay cells not counted in the area.
      - medium
      - Write address, data and mask are shared per channel from registers at the channel mouth, and about 600 delay cells are budgeted.
-     - Hold report on every SRAM input at both corners after the clock tree, with the delay-cell count (``make own-sram-hold``). Not yet run on a routed database of the current RTL.
+     - Hold report on every SRAM input at both corners in both modes, with the delay-cell count (``make own-sram-hold``). On the signed-off base of the frozen RTL all 600 pins meet hold, the worst by +0.072 ns at the fast corner, with 119 delay cells (record Sign-off of the routed database, section Signed-off base and revision).
    * - R10
      - A register at the search's multiplier outputs would add 2,688 scan flip-flops (171,000 um2), 31% over the estimate, and the area used 49 um2 flip-flops instead of 63.5 um2 scan flip-flops.
      - low

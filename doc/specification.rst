@@ -3,7 +3,7 @@ Specification
 
 Jinsha-BCH corrects up to 24 bit errors in each 1 KB sector read from one NAND channel of an SSD controller. It sits between the flash sequencer, which sends each sector as it is read, and the host side of the controller, which takes the corrected data. The controller carries two copies of the block, one per channel.
 
-The block is built in IHP SG13G2 as one flat level, ``jinsha_bch``, with eight 256x32 single-port SRAMs and about 32,000 standard cells. The base database runs ``core_clk`` at 7.6 ns (131.6 MHz). A timing ECO on the routed base database raises the clock to 7.3 ns (137 MHz), at which a channel with errors in every sector keeps up with a 133 MT/s NAND part. Both revisions are delivered.
+The block is built in IHP SG13G2 as one flat level, ``jinsha_bch``, with eight 256x32 single-port SRAMs and about 56,300 standard cells at P = 8, against a first estimate of about 32,000 (see Sizing). The base database runs ``core_clk`` at 7.6 ns (131.6 MHz). A timing ECO on the routed base database raises the clock to 7.3 ns (137 MHz), at which a channel with errors in every sector keeps up with a 133 MT/s NAND part. Both revisions are delivered.
 
 What is seen at the ports and registers is specified, cycle by cycle, in Interface.
 
@@ -287,33 +287,48 @@ The data of each crossing is held in payload registers that have no reset. The r
 Sizing
 ------
 
-P, the number of positions searched per cycle, is the parameter ``P`` of ``bch_pkg``. It may lie between 8 and 12 and is planned at 8. After the first synthesis of the whole block, P is set to the value in that range whose cell count comes nearest 32,000, and the RTL is correct at every value in the range. A larger P shortens the search and adds constant multipliers and zero detectors.
+P, the number of positions searched per cycle, is the parameter ``P`` of ``bch_pkg``. It may lie between 8 and 12, and the RTL is correct at every value in the range. A larger P shortens the search and only adds constant multipliers and zero detectors, so the smallest P that keeps the 1,095-cycle limit (see Throughput) gives the fewest cells. That value is 8, and the block is built at P = 8.
 
-The area below is the estimate on which the floorplan was first sized, beside the first synthesis of the whole RTL at P = 8. Both count every flip-flop as the kit's scan flip-flop with reset (``sg13g2_sdfrbpq_1``, 63.5 um2) and leave out the buffers that synthesis inserts, since placement repairs the nets again.
+The planned size is the measured one. The frozen RTL synthesizes to 56,316 standard cells at P = 8, of which 7,566 are flip-flops and 58 are clock gates, against the first estimate of about 32,000 cells. The synthesis buffers are removed before placement, and the scan swap, the clock tree and the repairs then bring the placed block to about 68,600 instances with fill left out. The table gives the synthesized cells by unit, from the run record Area by module, which also explains the difference from the estimate.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - estimate
-     - first synthesis
-   * - flip-flops
-     - about 5,700, 362,000 um2
-     - 6,745, 428,300 um2
-   * - other logic
-     - about 330,000 um2
-     - 490,400 um2
-   * - hold delay cells at the SRAM inputs
-     - about 600
-     - not yet measured
-   * - standard cells in all
-     - about 32,000, 700,000 um2
-     - 57,214, 918,700 um2
-   * - SRAM macros
-     - 8 x 49,488.5 um2 = 395,908 um2
-     - 395,908 um2
+   * - unit
+     - cells
+     - flip-flops
+   * - ``chien_search`` (with the parity evaluator)
+     - 18,623
+     - 1,142
+   * - ``bm_solver``
+     - 14,871
+     - 2,054
+   * - ``syndrome_unit`` (with the remainder queue)
+     - 11,245
+     - 2,244
+   * - ``error_list``
+     - 6,077
+     - 995
+   * - ``stream_out``
+     - 1,977
+     - 406
+   * - ``reg_port``
+     - 1,710
+     - 256
+   * - ``sector_buffers`` (with the 8 SRAMs)
+     - 1,298
+     - 386
+   * - ``stream_in``
+     - 492
+     - 79
+   * - reset synchronizers and top
+     - 23
+     - 4
+   * - in all
+     - 56,316
+     - 7,566
 
-The first synthesis has 79% more cells than the estimate. A larger P only adds cells, so P = 8 is the value of the range nearest 32,000 cells. The area by module is kept with the run records.
+The floorplan was first sized from an estimate of 700,000 um2 of standard cells with scan flip-flops (about 5,700 flip-flops at 63.5 um2 and 330,000 um2 of logic) and 8 x 49,488.5 um2 = 395,908 um2 of SRAMs. The outline now follows the measured area (see Floorplan).
 
 Clocks, resets and modes
 ------------------------

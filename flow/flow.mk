@@ -19,7 +19,7 @@ FLOORPLAN_INPUTS = flow/outline.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.
 PLACE_INPUTS = flow/scan_stitch.tcl flow/repair_wires.tcl flow/supplies.tcl
 
 .PHONY: flow-synth flow-outline flow-floorplan flow-place flow-checks flow-early flow-picture flow-report \
-  check-floorplan check-floorplan-fault flow-ci
+  check-floorplan check-floorplan-fault flow-ci flow-unit-cells
 
 # A stage runs again only when the content of its inputs changes, dates aside: the hash of its
 # inputs and of the stage before it is kept beside its result.
@@ -77,6 +77,10 @@ check-floorplan-fault: flow-place
 	fi; \
 	grep -E '^FAIL' $(FLOW_REPORTS)/check_floorplan_fault.log || \
 	  { echo "check-floorplan-fault: the check stopped without a FAIL line"; exit 1; }
+
+# cells, flip-flops and clock gates by unit of the synthesized netlist (record Area by module)
+flow-unit-cells: flow-synth
+	UNIT_DB=$(FLOW_RESULTS)/1_synth.odb $(OPENROAD) scripts/unit_cells.tcl | tee $(FLOW_REPORTS)/unit_cells.txt
 
 flow-picture: flow-place
 	PICTURE_DB=$(FLOW_RESULTS)/3_place.odb PICTURE_SHAPES=$(FLOW_WORK)/place_shapes.txt $(OPENROAD) flow/picture.tcl
