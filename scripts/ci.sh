@@ -40,6 +40,10 @@ step model-fault make --no-print-directory model-fault
 # bench, coverage and mutants on the RTL
 step signoff-function signoff_verdict build/ci_function --only lock,design,bench,coverage,mutants
 
+# counters at their carries and at saturation, through the backdoor of their own bench, and its planted fault
+step counters make --no-print-directory counters
+step counters-fault make --no-print-directory counters-fault
+
 # flow through placement with its checks, the early sign-off and the floorplan check
 step flow make --no-print-directory flow-ci NUM_CORES="$jobs"
 
