@@ -106,7 +106,7 @@ A second reading of the plan, after the fixes above, found the cases below.
 Changes after the review
 ------------------------
 
-Placed timing of the first full netlist missed 7.6 ns by up to 8.3 ns, so several units were pipelined further. The changes below alter the plan's figures and have not been through a review of their own.
+Placed timing of the first full netlist missed 7.6 ns by up to 8.3 ns, so several units were pipelined further. The changes below alter the plan's figures. Their own review follows the table.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,34 @@ Placed timing of the first full netlist missed 7.6 ns by up to 8.3 ns, so severa
      - A sector reaches the solver one cycle later; the verdict stays at 3 edges.
    * - Output events are registered before the counters.
      - ERROR_BITS and UNCORRECTABLE count two edges after the last word is taken (Interface, Register port).
+
+Review of the changes
+---------------------
+
+The four changes above were reviewed by a reviewer who had no part in them and was given the requirements, the Specification with the Interface, the table above and the RTL of the units that the changes touched. The cases were worked through cycle by cycle: ordinary traffic, then a core reset in mid-sector, the fragment rule, a full queue with a stalled host, a clean sector right behind a dirty one, the last search cycle's parity mask and CORRECT_EN changed between sectors, then the budgets. No fault was found in the changes themselves. The dirty sector time (1,028 cycles), the verdict (3 edges), the solver (188 cycles), the queue head and the counting edges of ERROR_BITS and UNCORRECTABLE were counted again from the RTL and held. The faults below lie in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - ``core_rst_n`` pulsed while beat 200 of a sector is on the bus, after which the flash side sends beats 200 to 532 with ``fs_tlast``. The block takes these 333 beats as a new short frame, with a dirty verdict, a flagged host sector and counts in SECTORS, DIRTY, FRAME_ERRORS and UNCORRECTABLE, while the Interface said only that every sector in flight is dropped and gave no outcome for the beats that follow.
+     - medium
+     - The Interface states the outcome (Interface, Resets): the first beat after the release starts a new frame, so the rest of a cut sector is framed as a sector of its own. The design is unchanged, because the block cannot tell the rest of a cut sector from a new short frame, and discarding it would also discard a short first frame.
+     - ``test=core_reset``: a reset at beat 200 with the rest of the sector sent after the release (one dirty verdict, a flagged sector of the 333 beats and 0, the counters and STATUS), and a reset between two frames (no extra verdict or output), each followed by a sector decoded normally.
+   * - P2
+     - A SECTORS read whose core action falls on the edge after the one that launches the verdict returns the old count. The Interface said that SECTORS, DIRTY and FRAME_ERRORS count at the verdict edge, which read with the convention of ERROR_BITS is one edge early, and at the closing edge for a fragment, also one edge early.
+     - low
+     - The Interface gives the edge after the verdict edge, and the edge after the closing edge for a fragment (Interface, Register port). The design is unchanged.
+     - The testbench's counter model puts these events at the corrected edges, and every counter read of every run is checked against the values that the counter can hold within the read's access window. That window spans several core edges, so no run tells one edge from the next, and the corrected edges rest on this review's reading of the RTL.
+   * - P3
+     - The Specification described the search registers as loaded with lambda_j alpha^(-8527 j). The RTL loads lambda_j and folds the start position into the constants. Nothing changes at the ports.
+     - low
+     - The Specification follows the RTL (Specification, Search).
+     - ``test=cases,seed=1`` and ``test=workload`` check every corrected bit against the reference model.
+

@@ -208,7 +208,7 @@ Framing. A frame closes at its 533rd beat, or at an earlier beat that has ``fs_t
 
 So a sector with an extra beat (``fs_tlast`` on beat 534) gives one flagged sector and one discarded fragment, and the sector count stays aligned with the flash side. A sector that only lacks ``fs_tlast`` is still delivered. Framing recovers at the first ``fs_tlast``.
 
-Verdict. For each frame that is not discarded, ``fs_verdict_valid`` is 1 for exactly one cycle. It is launched by the third rising edge of ``core_clk`` after the edge that accepts the closing beat; the requirement is the fifth edge or earlier. ``fs_verdict_dirty`` is 0 when all 24 remainders of the sector are zero and the frame had no framing error, and 1 otherwise. Verdicts come in the order of the frames and never wait for the solver, the search or the host.
+Verdict. For each frame that is neither discarded nor dropped by a core reset, ``fs_verdict_valid`` is 1 for exactly one cycle. It is launched by the third rising edge of ``core_clk`` after the edge that accepts the closing beat; the requirement is the fifth edge or earlier. ``fs_verdict_dirty`` is 0 when all 24 remainders of the sector are zero and the frame had no framing error, and 1 otherwise. Verdicts come in the order of the frames and never wait for the solver, the search or the host.
 
 The verdict latency figure of the testbench counts rising edges from the edge that accepts the closing beat to the edge that launches ``fs_verdict_valid``. A monitor that samples both at rising edges sees the closing beat at edge k and ``fs_verdict_valid`` at 1 at edge k + N + 1, where N is the latency.
 
@@ -294,7 +294,7 @@ The register port runs on ``reg_clk``. An access is requested by ``rp_req`` at 1
      - 0
      - reserved: reads return 0, writes are acknowledged and ignored
 
-The counters are 32 bits wide and stop at 0xFFFF_FFFF. SECTORS, DIRTY and FRAME_ERRORS count at the verdict edge (for a fragment, at the edge that closes it), and ERROR_BITS and UNCORRECTABLE at the second edge after the one at which the host takes the sector's last word. A counter counts an event only if the sector's latched COUNT_EN is 1. STATUS.FRAME_ERR is set regardless of COUNT_EN.
+The counters are 32 bits wide and stop at 0xFFFF_FFFF. SECTORS, DIRTY and FRAME_ERRORS count at the edge after the one that launches the verdict, which is the edge at which the flash side samples ``fs_verdict_valid`` at 1. For a fragment they count at the edge after the one that accepts its closing beat. ERROR_BITS and UNCORRECTABLE at the second edge after the one at which the host takes the sector's last word. A counter counts an event only if the sector's latched COUNT_EN is 1. STATUS.FRAME_ERR is set regardless of COUNT_EN.
 
 Where requests meet on one register:
 
@@ -387,6 +387,8 @@ Resets
 Each reset is asserted asynchronously and released through a two-stage reset synchronizer in its own domain. With ``scan_mode`` at 1 the reset pins drive the flip-flops directly. Each reset must be held low for at least 4 cycles of ``reg_clk`` and at least 8 cycles of ``core_clk``, with both clocks running.
 
 ``core_rst_n`` alone clears the core: every sector in flight is dropped with no further verdict or output word, the buffers are freed, the counters and STATUS return to 0, and the core copy of CTRL returns to its reset value. ``fs_tready``, ``hs_tvalid`` and ``fs_verdict_valid`` are 0 from the assertion until the synchronizer releases the core. After the release the register side sends its CTRL value to the core again. When the register side was idle during the reset, the copy holds that value at most 9 ``core_clk`` cycles after ``core_rst_n`` rises, and an access in progress delays it by one transfer. A sector whose first beat is accepted before then uses the reset value 0x0000_0003. A register access that waits on the core is completed once the core is out of reset.
+
+The core keeps no record of a frame that the reset cut, so the first beat accepted after the release starts a new frame. If the flash side goes on with the rest of the cut sector, that rest is a frame of its own and is framed by the rules of section Flash-side stream. Ending with ``fs_tlast``, it is a short frame: it gets a dirty verdict, it is sent with the uncorrectable flag, its beats as the first half-words and 0 after them, and it counts in SECTORS, DIRTY, FRAME_ERRORS and UNCORRECTABLE and sets STATUS.FRAME_ERR. A flash side that starts a whole sector after the reset sees no such frame.
 
 ``reg_rst_n`` alone clears the register side: CTRL returns to its reset value, an access in progress is dropped without ``rp_ack``, and ``rp_ack`` and ``rp_rdata`` stay 0 until the synchronizer releases the register side. At the first edge after the release the register side starts sending the CTRL reset value to the core. Sectors in flight are not disturbed and keep their latched CTRL value. A request that the host still holds at the release is taken as a new access after that transfer.
 

@@ -59,7 +59,7 @@ A clean sector, and a sector with a framing error, passes the solver and the sea
 Throughput
 ~~~~~~~~~~
 
-A stream of clean sectors runs at the input rate of 533 cycles per sector. In a stream in which every sector has errors the search sets the rate, and each sector takes 8192/P + h cycles. Here h is the handover from the holding register to the search together with the search's result stages, 4 cycles in the RTL, so a sector takes 1,028 cycles at P = 8, which is also what the testbench's workload run measures. A mixed stream lies between the two.
+A stream of clean sectors runs at the input rate of 533 cycles per sector. In a stream in which every sector has errors the search sets the rate, and each sector takes 8192/P + h cycles. Here h is the handover from the holding register to the search together with the search's result stages, 4 cycles in the RTL, so a sector takes 1,028 cycles at P = 8, which is also what the testbench's workload run measures. A mixed stream lies between the two. A clean sector takes an error-list slot like a dirty one, so a dirty sector that follows a clean sector behind a dirty one can wait about 266 cycles for the first sector's words to leave. The clean sector brings 1,095 cycles of NAND time of its own, so the stream still keeps up.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +218,7 @@ Search
 
 ``chien_search`` tests the data positions from 8527 downward, P per cycle, so errors are found in output order. Search cycle g tests positions 8527 - gP - p for p = 0 to P-1, and a found root sets bit p of the cycle's mask. In the last cycle, positions below 336 are masked off because the parity evaluator owns them.
 
-The search keeps one register per locator coefficient lambda_j. When a locator is taken the register is loaded with lambda_j alpha^(-8527 j), and every search cycle multiplies it by alpha^(P j). Position p of the cycle uses the register times alpha^(p j). The P + 1 constants of one coefficient share a single multiplier block, in which the operand is cut into groups of 4 bits and the XOR of every subset of a group is formed once for all of the constants. The first search cycle follows the edge that takes the locator. Each of the P sums of 25 terms of 14 bits is registered as three partial sums of eight products (336 flip-flops at P = 8) before the P zero detectors, because one tree that gathers from all 24 multiplier blocks is too deep for a cycle, and only the register update is a loop. The zero detectors add the partial sums and lambda_0, and their results are registered once more before the roots are counted and listed. The multiplier outputs are not registered, as that would cost 24 x P x 14 flip-flops (2,688 at P = 8).
+The search keeps one register per locator coefficient lambda_j. When a locator is taken the register is loaded with lambda_j itself, and every search cycle multiplies it by alpha^(P j), so in search cycle g it holds lambda_j alpha^(gP j). Position p of the cycle uses the register times the constant alpha^((p - 8527) j), which folds the start at position 8527 into the constants and saves a multiply at the load. The P + 1 constants of one coefficient share a single multiplier block, in which the operand is cut into groups of 4 bits and the XOR of every subset of a group is formed once for all of the constants. The first search cycle follows the edge that takes the locator. Each of the P sums of 25 terms of 14 bits is registered as three partial sums of eight products (336 flip-flops at P = 8) before the P zero detectors, because one tree that gathers from all 24 multiplier blocks is too deep for a cycle, and only the register update is a loop. The zero detectors add the partial sums and lambda_0, and their results are registered once more before the roots are counted and listed. The multiplier outputs are not registered, as that would cost 24 x P x 14 flip-flops (2,688 at P = 8).
 
 The parity evaluator (``chien_parity``) has its own 24 registers and tests the 336 parity positions one per cycle, upward from position 0, while the data positions are searched. Only its root count is used, so the direction does not matter. It finishes within the search at every P up to 12, since 336 is below 683.
 

@@ -579,11 +579,12 @@ module jinsha_bch_tb;
   endfunction
 
   // Frames with a framing error are sent as received, so their words follow from their
-  // beats. The data comes from a library sector, or is random when source is negative.
+  // beats. The data comes from a library sector, from its beat skip on, or is random
+  // when source is negative.
   int generated_case = -1;
   int generated_frames = 0;
 
-  function automatic void queue_flagged(int beats, bit tlast, bit fragment, int source);
+  function automatic void queue_flagged(int beats, bit tlast, bit fragment, int source, int skip = 0);
     logic [15:0] data[$];
     int first;
     if (generated_case < 0) begin
@@ -592,7 +593,7 @@ module jinsha_bch_tb;
       generated_case = cases.size() - 1;
     end
     for (int i = 0; i < beats; i++) begin
-      data.push_back(source >= 0 ? beat_store[sector_pool[source].beat_first + i][15:0] : test_random()[15:0]);
+      data.push_back(source >= 0 ? beat_store[sector_pool[source].beat_first + skip + i][15:0] : test_random()[15:0]);
       beat_queue.push_back({tlast && i == beats - 1, data[i]});
     end
     if (fragment) return;
@@ -827,6 +828,7 @@ module jinsha_bch_tb;
   bit ready_seen = 1'b0;
   bit strict_ready = 1'b0;
   bit fs_accept_pending = 1'b0;
+  bit flash_keeps_stream = 1'b0;
   int fs_gap_percent = 0;
   int host_mode = 0;
   int host_ready_percent = 100;
@@ -886,7 +888,7 @@ module jinsha_bch_tb;
       held--;
       fragments_closed++;
       if (frames_behind > 0 && frame_start_edges[frame_start_edges.size() - 1] > solver_close_edge) frames_behind--;
-      add_event(FRAME_ERRORS, label, label, id, 1, 1'b0);
+      add_event(FRAME_ERRORS, label + 1, label + 1, id, 1, 1'b0);
       add_event(FRAME_ERR, label, label + VERDICT_LIMIT, id, 1, 1'b1);
       return;
     end
@@ -939,10 +941,11 @@ module jinsha_bch_tb;
     if (sectors[id].known && fs_verdict_dirty != sectors[id].dirty)
       fail($sformatf("verdict of %s is dirty %b, expected %b", sector_text(id), fs_verdict_dirty, sectors[id].dirty));
     verdicts_seen++;
-    add_event(SECTORS, label - 1, label - 1, id, 1, 1'b0);
-    add_event(DIRTY, label - 1, label - 1, id, int'(sectors[id].dirty), 1'b0);
+    // the counters take the verdict at the edge that samples it
+    add_event(SECTORS, label, label, id, 1, 1'b0);
+    add_event(DIRTY, label, label, id, int'(sectors[id].dirty), 1'b0);
     if (sectors[id].frame_err) begin
-      add_event(FRAME_ERRORS, label - 1, label - 1, id, 1, 1'b0);
+      add_event(FRAME_ERRORS, label, label, id, 1, 1'b0);
       add_event(FRAME_ERR, sectors[id].close_edge, label - 1, id, 1, 1'b1);
     end
   endfunction
@@ -1350,10 +1353,12 @@ module jinsha_bch_tb;
     for (int slot = 0; slot < SLOTS; slot++) add_clear(slot, first_cleared, first_cleared, 1'b1);
     verdict_wait.delete();
     output_wait.delete();
-    expected_frames.delete();
-    beat_queue.delete();
-    fs_tvalid = 1'b0;
-    fs_accept_pending = 1'b0;
+    if (!flash_keeps_stream) begin
+      expected_frames.delete();
+      beat_queue.delete();
+      fs_tvalid = 1'b0;
+      fs_accept_pending = 1'b0;
+    end
     frame_beats = 0;
     missing_tlast = 1'b0;
     held = 0;
@@ -1436,6 +1441,15 @@ module jinsha_bch_tb;
       reg_rst_n = 1'b1;
       reg_reset_released();
     end
+  endtask
+
+  // Pulses the core reset once left beats remain to be sent, the first of them on the bus. The
+  // flash side is not reset with the core, so it holds that beat and sends the rest after the release.
+  task automatic reset_with_beats_left(input int left, input realtime length);
+    wait (beat_queue.size() == left && fs_tvalid && !fs_accept_pending);
+    flash_keeps_stream = 1'b1;
+    pulse_reset(1'b1, 1'b0, length);
+    flash_keeps_stream = 1'b0;
   endtask
 
   // waiting
@@ -1969,9 +1983,19 @@ module jinsha_bch_tb;
     if (!completed) fail("register access in the first cycle after a reset did not complete");
   endtask
 
+  function automatic void expect_one_sector(string what, int verdicts, int outputs);
+    if (verdicts_seen - verdicts != 1 || sectors_out - outputs != 1)
+      fail($sformatf("%s: %0d verdicts and %0d sectors sent, expected one of each",
+                     what, verdicts_seen - verdicts, sectors_out - outputs));
+  endfunction
+
   task automatic test_core_reset();
     int span;
     realtime length;
+    int cut;
+    int verdicts;
+    int outputs;
+    int expected[5];
     void'(load_case("clean"));
     void'(load_case("single"));
     void'(load_case("t24"));
@@ -1979,6 +2003,32 @@ module jinsha_bch_tb;
     fs_gap_percent = 0;
     host_mode = HOST_READY;
     length = reset_minimum();
+
+    // sector cut at beat 200, its rest a short frame
+    cut = pick_from(library_clean);
+    verdicts = verdicts_seen;
+    outputs = sectors_out;
+    queue_beats(sector_pool[cut].beat_first, 200);
+    queue_flagged(FRAME_BEATS - 200, 1'b1, 1'b0, cut, 200);
+    reset_with_beats_left(FRAME_BEATS - 200, length);
+    drain("rest of a cut sector");
+    expect_one_sector("rest of a cut sector", verdicts, outputs);
+    expected = '{default: 1};
+    expected[ERROR_BITS] = 0;
+    expect_counters(expected, "rest of a cut sector");
+    expect_read(ADDR_STATUS, 32'h1, "rest of a cut sector STATUS");
+    queue_library(pick_from(library_flips));
+    drain("sector after the rest of a cut sector");
+
+    // reset after a closing beat, the next first beat on the bus
+    verdicts = verdicts_seen;
+    outputs = sectors_out;
+    queue_library(pick_from(library_clean));
+    queue_library(pick_from(library_flips));
+    reset_with_beats_left(FRAME_BEATS, length);
+    drain("sector after a reset between frames");
+    expect_one_sector("reset between frames", verdicts, outputs);
+    model_read_all();
 
     // mid-traffic: at beat 300, in the output, during the search
     for (int point = 0; point < 3; point++) begin
