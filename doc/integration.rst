@@ -51,7 +51,7 @@ Clocks
      - 25 ns
      - 40 ns
 
-Both streams and the verdict are synchronous to ``core_clk`` with no crossing inside the block, so the flash sequencer and the host-side logic must run on the same clock. The port delays of the block are referred to the clock at one of its registers that sits at the mean insertion delay of the block's tree. The chip's clock tree must therefore reach the neighbours' registers at that same time. The insertion delay of ``core_clk`` to the registers is 1.899 ns to 2.320 ns at the slow corner and 0.820 ns to 1.051 ns at the fast corner, and that of ``reg_clk`` 0.357 ns to 0.365 ns and 0.150 ns to 0.158 ns (``make own-clocks`` on the signed-off base of the clean-checkout run of commit 415634a). The ECO revision keeps that tree.
+Both streams and the verdict are synchronous to ``core_clk`` with no crossing inside the block, so the flash sequencer and the host-side logic must run on the same clock. The port delays of the block are referred to the clock at one of its registers that sits at the mean insertion delay of the block's tree. The chip's clock tree must therefore reach the neighbours' registers at that same time. The insertion delay of ``core_clk`` to the registers is 1.899 ns to 2.320 ns at the slow corner and 0.820 ns to 1.051 ns at the fast corner, and that of ``reg_clk`` 0.357 ns to 0.365 ns and 0.150 ns to 0.158 ns (``make own-clocks`` on the signed-off base of the release 1.0 run, commit 908b9f6). The ECO revision keeps that tree.
 
 Resets
 ------
@@ -183,7 +183,7 @@ Check
 
 ``make handoff-check-fault`` runs the check on a copy of the base views whose abstract has lost the pin ``rp_ack``, and passes only when the check fails on that pin.
 
-``make handoff`` wrote the views of both revisions from the clean-checkout run of commit 415634a, in about two minutes each, and ``make handoff-check`` passed on both.
+``make handoff`` wrote the views of both revisions from the release 1.0 run of commit 908b9f6 in 13 minutes, beside the release runs, and ``make handoff-check`` passed on both.
 
 SRAM model caveat
 -----------------

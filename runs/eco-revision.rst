@@ -27,7 +27,7 @@ Stage
      - ``signoff run signoff/jinsha_bch_eco.toml`` with every check, and the own checks with the revision's SDC
      -
 
-The round repairs slew with a 20% margin, setup with a margin of 0.1 ns and hold with 0.05 ns, and stops above 5% changed instances. Its log gives the worst setup slack, hold slack and setup TNS at each corner before and after the repair, and the number of inserted, resized, removed and swapped instances. The sign-off configuration of the revision includes the locked limits and the design's part of the base configuration, reads ``eco/jinsha_bch_func.sdc`` in the functional mode, and has a ``[frozen]`` table against the base's ``6_final.odb`` that keeps logic, pins, pin order, outline and clock tree. Its ``equiv`` check compares the revision with the frozen netlist of synthesis. The locked clock entry holds the period to at most 7.6 ns, and the first matching entry binds, so a goal holds ``period_core_clk_ns`` to at most 7.3 ns.
+The round repairs slew with a 20% margin, setup with a margin of 0.1 ns and hold with 0.05 ns, and stops above 5% changed instances. Its log gives the worst setup slack, hold slack and setup TNS at each corner before and after the repair, and the number of inserted, resized, removed and swapped instances. The sign-off configuration of the revision includes the locked limits and the design's part of the base configuration, reads ``eco/jinsha_bch_func.sdc`` in the functional mode, and has a ``[frozen]`` table against the base's ``6_final.odb`` that keeps logic, pins, pin order, outline and clock tree, and the wires and vias of TopMetal1 and TopVia1, which carry only the grid. The SRAM places and every supply wire and via, the Metal5 straps among them, are compared with the base by ``make own-frozen``, which ``signoff-rev`` runs after the own checks and which fails ``make signoff`` on any difference. ``make own-frozen-fault`` plants an SRAM moved by one site and a removed Metal5 strap of ``VDD`` in copies of the base, and passes only if the comparison fails on both. Its ``equiv`` check compares the revision with the frozen netlist of synthesis. The locked clock entry holds the period to at most 7.6 ns, and the first matching entry binds, so a goal holds ``period_core_clk_ns`` to at most 7.3 ns.
 
 Trial on the frozen RTL's first clean run
 -----------------------------------------

@@ -218,4 +218,22 @@ Each row is one run of the flow on the netlist named in it, in order. Timing is 
      - 0
      - 1,163,137
 
-The picture ``placement.png`` is of the timing-driven run, and ``layout.png`` of the signed-off base.
+   * - commit 908b9f6, release 1.0, ``make signoff`` in a clean checkout, base (record Sign-off of the routed database, section Release 1.0)
+     - SIGNOFF PASS, and SIGNOFF PASS with ``--release``
+     - +0.978
+     - 0
+     - +0.067
+     -
+     - 0
+     - 1,163,137
+
+   * - same run, ECO revision at 7.3 ns
+     - SIGNOFF PASS, and SIGNOFF PASS with ``--release``, no instance changed
+     - +0.678
+     - 0
+     - +0.067
+     -
+     - 0
+     - 1,163,137
+
+The picture ``placement.png`` is of the timing-driven run, and ``layout.png`` of the signed-off base of the release run.

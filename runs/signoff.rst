@@ -286,3 +286,74 @@ The own checks passed on the same database with the sign-off run's parasitics:
    INFO chain lengths 1072 1074 1074 1073 1073 1073 1073 51
 
 The chains on ``core_clk`` hold 1,072 to 1,074 flip-flops and the chain on ``reg_clk`` 51. The picture ``layout.png`` is of this base.
+
+Release 1.0
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of commit 908b9f6, whose RTL is the frozen one, and was followed in the same checkout by ``make release``, which ran ``signoff run --release`` on both revisions, and by ``make handoff`` and ``make handoff-check``. Since the previous section, that commit adds the locked outline goal, the revision's ``[frozen]`` layers and ``make own-frozen``, the counter bench, and the directed cases of the review of the changes in ``test=core_reset``, and it runs the base's sign-off beside the revision's build. Synthesis to the base GDS took 46 minutes on 8 threads, the base's ECO stage with its extraction 18, the revision's build 11, and the two sign-off runs, side by side on 7 threads each, about 35. ``make signoff`` ended after 115 minutes.
+
+The layout came out equal to that of the previous section: the base's ECO round again changed 23 of 68,570 instances, the revision's round none, and every slack, area and power figure of ``runs/signoff.csv`` came out the same, so the file was rewritten unchanged.
+
+.. code-block:: text
+
+   [INFO FLW-0842] routed: 20 inserted, 3 resized, 0 removed, 0 with pins swapped, 23 of 68570 instances changed (0.034%); 42 reconnected, 0 moved
+   SIGNOFF PASS jinsha_bch: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   [INFO FLW-0842] routed: 0 inserted, 0 resized, 0 removed, 0 with pins swapped, 0 of 68590 instances changed (0.000%); 0 reconnected, 0 moved
+   SIGNOFF PASS jinsha_bch-eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS jinsha_bch: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS jinsha_bch-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+``lock`` is not applicable in a checkout that has no locked folder beside it. ``signoff lock`` in the working checkout, where the folder is present, printed ``LOCK PASS`` with the limits file equal to its locked copy. ``record`` is not applicable in a run that writes ``runs/signoff.csv``, and it passed in both release runs against the file that the recording run had written. The goals passed in every run, among them ``die_area_um2`` at 4,162,378.752 um2 against the locked bounds of 4,162,300 to 4,162,400 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, 7.6 ns
+     - revision, 7.3 ns
+   * - setup slack, func, slow, typical and fast corners
+     - +0.978, +2.043, +2.596 ns
+     - +0.678, +1.893, +2.446 ns
+   * - hold slack, func, slow, typical and fast corners
+     - +0.218, +0.121, +0.067 ns
+     - +0.218, +0.121, +0.067 ns
+   * - setup and hold slack, shift, worst
+     - +17.263, +0.067 ns
+     - +17.264, +0.067 ns
+   * - clock latency, skew, port skew (slow corner)
+     - 1.997 ns, 0.401 ns, 0.149 ns
+     - 1.997 ns, 0.400 ns, 0.150 ns
+   * - clock pin slew, typical corner
+     - 121 ps
+     - 121 ps
+   * - static IR drop, power on the workload
+     - 0.16% (1.90 mV), 69.7 mW
+     - 0.17% (1.98 mV), 72.5 mW
+   * - cells after synthesis, placed cells, registers
+     - 56,308, 68,582, 7,566
+     - 56,308, 68,582, 7,566
+   * - frozen against the base
+     -
+     - 0 cells added, removed, resized or moved, 97 nets rerouted, TopMetal1 and TopVia1 unchanged
+   * - mutants, coverage
+     - 29 of 30 and 20 of 20, lines 99.7%, branches 98.4%
+     - the same
+
+The own checks passed on both databases with each run's parasitics and each revision's SDC:
+
+.. code-block:: text
+
+   scan shift: PASS, 8 chains return the pattern, 7563 flip-flops
+   xcheck: PASS, no control output unknown in 1205 samples after reset
+   clocks func slow_1p08V_125C: PASS, core_clk insertion 1.899-2.320 skew 0.421 slew 0.354 (no limit); reg_clk insertion 0.357-0.365 skew 0.008 slew 0.086 (no limit)
+   clocks func fast_1p32V_m40C: PASS, core_clk insertion 0.820-1.051 skew 0.231 slew 0.165 (no limit); reg_clk insertion 0.150-0.158 skew 0.008 slew 0.044 (no limit)
+   sram hold func fast_1p32V_m40C: PASS, 600 pins, worst 0.072 ns at u_sector_buffers/channel[0].bank[1].u_sram/u_macro/A_DIN[28], 0 negative, 0 untimed, 119 delay cells, 0 hold buffers
+   INFO utilization over the L of build/flow/results/ihp-sg13g2/jinsha_bch/signed/6_final.odb, fill left out, 51.1%
+   frozen start: 8 SRAMs, 9254 Metal5 and 68 TopMetal1 supply wires, 60087 lines
+   frozen final: 8 SRAMs, 9254 Metal5 and 68 TopMetal1 supply wires, 60087 lines
+   own-frozen: PASS, SRAM places and supply wiring equal to build/flow/results/ihp-sg13g2/jinsha_bch/signed/6_final.odb
+   sram_moved: planted: u_sector_buffers/channel\[0\].bank\[0\].u_sram/u_macro moved east by 0.48 um, own-frozen: FAIL, 2 lines differ
+   strap_removed: planted: VDD Metal5 strap at 513980 1022780 removed, own-frozen: FAIL, 1 lines differ
+   own-frozen-fault: PASS, the comparison fails on both faults
+
+The lines above are the base's, except the frozen lines, which are the revision's. The revision's clock report reads the same tree within 1 ps. The mutant check left one survivor, bit 21 of the UNCORRECTABLE counter stuck at 0 (Status in the README). ``make release`` took 15 minutes, the two runs side by side, with DRC left to the main rules as the signoff command does at a release of this size (the ordinary runs took the extra rules too, 37 minutes of DRC). ``make handoff`` wrote the views of both revisions in 13 minutes, and ``make handoff-check`` passed on both. The picture ``layout.png`` is of this run's signed-off base.
