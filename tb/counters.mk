@@ -6,16 +6,6 @@ COUNTERS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 
 .PHONY: counters counters-build counters-fault counters-fault-build
 
-# The kit's own model of this cell is built on a UDP, which Verilator does not read.
-$(COUNTERS_BUILD)/sg13g2_slgcp_1.v:
-	@mkdir -p $(@D)
-	@printf '%s\n' \
-	  'module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);' \
-	  '  reg enable_latch;' \
-	  '  always_latch if (!CLK) enable_latch = GATE | SCE;' \
-	  '  assign GCLK = CLK & enable_latch;' \
-	  'endmodule' > $@
-
 # build: object directory, RTL files
 define counters_verilate
 	@test -n "$(PDK_ROOT)" || { echo "counters: PDK_ROOT is not set"; exit 1; }
@@ -23,7 +13,7 @@ define counters_verilate
 	verilator --binary --timing -j $(COUNTERS_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  +define+FUNCTIONAL --top-module counters_tb -Mdir $(1)/obj -o Vcounters_tb \
 	  $(COUNTERS_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(COUNTERS_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-	  $(COUNTERS_BUILD)/sg13g2_slgcp_1.v $(2) tb/counters_tb.sv > $(1)/build.log 2>&1 \
+	  $(BENCH_BUILD)/sg13g2_slgcp_1.v $(2) tb/counters_tb.sv > $(1)/build.log 2>&1 \
 	  || { tail -n 30 $(1)/build.log; exit 1; }
 endef
 
@@ -36,7 +26,8 @@ define counters_run
 	grep -v '^- ' $(1)/run.log | tail -n 2
 endef
 
-counters-build: $(COUNTERS_BUILD)/sg13g2_slgcp_1.v
+# the clock gate model comes from tb/bench.mk
+counters-build: $(BENCH_BUILD)/sg13g2_slgcp_1.v
 	$(call counters_verilate,$(COUNTERS_BUILD),$(COUNTERS_RTL))
 
 counters: counters-build
@@ -46,7 +37,7 @@ counters: counters-build
 
 # A deliberate test fault: bit 21 of UNCORRECTABLE reads 0 in a copy of the RTL, which the
 # bench must report. Only a finished run with a FAIL line on that counter counts as a catch.
-counters-fault-build: $(COUNTERS_BUILD)/sg13g2_slgcp_1.v
+counters-fault-build: $(BENCH_BUILD)/sg13g2_slgcp_1.v
 	@rm -rf $(COUNTERS_FAULT)/rtl
 	@mkdir -p $(COUNTERS_FAULT)/rtl
 	@cp $(COUNTERS_RTL) $(COUNTERS_FAULT)/rtl/
