@@ -294,7 +294,7 @@ The register port runs on ``reg_clk``. An access is requested by ``rp_req`` at 1
      - 0
      - reserved: reads return 0, writes are acknowledged and ignored
 
-The counters are 32 bits wide and stop at 0xFFFF_FFFF. SECTORS, DIRTY and FRAME_ERRORS count at the edge after the one that launches the verdict, which is the edge at which the flash side samples ``fs_verdict_valid`` at 1. For a fragment they count at the edge after the one that accepts its closing beat. ERROR_BITS and UNCORRECTABLE at the second edge after the one at which the host takes the sector's last word. A counter counts an event only if the sector's latched COUNT_EN is 1. STATUS.FRAME_ERR is set regardless of COUNT_EN.
+The counters are 32 bits wide and stop at 0xFFFF_FFFF. SECTORS, DIRTY and FRAME_ERRORS count at the edge after the one that launches the verdict, which is the edge at which the flash side samples ``fs_verdict_valid`` at 1. For a fragment they count at the edge after the one that accepts its closing beat. ERROR_BITS and UNCORRECTABLE count at the second edge after the one at which the host takes the sector's last word. A counter counts an event only if the sector's latched COUNT_EN is 1. STATUS.FRAME_ERR is set regardless of COUNT_EN.
 
 Where requests meet on one register:
 
