@@ -77,3 +77,8 @@ max = 5
 figure = "die_area_um2"
 min = 4162300
 max = 4162400
+
+# power on the sign-off workload at the typical corner, at each revision's own period
+[[goal]]
+figure = "power_mw"
+max = 54.0
