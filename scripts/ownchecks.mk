@@ -23,7 +23,8 @@ OWN_SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 OWN_SRAM_MODEL := $(OWN_SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(OWN_SRAM_VERILOG)/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 
-.PHONY: own-checks own-scan own-xcheck own-clocks own-sram-hold own-outline own-faults own-frozen own-frozen-fault
+.PHONY: own-checks own-scan own-xcheck own-clocks own-sram-hold own-outline own-faults own-frozen own-frozen-fault \
+  own-power own-power-fault
 
 own_need_db = @test -f $(DB) || { echo "$@: FAIL, $(DB) does not exist"; exit 1; }
 
@@ -205,3 +206,54 @@ own-faults:
 	echo "late SRAM clock: $$(grep '^own-sram-hold' $(OWN_FAULTS)/sram_hold.log)"; \
 	if [ $$status -eq 0 ]; then echo "own-faults: PASS, every check fails on its fault"; \
 	else echo "own-faults: FAIL, a planted fault was missed or a fault run stopped, logs in $(OWN_FAULTS)"; exit 1; fi
+
+# power of a sign-off run by part and by unit, from its per-instance table and the database
+POWER_RUN ?= build/signoff/full
+POWER_CLOCKS ?= core_clk reg_clk
+POWER_SUBUNITS ?= u_chien_search/u_parity u_syndrome_unit/u_queue u_syndrome_unit/g_unit[*].u_remainder
+own-power:
+	$(own_need_db)
+	@mkdir -p $(OWN_OUT)/power
+	@rm -f $(OWN_OUT)/power/power.txt $(OWN_OUT)/power/parts.tsv
+	@POWER_RUN=$(POWER_RUN) POWER_DB=$(DB) POWER_CLOCKS="$(POWER_CLOCKS)" POWER_SUBUNITS="$(POWER_SUBUNITS)" \
+	  POWER_REPORT=$(OWN_OUT)/power/power.txt POWER_CELLS=$(OWN_OUT)/power/parts.tsv \
+	  $(OWN_OPENROAD) scripts/power_report.tcl > $(OWN_OUT)/power/power.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^power: PASS' $(OWN_OUT)/power/power.log; then \
+	  cat $(OWN_OUT)/power/power.txt; \
+	  echo "own-power: PASS,$$(grep '^power: PASS' $(OWN_OUT)/power/power.log | cut -d, -f2-), table in $(OWN_OUT)/power"; \
+	else \
+	  grep '^FAIL' $(OWN_OUT)/power/power.log || tail -n 5 $(OWN_OUT)/power/power.log; \
+	  echo "own-power: FAIL, see $(OWN_OUT)/power/power.log"; exit 1; \
+	fi
+
+# Each bad copy of the run's table must stop the report with its own FAIL line.
+own-power-fault:
+	$(own_need_db)
+	@test -f $(POWER_RUN)/power/instances.tsv || { echo "$@: FAIL, no $(POWER_RUN)/power/instances.tsv"; exit 1; }
+	@status=0; \
+	for fault in short_line header not_number unknown_instance missing_instance missing_table; do \
+	  run=$(OWN_OUT)/faults/power/$$fault; \
+	  rm -rf $$run; mkdir -p $$run/power; \
+	  cp $(POWER_RUN)/report.json $$run/report.json; \
+	  table=$(POWER_RUN)/power/instances.tsv; \
+	  case $$fault in \
+	    short_line) awk -F'\t' -v OFS='\t' 'NR == 1000 { NF = 5 } 1' $$table > $$run/power/instances.tsv; \
+	      expected='line 1000 has 5 fields, not 6';; \
+	    header) sed '1s/total_w/total/' $$table > $$run/power/instances.tsv; \
+	      expected='has the header';; \
+	    not_number) awk -F'\t' -v OFS='\t' 'NR == 2000 { $$5 = "n/a" } 1' $$table > $$run/power/instances.tsv; \
+	      expected="line 2000: 'n/a' is not a number";; \
+	    unknown_instance) awk -F'\t' -v OFS='\t' '{ print } NR == 3000 { $$1 = $$1 "_spare"; print }' $$table \
+	      > $$run/power/instances.tsv; \
+	      expected='_spare .* is in .* but not in the database';; \
+	    missing_instance) sed '4000d' $$table > $$run/power/instances.tsv; \
+	      expected='is in the database but not in';; \
+	    missing_table) expected='instances.tsv cannot be read';; \
+	  esac; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-power DB=$(DB) POWER_RUN=$$run \
+	    OWN_OUT=$$run/out > $$run/own-power.log 2>&1 && status=1; \
+	  grep -q "^FAIL .*$$expected" $$run/own-power.log || status=1; \
+	  echo "$$fault: $$(grep -m 1 '^FAIL' $$run/own-power.log), $$(grep '^own-power' $$run/own-power.log)"; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "own-power-fault: PASS, the report stops on every bad table"; \
+	else echo "own-power-fault: FAIL, a bad table was accepted or failed for another reason, logs in $(OWN_OUT)/faults/power"; exit 1; fi
