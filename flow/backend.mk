@@ -1,10 +1,12 @@
 # clock tree
-# Liberty's fanout limit of 8 holds on clock nets too. CTS_ARGS replaces the stock arguments, so
-# the cluster size and buffer distance are repeated there as flags.
+# Liberty's fanout limit of 8 holds on clock nets too, so a leaf takes 8 sinks at most. cts.tcl
+# puts the tree's arguments together from these, since a buffer list in CTS_ARGS loses its braces
+# on the way to the tool.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $(CTS_BUF_DISTANCE) -repair_clock_nets
+export TREE_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export TREE_ROOT_BUFFER = sg13g2_buf_16
+export TREE_LEAF_BUFFER = sg13g2_buf_4
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 

@@ -12,3 +12,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 801 "[dict size $::sram_clock_nets] macros taken off the clock nets for the tree."
+
+# tree arguments
+# A leaf drives its 8 sinks and their short wires, about 30 fF, which sg13g2_buf_4 drives well
+# inside the clock-pin slew limit at a quarter of the input capacitance and internal power of
+# sg13g2_buf_16. The trunk keeps sg13g2_buf_16 for its long wires. Dummy loads are left out,
+# because on this placement they bought no skew and saved no hold buffers (record Clock tree).
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -buf_list $::env(TREE_BUFFERS) \
+  -root_buf $::env(TREE_ROOT_BUFFER) -sink_clustering_buffer $::env(TREE_LEAF_BUFFER) -dont_use_dummy_load]

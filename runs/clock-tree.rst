@@ -89,3 +89,67 @@ On the placement of 7,550 flip-flops the tree and its repair gave the figures be
 The spread comes mostly from the last trunk level. Its nets span up to 700 um (``clknet_7_10__leaf_core_clk_regs`` carries 0.24 pF), and the slew at the far leaf buffers reaches 0.49 ns at the slow corner. Other settings of the tree builder were not tried.
 
 The 931 hold buffers exceed the 600 delay cells of the plan. They were not broken down by endpoint at this stage.
+
+Tree for power
+--------------
+
+Release 1.0 spent about 30 mW of its 69.7 mW in the ``core_clk`` tree (``make own-power`` on the release run). The builder had been given no buffer list, so it took ``sg13g2_buf_16`` for every level: 1,960 of them, most as leaves that drive at most 8 flip-flops, each loading its parent with 17 fF of input capacitance. It also added 540 inverters as dummy loads.
+
+Each idea was built on the same placement, the release 1.0 base's ``3_place.odb``, by the flow's tree stage with its repair after the tree (``post_cts.tcl``). Power is the sign-off method on the trial database: the typical corner, placement parasitics, and the workload activity of the release run applied by name, then ``make own-power``'s parts. On the release's own tree this method gives 70.0 mW against the 69.7 mW that sign-off measured on the routed database. Insertion delay and skew come from ``make own-clocks`` with placement parasitics, hold buffers and WNS from the tree stage's log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 9 8 8 15 15 8 9
+
+   * - tree
+     - tree cells
+     - tree (mW)
+     - total (mW)
+     - insertion, skew, slow (ns)
+     - insertion, skew, fast (ns)
+     - hold buffers
+     - setup WNS, slow (ns)
+   * - release 1.0: ``sg13g2_buf_16`` only, dummy loads
+     - 2,665
+     - 31.6
+     - 70.0
+     - 2.19 to 2.67, 0.484
+     - 1.13 to 1.54, 0.402
+     - 577
+     - +0.929
+   * - leaves ``sg13g2_buf_4``, trunk ``sg13g2_buf_16``, no dummy loads
+     - 1,888
+     - 17.0
+     - 55.3
+     - 2.18 to 2.65, 0.475
+     - 1.13 to 1.50, 0.368
+     - 523
+     - +0.902
+   * - as above, trunk ``sg13g2_buf_8``
+     - 1,893
+     - 13.5
+     - 51.7
+     - 2.13 to 2.78, 0.653
+     - 1.06 to 1.47, 0.405
+     - 598
+     - +0.848
+   * - leaves ``sg13g2_buf_4``, trunk ``sg13g2_buf_16``, dummy loads
+     - 2,668
+     - 19.4
+     - 57.6
+     - 2.18 to 2.66, 0.489
+     - 1.13 to 1.51, 0.375
+     - 524
+     - +0.888
+   * - leaves ``sg13g2_buf_4``, trunk ``sg13g2_buf_16``, no dummy loads, buffers every 300 um
+     - 1,834
+     - 16.0
+     - 54.2
+     - 1.94 to 2.46, 0.518
+     - 0.99 to 1.37, 0.376
+     - 526
+     - +1.108
+
+Leaves of ``sg13g2_buf_4`` cut the tree's power by 46% and shortened nothing that matters: skew fell at both corners and repair needed 54 fewer hold buffers. A ``sg13g2_buf_8`` trunk saves another 3.5 mW but is slow on the 200 um trunk segments, and the skew at the slow corner rises by 0.18 ns. The dummy loads cost 2.4 mW and bought neither skew nor hold buffers, so they are left out. Buffers every 300 um save 1 mW and 0.23 ns of insertion delay, but widen the skew at the slow corner by 0.04 ns, which release 1.0's skew does not allow. ``-balance_levels`` gave the same tree as the chosen one. ``flow/cts.tcl`` sets the chosen tree: ``sg13g2_buf_4`` leaves, ``sg13g2_buf_16`` root and trunk, buffers every 200 um, no dummy loads.
+
+These trials ran on release 1.0's RTL. The gating of the free-running banks changes the tree's sinks, and the tree on the gated RTL is recorded in the record Sign-off of the routed database, section Release 1.1.
