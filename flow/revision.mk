@@ -14,6 +14,7 @@ REV_OUT := build/signoff/eco
 REV_LOG := build/signoff/eco.log
 REV_OWN_LOG := build/signoff/own_checks_eco.log
 REV_FROZEN_LOG := build/signoff/own_frozen_eco.log
+REV_POWER_LOG := build/signoff/own_power_eco.log
 REV_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(ECO_WORK) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=$(REV_VARIANT)
 
@@ -68,6 +69,9 @@ signoff-rev: flow-rev-final
 	@set -o pipefail; { $(MAKE) --no-print-directory own-frozen DB=$(REV_RESULTS)/6_final.odb FROZEN_START=$(REV_START)/6_final.odb \
 	  OWN_OUT=build/ownchecks/eco && $(MAKE) --no-print-directory own-frozen-fault DB=$(REV_START)/6_final.odb; } 2>&1 \
 	  | tee $(REV_FROZEN_LOG); echo $$? > $(REV_FROZEN_LOG).status
+	@set -o pipefail; $(MAKE) --no-print-directory own-power DB=$(REV_RESULTS)/6_final.odb POWER_RUN=$(REV_OUT) \
+	  OWN_OUT=build/ownchecks/eco 2>&1 | tee $(REV_POWER_LOG); echo $$? > $(REV_POWER_LOG).status
 	@test "$$(cat $(REV_LOG).status)" = 0 || { echo "signoff-rev: the sign-off run failed, see $(REV_LOG)"; exit 1; }
 	@test "$$(cat $(REV_OWN_LOG).status)" = 0 || { echo "signoff-rev: the own checks failed, see $(REV_OWN_LOG)"; exit 1; }
 	@test "$$(cat $(REV_FROZEN_LOG).status)" = 0 || { echo "signoff-rev: SRAM places or supply wiring changed, see $(REV_FROZEN_LOG)"; exit 1; }
+	@test "$$(cat $(REV_POWER_LOG).status)" = 0 || { echo "signoff-rev: the power report failed, see $(REV_POWER_LOG)"; exit 1; }

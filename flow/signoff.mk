@@ -5,6 +5,7 @@ SIGNOFF_JOBS := 7
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_LOG := build/signoff/full.log
 OWN_LOG := build/signoff/own_checks.log
+POWER_LOG := build/signoff/own_power.log
 SIGNOFF_BASE_OUT := build/signoff/signoff_base.out
 RELEASE_OUT := build/signoff/release
 RELEASE_LOG := build/signoff/release.log
@@ -83,5 +84,9 @@ signoff-base: flow-eco-final
 	  | tee $(SIGNOFF_LOG); echo $$? > $(SIGNOFF_LOG).status
 	@set -o pipefail; $(MAKE) --no-print-directory own-checks DB=$(ECO_RESULTS)/6_final.odb \
 	  OWN_SPEF_DIR=$(SIGNOFF_OUT)/parasitics 2>&1 | tee $(OWN_LOG); echo $$? > $(OWN_LOG).status
+	@set -o pipefail; { $(MAKE) --no-print-directory own-power DB=$(ECO_RESULTS)/6_final.odb POWER_RUN=$(SIGNOFF_OUT) \
+	  && $(MAKE) --no-print-directory own-power-fault DB=$(ECO_RESULTS)/6_final.odb POWER_RUN=$(SIGNOFF_OUT) | tail -n 1; } 2>&1 \
+	  | tee $(POWER_LOG); echo $$? > $(POWER_LOG).status
 	@test "$$(cat $(SIGNOFF_LOG).status)" = 0 || { echo "signoff-base: the sign-off run failed, see $(SIGNOFF_LOG)"; exit 1; }
 	@test "$$(cat $(OWN_LOG).status)" = 0 || { echo "signoff-base: the own checks failed, see $(OWN_LOG)"; exit 1; }
+	@test "$$(cat $(POWER_LOG).status)" = 0 || { echo "signoff-base: the power report failed, see $(POWER_LOG)"; exit 1; }

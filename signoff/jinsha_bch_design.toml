@@ -76,3 +76,7 @@ scheme = "other"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "scan_mode hands each reset pin straight to the flip-flops, bypassing the synchronizers, so that the tester controls reset during shift and capture"
+
+# data nets, set by the SDC of every mode (Specification, Timing budgets)
+[timing]
+max_slew_ns = 0.75
