@@ -1,12 +1,16 @@
 module chien_parity
   import bch_pkg::*;
-(
+#(
+  parameter int PARTS = 3
+) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  start,
   input  logic [T:1][M-1:0]     lambda,
   input  logic [M-1:0]          constant_term,
+  input  logic [PARTS-1:0]      live,
 
   output logic [5:0]            root_count
 );
@@ -14,6 +18,7 @@ module chien_parity
   // Positions are tested upward from 0, which lets the registers load lambda_j with no
   // preload multiply. The order is free because only the number of roots is used.
   localparam int INDEX_BITS = $clog2(PARITY_BITS);
+  localparam int PART_SIZE = (T + PARTS - 1) / PARTS;
 
   logic                 active;
   logic [T:1][M-1:0]    term;
@@ -21,8 +26,20 @@ module chien_parity
   logic [INDEX_BITS-1:0] position;
   logic [M-1:0]         sum;
   logic                 root;
+  logic [PARTS-1:0]     term_clock;
 
-  // term registers, loaded while idle
+  // The terms load at the start, when the search takes its locator and its live flags, and
+  // step only in live parts, since a zero term stays zero.
+  for (genvar k = 0; k < PARTS; k++) begin : part
+    clock_gate u_term_gate (
+      .clk(clk),
+      .enable(start | (active & live[k])),
+      .test_enable(scan_en),
+      .gated_clk(term_clock[k])
+    );
+  end
+
+  // term registers
   for (genvar j = 1; j <= T; j++) begin : coefficient
     localparam logic [M-1:0] STEP = gf_pow(-j);
 
@@ -34,9 +51,13 @@ module chien_parity
       .product(stepped[j])
     );
 
-    always_ff @(posedge clk) begin
-      term[j] <= active ? stepped[j] : lambda[j];
+    logic [M-1:0] value;
+
+    always_ff @(posedge term_clock[(j - 1) / PART_SIZE]) begin
+      value <= active ? stepped[j] : lambda[j];
     end
+
+    assign term[j] = value;
   end
 
   // locator value at the current position

@@ -3,6 +3,7 @@ module chien_search
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   loc_valid,
   output logic                   loc_ready,
@@ -43,6 +44,7 @@ module chien_search
   endfunction
 
   logic                     accept;
+  logic                     load;
   logic                     busy;
   logic                     searching;
   logic [GROUP_BITS-1:0]    search_group;
@@ -52,6 +54,11 @@ module chien_search
 
   logic [5:0]               degree;
   sector_tag_t              tag;
+  logic                     held_clock;
+  logic [PARTS-1:0]         live;
+  logic [PARTS-1:0]         live_next;
+  logic [PARTS-1:0]         term_clock;
+  logic [PARTS-1:0]         sum_clock;
 
   logic [PARTS-1:0][P-1:0][M-1:0] partial;
   logic [PARTS-1:0][P-1:0][M-1:0] partial_sum;
@@ -76,6 +83,9 @@ module chien_search
   assign loc_ready = !busy && list_free;
   assign accept = loc_valid && loc_ready;
 
+  // a locator waits, so the registers of the search follow it
+  assign load = !busy && loc_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -97,17 +107,61 @@ module chien_search
     end
   end
 
-  // Like the term registers, these follow the holding register while idle, so that only a few
-  // flip-flops wait for the late accept.
-  always_ff @(posedge clk) begin
-    if (!busy) begin
-      constant_term <= loc_lambda[0];
-      degree <= loc_degree;
-      tag <= loc_tag;
+  // Like the term registers, these follow the holding register while a locator waits, so that
+  // only a few flip-flops wait for the late accept.
+  clock_gate u_held_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(scan_en),
+    .gated_clk(held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    constant_term <= loc_lambda[0];
+    degree <= loc_degree;
+    tag <= loc_tag;
+  end
+
+  // A part whose eight coefficients are all zero stays zero through the search, so its term
+  // registers and its partial sums are not clocked. The flags are taken with the terms.
+  for (genvar k = 0; k < PARTS; k++) begin : part_live
+    logic [PART_SIZE-1:0] nonzero;
+
+    for (genvar i = 0; i < PART_SIZE; i++) begin : coefficient
+      if (k * PART_SIZE + i < T) begin : used
+        assign nonzero[i] = |loc_lambda[k * PART_SIZE + i + 1];
+      end else begin : unused
+        assign nonzero[i] = 1'b0;
+      end
+    end
+
+    assign live_next[k] = |nonzero;
+
+    clock_gate u_term_gate (
+      .clk(clk),
+      .enable(load | (searching & live[k])),
+      .test_enable(scan_en),
+      .gated_clk(term_clock[k])
+    );
+
+    // the first search cycle clears the sums of a part that is not live
+    clock_gate u_sum_gate (
+      .clk(clk),
+      .enable(searching & (live[k] | search_group == '0)),
+      .test_enable(scan_en),
+      .gated_clk(sum_clock[k])
+    );
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live <= '0;
+    end else if (load) begin
+      live <= live_next;
     end
   end
 
-  // term registers, loaded while idle
+  // term registers, loaded while a locator waits
   for (genvar j = 1; j <= T; j++) begin : coefficient
     localparam logic [(P+1)*M-1:0] CONSTANTS = search_constants(j);
 
@@ -119,9 +173,13 @@ module chien_search
       .product(product[j])
     );
 
-    always_ff @(posedge clk) begin
-      term[j] <= searching ? product[j][P] : loc_lambda[j];
+    logic [M-1:0] value;
+
+    always_ff @(posedge term_clock[(j - 1) / PART_SIZE]) begin
+      value <= searching ? product[j][P] : loc_lambda[j];
     end
+
+    assign term[j] = value;
   end
 
   // The sum of the 24 products of a position is registered in three parts, since a single tree
@@ -150,8 +208,17 @@ module chien_search
     end
   end
 
+  for (genvar k = 0; k < PARTS; k++) begin : part_sum
+    logic [P-1:0][M-1:0] sum;
+
+    always_ff @(posedge sum_clock[k]) begin
+      sum <= partial[k];
+    end
+
+    assign partial_sum[k] = sum;
+  end
+
   always_ff @(posedge clk) begin
-    partial_sum <= partial;
     sum_group <= search_group;
     root_group <= sum_group;
   end
@@ -227,12 +294,16 @@ module chien_search
   end
 
   // parity positions
-  chien_parity u_parity (
+  chien_parity #(
+    .PARTS(PARTS)
+  ) u_parity (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(accept && !loc_skip),
     .lambda(loc_lambda[T:1]),
     .constant_term(constant_term),
+    .live(live),
     .root_count(parity_roots)
   );
 

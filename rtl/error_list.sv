@@ -3,6 +3,7 @@ module error_list
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   entry_valid,
   input  logic [GROUP_BITS-1:0]  entry_group,
@@ -77,6 +78,8 @@ module error_list
   logic [SIZE_BITS-1:0]                 write_index;
   logic [1:0]                           entry_write;
   logic [1:0]                           done_write;
+  logic [1:0]                           slot_clock;
+  logic                                 flip_clock;
 
   logic [PHASE_BITS-1:0]                phase;
   logic [T-1:0][GROUP_BITS-1:0]         read_group;
@@ -132,7 +135,22 @@ module error_list
     end
   end
 
-  always_ff @(posedge clk) begin
+  // slot clocks
+  clock_gate u_slot0_gate (
+    .clk(clk),
+    .enable(sector_end | entry_write[0] | done_write[0]),
+    .test_enable(scan_en),
+    .gated_clk(slot_clock[0])
+  );
+
+  clock_gate u_slot1_gate (
+    .clk(clk),
+    .enable(entry_write[1] | done_write[1]),
+    .test_enable(scan_en),
+    .gated_clk(slot_clock[1])
+  );
+
+  always_ff @(posedge slot_clock[0]) begin
     if (sector_end) begin
       slot_tag[0] <= done_write[1] ? done_tag : slot_tag[1];
       slot_count[0] <= done_write[1] ? done_count : slot_count[1];
@@ -142,6 +160,9 @@ module error_list
       slot_count[0] <= done_count;
       slot_uncorrectable[0] <= done_uncorrectable;
     end
+  end
+
+  always_ff @(posedge slot_clock[1]) begin
     if (done_write[1]) begin
       slot_tag[1] <= done_tag;
       slot_count[1] <= done_count;
@@ -156,19 +177,32 @@ module error_list
 
   // entry store
   for (genvar i = 0; i < T; i++) begin : entry
-    always_ff @(posedge clk) begin
+    logic [GROUP_BITS-1:0] read_slot_group;
+    logic [P-1:0]          read_slot_mask;
+    logic [GROUP_BITS-1:0] write_slot_group;
+    logic [P-1:0]          write_slot_mask;
+
+    always_ff @(posedge slot_clock[0]) begin
       if (sector_end) begin
-        stored_group[0][i] <= entry_write[1] && size[1] == SIZE_BITS'(i) ? entry_group : stored_group[1][i];
-        stored_mask[0][i] <= entry_write[1] && size[1] == SIZE_BITS'(i) ? entry_mask : stored_mask[1][i];
+        read_slot_group <= entry_write[1] && size[1] == SIZE_BITS'(i) ? entry_group : write_slot_group;
+        read_slot_mask <= entry_write[1] && size[1] == SIZE_BITS'(i) ? entry_mask : write_slot_mask;
       end else if (entry_write[0] && size[0] == SIZE_BITS'(i)) begin
-        stored_group[0][i] <= entry_group;
-        stored_mask[0][i] <= entry_mask;
-      end
-      if (entry_write[1] && size[1] == SIZE_BITS'(i)) begin
-        stored_group[1][i] <= entry_group;
-        stored_mask[1][i] <= entry_mask;
+        read_slot_group <= entry_group;
+        read_slot_mask <= entry_mask;
       end
     end
+
+    always_ff @(posedge slot_clock[1]) begin
+      if (entry_write[1] && size[1] == SIZE_BITS'(i)) begin
+        write_slot_group <= entry_group;
+        write_slot_mask <= entry_mask;
+      end
+    end
+
+    assign stored_group[0][i] = read_slot_group;
+    assign stored_mask[0][i] = read_slot_mask;
+    assign stored_group[1][i] = write_slot_group;
+    assign stored_mask[1][i] = write_slot_mask;
   end
 
   // Every entry of slot 0 is compared with the word, so no head pointer has to be advanced
@@ -287,7 +321,16 @@ module error_list
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The mask is used only in the cycle after a request, when the returning word is corrected,
+  // so it loads only at the edge that ends a request cycle.
+  clock_gate u_flip_gate (
+    .clk(clk),
+    .enable(word_req),
+    .test_enable(scan_en),
+    .gated_clk(flip_clock)
+  );
+
+  always_ff @(posedge flip_clock or negedge rst_n) begin
     if (!rst_n) begin
       flip_mask <= '0;
     end else begin

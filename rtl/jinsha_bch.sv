@@ -144,6 +144,7 @@ module jinsha_bch
   sector_buffers u_sector_buffers (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
     .wr_valid    (wr_valid),
     .wr_buffer   (wr_buffer),
     .wr_halfword (wr_halfword),
@@ -199,6 +200,7 @@ module jinsha_bch
   chien_search u_chien_search (
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
+    .scan_en            (scan_en),
     .loc_valid          (loc_valid),
     .loc_ready          (loc_ready),
     .loc_lambda         (loc_lambda),
@@ -218,6 +220,7 @@ module jinsha_bch
   error_list u_error_list (
     .clk                  (core_clk),
     .rst_n                (core_rst_sync_n),
+    .scan_en              (scan_en),
     .entry_valid          (entry_valid),
     .entry_group          (entry_group),
     .entry_mask           (entry_mask),
@@ -240,6 +243,7 @@ module jinsha_bch
   stream_out u_stream_out (
     .clk                  (core_clk),
     .rst_n                (core_rst_sync_n),
+    .scan_en              (scan_en),
     .sector_valid         (sector_valid),
     .sector_tag           (sector_tag),
     .sector_count         (sector_count),
@@ -288,7 +292,8 @@ module jinsha_bch
     .sent_event         (sent_event),
     .sent_count         (sent_count),
     .sent_uncorrectable (sent_uncorrectable),
-    .sent_count_en      (sent_count_en)
+    .sent_count_en      (sent_count_en),
+    .scan_en            (scan_en)
   );
 
   // scan chains are stitched in layout

@@ -23,7 +23,9 @@ module reg_port
   input  logic        sent_event,
   input  logic [4:0]  sent_count,
   input  logic        sent_uncorrectable,
-  input  logic        sent_count_en
+  input  logic        sent_count_en,
+
+  input  logic        scan_en
 );
 
   // register side state
@@ -86,6 +88,8 @@ module reg_port
   logic resend_start;
   logic host_start;
   logic ack_valid;
+  logic respond;
+  logic response_clock;
   logic [31:0] local_data;
 
   assign core_access = (rp_addr >= ADDR_STATUS && rp_addr <= ADDR_FRAME_ERRORS) || (rp_addr == ADDR_CTRL && rp_write);
@@ -99,6 +103,7 @@ module reg_port
   // an acknowledge counts only when seen at two edges in a row, because a core reset can cut
   // it to a runt whose read payload was loaded at the same edge and may be corrupt
   assign ack_valid = request && ack_level && ack_seen;
+  assign respond = local_access || (ack_valid && transfer_host);
 
   always_comb begin
     local_data = '0;
@@ -144,9 +149,23 @@ module reg_port
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       rp_ack <= 1'b0;
+    end else begin
+      rp_ack <= respond;
+    end
+  end
+
+  // rp_rdata is 0 outside the acknowledge cycle, so it is clocked only for that cycle and the next
+  clock_gate u_response_gate (
+    .clk(reg_clk),
+    .enable(respond | rp_ack),
+    .test_enable(scan_en),
+    .gated_clk(response_clock)
+  );
+
+  always_ff @(posedge response_clock or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
       rp_rdata <= '0;
     end else begin
-      rp_ack <= local_access || (ack_valid && transfer_host);
       if (local_access) begin
         rp_rdata <= local_data;
       end else if (ack_valid && transfer_host && !request_write) begin
@@ -221,6 +240,8 @@ module reg_port
   logic [4:0] error_bits_increment;
   logic       uncorrectable_increment;
   logic [1:0] frame_errors_increment;
+  logic       counter_event;
+  logic       counter_clock;
 
   assign sector_increment = verdict_event && verdict_count_en;
   assign dirty_increment = verdict_event && verdict_count_en && verdict_dirty;
@@ -239,8 +260,20 @@ module reg_port
     end
   end
 
-  saturating_counter sectors_counter (
+  // A counter holds while it has no increment, so the counters are clocked only for an event or a
+  // take, which is the only edge that can clear them. DIRTY counts only with SECTORS.
+  assign counter_event = take | sector_increment | (|error_bits_increment) | uncorrectable_increment
+                       | (|frame_errors_increment);
+
+  clock_gate u_counter_gate (
     .clk(core_clk),
+    .enable(counter_event),
+    .test_enable(scan_en),
+    .gated_clk(counter_clock)
+  );
+
+  saturating_counter sectors_counter (
+    .clk(counter_clock),
     .rst_n(core_rst_n),
     .increment(sector_increment),
     .clear(write_select[ADDR_SECTORS[2:0]]),
@@ -248,7 +281,7 @@ module reg_port
   );
 
   saturating_counter dirty_counter (
-    .clk(core_clk),
+    .clk(counter_clock),
     .rst_n(core_rst_n),
     .increment(dirty_increment),
     .clear(write_select[ADDR_DIRTY[2:0]]),
@@ -256,7 +289,7 @@ module reg_port
   );
 
   saturating_counter #(.INCREMENT_WIDTH(5)) error_bits_counter (
-    .clk(core_clk),
+    .clk(counter_clock),
     .rst_n(core_rst_n),
     .increment(error_bits_increment),
     .clear(write_select[ADDR_ERROR_BITS[2:0]]),
@@ -264,7 +297,7 @@ module reg_port
   );
 
   saturating_counter uncorrectable_counter (
-    .clk(core_clk),
+    .clk(counter_clock),
     .rst_n(core_rst_n),
     .increment(uncorrectable_increment),
     .clear(write_select[ADDR_UNCORRECTABLE[2:0]]),
@@ -272,7 +305,7 @@ module reg_port
   );
 
   saturating_counter #(.INCREMENT_WIDTH(2)) frame_errors_counter (
-    .clk(core_clk),
+    .clk(counter_clock),
     .rst_n(core_rst_n),
     .increment(frame_errors_increment),
     .clear(write_select[ADDR_FRAME_ERRORS[2:0]]),
@@ -294,8 +327,17 @@ module reg_port
     endcase
   end
 
-  always_ff @(posedge core_clk) begin
-    if (take) read_payload <= snapshot;
+  logic payload_clock;
+
+  clock_gate u_payload_gate (
+    .clk(core_clk),
+    .enable(take),
+    .test_enable(scan_en),
+    .gated_clk(payload_clock)
+  );
+
+  always_ff @(posedge payload_clock) begin
+    read_payload <= snapshot;
   end
 
 endmodule

@@ -6,7 +6,6 @@ module remainder_unit
   input  logic                 clk,
   input  logic                 rst_n,
 
-  input  logic                 beat_valid,
   input  logic                 beat_close,
   input  logic [BEAT_BITS-1:0] beat_data,
 
@@ -49,10 +48,11 @@ module remainder_unit
 
   assign zero_next = ~|remainder_next;
 
+  // clk runs only for an accepted beat
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remainder <= '0;
-    end else if (beat_valid) begin
+    end else begin
       remainder <= beat_close ? '0 : remainder_next;
     end
   end

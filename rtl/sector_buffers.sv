@@ -3,6 +3,7 @@ module sector_buffers
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        wr_valid,
   input  logic [2:0]  wr_buffer,
@@ -23,6 +24,8 @@ module sector_buffers
   logic [BUFFERS-1:0] read_done_next;
   logic [BUFFERS-1:0] read_done;
   logic [BUFFERS-1:0] read_hold;
+  logic               merge_valid;
+  logic               merge_clock;
   logic [31:0]        read_bus [BUFFERS];
   logic [31:0]        read_merge;
 
@@ -72,6 +75,7 @@ module sector_buffers
 
       logic [31:0] dout;
       logic [31:0] read_data;
+      logic        read_clock;
 
       sram_256x32 u_sram (
         .clk          (clk),
@@ -85,9 +89,16 @@ module sector_buffers
       );
 
       // read register beside the macro
-      // It loads every cycle so that the late read data meets no enable multiplexer. The macro
-      // holds its output between reads, and read_hold selects the one valid cycle.
-      always_ff @(posedge clk) begin
+      // It is clocked through a gate in the one cycle in which the macro output is valid, so that
+      // the late read data meets no enable multiplexer. read_hold then selects that word.
+      clock_gate u_read_gate (
+        .clk(clk),
+        .enable(read_done[c*CHANNEL_BUFFERS + s]),
+        .test_enable(scan_en),
+        .gated_clk(read_clock)
+      );
+
+      always_ff @(posedge read_clock) begin
         read_data <= dout;
       end
 
@@ -111,10 +122,27 @@ module sector_buffers
     if (!rst_n) begin
       read_done <= '0;
       read_hold <= '0;
-      rd_data <= '0;
+      merge_valid <= 1'b0;
     end else begin
       read_done <= read_done_next;
       read_hold <= read_done;
+      merge_valid <= |read_done;
+    end
+  end
+
+  // rd_data keeps its last word between reads, which the output unit never takes. The enable is a
+  // copy of the OR of read_hold, so that the worst path, through the merge, gains no load.
+  clock_gate u_merge_gate (
+    .clk(clk),
+    .enable(merge_valid),
+    .test_enable(scan_en),
+    .gated_clk(merge_clock)
+  );
+
+  always_ff @(posedge merge_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_data <= '0;
+    end else begin
       rd_data <= read_merge;
     end
   end

@@ -3,6 +3,7 @@ module stream_out
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        sector_valid,
   input  sector_tag_t sector_tag,
@@ -66,6 +67,8 @@ module stream_out
   logic                             head_last;
   logic                             load;
   logic                             take_last;
+  logic                             skid_clock;
+  logic                             host_clock;
 
   // sector start, after the error list has dropped the previous head
   assign start = ~active & sector_valid & ~sector_end;
@@ -156,11 +159,23 @@ module stream_out
   assign rd_buffer = buffer;
   assign word_req = pipe_valid[RD_LATENCY-1];
 
-  // return fifo
-  always_ff @(posedge clk) begin
-    if (arrive) begin
-      fifo[write_pointer[FIFO_BITS-1:0]] <= corrected;
+  // return fifo, one clock gate for each entry
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
+    logic        entry_clock;
+    logic [31:0] word;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(arrive & (write_pointer[FIFO_BITS-1:0] == FIFO_BITS'(e))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      word <= corrected;
     end
+
+    assign fifo[e] = word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -183,17 +198,34 @@ module stream_out
   // hs_tready only chooses between the output and skid registers, so it drives flip-flops alone.
   // The skid word follows the fifo head whenever the skid register is empty, which keeps its
   // 33 flip-flops off hs_tready.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(pop),
+    .test_enable(scan_en),
+    .gated_clk(skid_clock)
+  );
+
+  always_ff @(posedge skid_clock or negedge rst_n) begin
     if (!rst_n) begin
       skid_data <= '0;
       skid_last <= 1'b0;
-    end else if (pop) begin
+    end else begin
       skid_data <= head_data;
       skid_last <= head_last;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Without a word offered, in the skid register or at the fifo head, the output registers hold
+  // their zeros. The gate leaves hs_tready out of its enable, so that the port still reaches
+  // flip-flops alone.
+  clock_gate u_host_gate (
+    .clk(clk),
+    .enable(hs_tvalid | skid_valid | pop),
+    .test_enable(scan_en),
+    .gated_clk(host_clock)
+  );
+
+  always_ff @(posedge host_clock or negedge rst_n) begin
     if (!rst_n) begin
       hs_tvalid <= 1'b0;
       hs_tdata <= '0;

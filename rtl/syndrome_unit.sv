@@ -48,6 +48,7 @@ module syndrome_unit
   logic [COPIES-1:0]                 copy_valid;
   logic [COPIES-1:0]                 copy_close;
   logic [COPIES-1:0][BEAT_BITS-1:0] copy_data;
+  logic [COPIES-1:0]                 beat_clock;
   logic                              copy_commit;
   sector_tag_t                       copy_tag;
 
@@ -80,6 +81,15 @@ module syndrome_unit
         copy_data[c] <= beat_data;
       end
     end
+
+    // The remainders of the group are clocked only for a beat, which also keeps an enable
+    // multiplexer out of their one-cycle loop.
+    clock_gate u_beat_gate (
+      .clk(clk),
+      .enable(copy_valid[c]),
+      .test_enable(scan_en),
+      .gated_clk(beat_clock[c])
+    );
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -98,9 +108,8 @@ module syndrome_unit
     remainder_unit #(
       .ROOT(2 * u + 1)
     ) u_remainder (
-      .clk(clk),
+      .clk(beat_clock[u / UNITS_PER_COPY]),
       .rst_n(rst_n),
-      .beat_valid(copy_valid[u / UNITS_PER_COPY]),
       .beat_close(copy_close[u / UNITS_PER_COPY]),
       .beat_data(copy_data[u / UNITS_PER_COPY]),
       .remainder_next(remainder_next[u]),
