@@ -153,3 +153,33 @@ The four changes above were reviewed by a reviewer who had no part in them and w
      - The Specification follows the RTL (Specification, Search).
      - ``test=cases,seed=1`` and ``test=workload`` check every corrected bit against the reference model.
 
+
+Review of the clock gating
+--------------------------
+
+The clock gates added for power after release 1.0 were reviewed by a reviewer who had no part in them and was given the requirements, the Specification, the Interface and the changed RTL. The cases were worked through cycle by cycle: a counter read in the cycle in which the counter counts, a list entry or result written in the cycle in which the output releases slot 0, the flip mask against the returning word, a core reset in mid-sector, CORRECT_EN changed between sectors, a search part whose coefficients are all zero, a host that holds ``hs_tready`` low with the output and skid registers full, ``rp_rdata`` around the acknowledge, the SRAM read registers and ``rd_data``, the remainder loop, scan shift, the enable paths and their reset values. In each of them the ports see the same values in every cycle as before the change. Every gate's test enable is ``scan_en``, and every enable comes from a flip-flop with a reset or from register-port inputs of its own clock. The budgets were not counted again, because no handshake or cycle count changed; the testbench still measures 1,028 cycles per dirty sector and a verdict after 3 edges. No serious fault was found. The findings below are low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The Specification still said that each SRAM read register loads at every edge, listed clock gates in two units only and gave release 1.0's sizes. The Interface said that every register-port input is sampled by a flip-flop, while ``rp_req``, ``rp_write`` and ``rp_addr`` now also reach the enable of the gate in front of ``rp_rdata``.
+     - low
+     - The Specification (Clock gating, SRAM read path, Search, Sizing) and the Interface (Ports) follow the RTL.
+     - Slack of the SRAM read registers and the gating checks of every gate at both corners in the sign-off run's ``slack`` check (record Sign-off of the routed database, section Release 1.1).
+   * - G2
+     - The four-state simulation sends one short frame, which passes the solver and the search as a clean token, so the search's term and sum registers, which have no reset and are now clocked only for a search, are never exercised from an unknown start there.
+     - low
+     - None in the four-state run. The sign-off command's gate-level simulation runs every testbench run on the final netlist from three random starts and from all ones, including sectors that are searched.
+     - ``gatesim`` in the sign-off run.
+   * - G3
+     - With the host stalled and the list full, a locator waits and the search's term and held registers are clocked in every cycle of the wait, since their enable is a waiting locator rather than the late accept.
+     - low
+     - None. Function is unchanged, and the accept is known too late in the cycle for a gate enable. The cost appears only while the host stalls, which the workload does not do.
+     - ``make enables`` gives the rates on the workload.

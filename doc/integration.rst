@@ -51,7 +51,7 @@ Clocks
      - 25 ns
      - 40 ns
 
-Both streams and the verdict are synchronous to ``core_clk`` with no crossing inside the block, so the flash sequencer and the host-side logic must run on the same clock. The port delays of the block are referred to the clock at one of its registers that sits at the mean insertion delay of the block's tree. The chip's clock tree must therefore reach the neighbours' registers at that same time. The insertion delay of ``core_clk`` to the registers is 1.899 ns to 2.320 ns at the slow corner and 0.820 ns to 1.051 ns at the fast corner, and that of ``reg_clk`` 0.357 ns to 0.365 ns and 0.150 ns to 0.158 ns (``make own-clocks`` on the signed-off base of the release 1.0 run, commit 908b9f6). The ECO revision keeps that tree.
+Both streams and the verdict are synchronous to ``core_clk`` with no crossing inside the block, so the flash sequencer and the host-side logic must run on the same clock. The port delays of the block are referred to the clock at one of its registers that sits at the mean insertion delay of the block's tree. The chip's clock tree must therefore reach the neighbours' registers at that same time. The insertion delay of ``core_clk`` to the registers is 1.899 ns to 2.320 ns at the slow corner and 0.820 ns to 1.051 ns at the fast corner, and that of ``reg_clk`` 0.357 ns to 0.365 ns and 0.150 ns to 0.158 ns (``make own-clocks`` on the signed-off base of the release 1.0 run, commit 908b9f6). The ECO revision keeps that tree. Inside the block, 97 clock gates now clock most of the flip-flops (Specification, Clock gating), where release 1.0 had 58, so these figures will be measured again on the next signed-off layout.
 
 Resets
 ------
@@ -73,12 +73,12 @@ Scan
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - eight chains, 0 to 6 on ``core_clk`` and 7 on ``reg_clk``
 
-``scan_en`` and ``scan_mode`` are held at 0 in functional operation. Shift runs at 25 MHz on both clocks, and the constraints leave half of the shift period to the tester side of ``scan_in`` and ``scan_out``. The chains are stitched by location during layout. In the signed-off base, chains 0 to 6 hold 1,072 to 1,074 flip-flops each and chain 7 holds 51, 7,563 in all (``make own-scan``, same run). The ECO revision adds no flip-flop.
+``scan_en`` and ``scan_mode`` are held at 0 in functional operation. Shift runs at 25 MHz on both clocks, and the constraints leave half of the shift period to the tester side of ``scan_in`` and ``scan_out``. The chains are stitched by location during layout. In the signed-off base of release 1.0, chains 0 to 6 hold 1,072 to 1,074 flip-flops each and chain 7 holds 51, 7,563 in all (``make own-scan``, same run). The gated RTL synthesizes to 7,570 flip-flops against release 1.0's 7,566, so the chains of the next layout will be slightly longer. The ECO revision adds no flip-flop.
 
 Power
 -----
 
-The block's supply pins (``VDD`` and ``VSS``) are its TopMetal1 straps, 2.2 um wide, which run north-south across the block with a pair every 75.6 um. The chip's TopMetal2 straps, running east-west, should cross every TopMetal1 pin and connect to it by vias. The static drop inside the block is held within 3% of the supply on each rail, analysed with the supply applied over the block's TopMetal1 pins. The chip's own drop, down to and along those pins between its TopMetal2 crossings, adds to this figure, so the chip's budget must leave the block its 3%. The drop has not yet been analysed on a routed block.
+The block's supply pins (``VDD`` and ``VSS``) are its TopMetal1 straps, 2.2 um wide, which run north-south across the block with a pair every 75.6 um. The chip's TopMetal2 straps, running east-west, should cross every TopMetal1 pin and connect to it by vias. The static drop inside the block is held within 3% of the supply on each rail, analysed with the supply applied over the block's TopMetal1 pins. The chip's own drop, down to and along those pins between its TopMetal2 crossings, adds to this figure, so the chip's budget must leave the block its 3%. The sign-off run measures the drop on the routed block, and the run record Sign-off of the routed database keeps its figure.
 
 I/O budgets
 -----------
@@ -105,7 +105,7 @@ The block's constraints give the outside a fixed share of each clock period, for
      - ``sg13g2_buf_4``
      - 10 fF
 
-The shares hold in both revisions, so the outside time shrinks with the clock in the ECO revision (Specification, Port budgets). Every output is driven by a flip-flop and every input except ``hs_tready`` is sampled by a flip-flop. ``hs_tready`` drives the flip-flops of the output skid buffer.
+The shares hold in both revisions, so the outside time shrinks with the clock in the ECO revision (Specification, Port budgets). Every output is driven by a flip-flop and every input except ``hs_tready`` is sampled by a flip-flop. ``rp_req``, ``rp_write`` and ``rp_addr`` also reach the enable of the clock gate in front of ``rp_rdata``. ``hs_tready`` drives the flip-flops of the output skid buffer.
 
 Hand-off views
 --------------
@@ -161,7 +161,7 @@ Every input and output has at least one arc, except those below.
 Parasitics and netlist
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The SPEF files use ``|`` as the hierarchy divider, and the names of the nets behind clock gates contain plain slashes, as in the netlist. OpenSTA reads them onto ``jinsha_bch.v`` as they are. In an OpenROAD session on the database, the escaped slashes that the tree builder left in those names must be taken out and the path divider set to ``|`` while the SPEF is read. Every net with a load is annotated at every corner. Drivers without a load, such as the dummy clock loads of the tree and the unread bits of ``rp_wdata``, have no parasitics.
+The SPEF files use ``|`` as the hierarchy divider, and the names of the nets behind clock gates contain plain slashes, as in the netlist. OpenSTA reads them onto ``jinsha_bch.v`` as they are. In an OpenROAD session on the database, the escaped slashes that the tree builder left in those names must be taken out and the path divider set to ``|`` while the SPEF is read. Every net with a load is annotated at every corner. Drivers without a load, such as the unread bits of ``rp_wdata``, have no parasitics.
 
 Constraints
 ~~~~~~~~~~~

@@ -6,7 +6,7 @@ Jinsha-BCH is seen from outside through four groups of ports: the flash-side inp
 Ports
 -----
 
-All ports except the clocks, the resets and the test pins are synchronous to the clock named in the table. Every output is driven by a flip-flop. Every input of the two streams and of the register port is sampled by a flip-flop, apart from ``hs_tready``, which drives only the flip-flops of the output skid buffer.
+All ports except the clocks, the resets and the test pins are synchronous to the clock named in the table. Every output is driven by a flip-flop. Every input of the two streams and of the register port is sampled by a flip-flop, apart from ``hs_tready``, which drives only the flip-flops of the output skid buffer. ``rp_req``, ``rp_write`` and ``rp_addr`` also reach the enable of the clock gate in front of ``rp_rdata``, which is timed like a flip-flop's input.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +143,7 @@ All ports except the clocks, the resets and the test pins are synchronous to the
      -
      - scan chain outputs
 
-In functional operation ``scan_en`` and ``scan_mode`` are held at 0. Chains 0 to 6 hold the ``core_clk`` flip-flops and chain 7 the ``reg_clk`` flip-flops. The chains are stitched during layout, so the RTL ties ``scan_out`` to 0.
+In functional operation ``scan_en`` and ``scan_mode`` are held at 0. While ``scan_en`` is 1 every clock gate of the block is open, so every flip-flop on a chain shifts at each edge of its clock. Chains 0 to 6 hold the ``core_clk`` flip-flops and chain 7 the ``reg_clk`` flip-flops. The chains are stitched during layout, so the RTL ties ``scan_out`` to 0.
 
 Outputs are defined in every cycle. While ``hs_tvalid`` is 0, ``hs_tdata``, ``hs_tlast`` and ``hs_tuser`` are 0. While ``fs_verdict_valid`` is 0, ``fs_verdict_dirty`` is 0. While ``rp_ack`` is 0, ``rp_rdata`` is 0.
 

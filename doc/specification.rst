@@ -3,7 +3,7 @@ Specification
 
 Jinsha-BCH corrects up to 24 bit errors in each 1 KB sector read from one NAND channel of an SSD controller. It sits between the flash sequencer, which sends each sector as it is read, and the host side of the controller, which takes the corrected data. The controller carries two copies of the block, one per channel.
 
-The block is built in IHP SG13G2 as one flat level, ``jinsha_bch``, with eight 256x32 single-port SRAMs and about 56,300 standard cells at P = 8, against a first estimate of about 32,000 (see Sizing). The base database runs ``core_clk`` at 7.6 ns (131.6 MHz). A timing ECO on the routed base database raises the clock to 7.3 ns (137 MHz), at which a channel with errors in every sector keeps up with a 133 MT/s NAND part. Both revisions are delivered.
+The block is built in IHP SG13G2 as one flat level, ``jinsha_bch``, with eight 256x32 single-port SRAMs and about 55,000 standard cells at P = 8, against a first estimate of about 32,000 (see Sizing). The base database runs ``core_clk`` at 7.6 ns (131.6 MHz). A timing ECO on the routed base database raises the clock to 7.3 ns (137 MHz), at which a channel with errors in every sector keeps up with a 133 MT/s NAND part. Both revisions are delivered.
 
 What is seen at the ports and registers is specified, cycle by cycle, in Interface.
 
@@ -160,7 +160,7 @@ The units below are described as far as the interface and the pipeline fix them.
      - ``jinsha_bch``
      - reset synchronizer with the scan bypass
    * - ``clock_gate``
-     - ``remainder_queue``, ``bm_solver``
+     - ``syndrome_unit``, ``remainder_queue``, ``bm_solver``, ``chien_search``, ``chien_parity``, ``error_list``, ``stream_out``, ``sector_buffers``, ``reg_port``
      - wrapper of ``sg13g2_slgcp_1``
 
 Input and framing
@@ -177,7 +177,7 @@ Syndrome unit
 
 ``syndrome_unit`` holds 24 remainder units, one for each minimal polynomial. Each keeps a 14-bit remainder and replaces it in one cycle by the remainder of (old remainder times x^16 plus the 16 new bits) divided by its polynomial. The new bits enter in order of decreasing degree, ``fs_tdata[7]`` down to ``fs_tdata[0]`` and then ``fs_tdata[15]`` down to ``fs_tdata[8]``. The update is a one-cycle loop that cannot be pipelined, and every next-state bit is an XOR of at most 16 inputs.
 
-Each of the 16 beat bits has about 170 loads across the 24 units. The accepted beat is therefore copied from the input register into four copy registers, each driving a group of six units placed around it.
+Each of the 16 beat bits has about 170 loads across the 24 units. The accepted beat is therefore copied from the input register into four copy registers, each driving a group of six units placed around it. The remainders of a group are clocked through a clock gate whose enable is the copy register's valid bit, so they change only for a beat and no hold multiplexer enters the one-cycle loop.
 
 At the closing beat the next-state remainders are written into the remainder queue at the same edge, and the units restart from zero, so frames can arrive back to back. The 24 zero flags of the same next state are registered at that edge and reduced to the verdict at the next. The verdict does not wait for the queue, the solver or the host. ``fs_verdict_dirty`` is 1 when any remainder is nonzero or the frame had a framing error.
 
@@ -218,18 +218,20 @@ Search
 
 ``chien_search`` tests the data positions from 8527 downward, P per cycle, so errors are found in output order. Search cycle g tests positions 8527 - gP - p for p = 0 to P-1, and a found root sets bit p of the cycle's mask. In the last cycle, positions below 336 are masked off because the parity evaluator owns them.
 
-The search keeps one register per locator coefficient lambda_j. When a locator is taken the register is loaded with lambda_j itself, and every search cycle multiplies it by alpha^(P j), so in search cycle g it holds lambda_j alpha^(gP j). Position p of the cycle uses the register times the constant alpha^((p - 8527) j), which folds the start at position 8527 into the constants and saves a multiply at the load. The P + 1 constants of one coefficient share a single multiplier block, in which the operand is cut into groups of 4 bits and the XOR of every subset of a group is formed once for all of the constants. The first search cycle follows the edge that takes the locator. Each of the P sums of 25 terms of 14 bits is registered as three partial sums of eight products (336 flip-flops at P = 8) before the P zero detectors, because one tree that gathers from all 24 multiplier blocks is too deep for a cycle, and only the register update is a loop. The zero detectors add the partial sums and lambda_0, and their results are registered once more before the roots are counted and listed. The multiplier outputs are not registered, as that would cost 24 x P x 14 flip-flops (2,688 at P = 8).
+The search keeps one register per locator coefficient lambda_j. While a locator waits in the holding register and the search is idle, the register follows lambda_j, so it holds lambda_j itself when the locator is taken. Every search cycle multiplies it by alpha^(P j), and in search cycle g it holds lambda_j alpha^(gP j). Position p of the cycle uses the register times the constant alpha^((p - 8527) j), which folds the start at position 8527 into the constants and saves a multiply at the load. The P + 1 constants of one coefficient share a single multiplier block, in which the operand is cut into groups of 4 bits and the XOR of every subset of a group is formed once for all of the constants. The first search cycle follows the edge that takes the locator. Each of the P sums of 25 terms of 14 bits is registered as three partial sums of eight products (336 flip-flops at P = 8) before the P zero detectors, because one tree that gathers from all 24 multiplier blocks is too deep for a cycle, and only the register update is a loop. The zero detectors add the partial sums and lambda_0, and their results are registered once more before the roots are counted and listed. The multiplier outputs are not registered, as that would cost 24 x P x 14 flip-flops (2,688 at P = 8).
 
-The parity evaluator (``chien_parity``) has its own 24 registers and tests the 336 parity positions one per cycle, upward from position 0, while the data positions are searched. Only its root count is used, so the direction does not matter. It finishes within the search at every P up to 12, since 336 is below 683.
+The coefficient registers and the partial sums are clocked in three parts of eight coefficients (lambda_1 to lambda_8, lambda_9 to lambda_16 and lambda_17 to lambda_24), each part through its own two clock gates. A part whose eight coefficients are all zero stays zero through the search, so a flag taken with the locator marks it as not live, and its registers are not clocked during the search. Its partial sums are clocked in the first search cycle only, which clears them. The registers of lambda_0, the degree and the tag also follow the holding register only while a locator waits, through a clock gate of their own.
+
+The parity evaluator (``chien_parity``) has its own 24 registers, in the same three parts, and tests the 336 parity positions one per cycle, upward from position 0, while the data positions are searched. Its registers load when the search takes a locator and then step only in the live parts. Only its root count is used, so the direction does not matter. It finishes within the search at every P up to 12, since 336 is below 683.
 
 A sector is uncorrectable when L is above 24, when the roots found in the data and parity positions together differ in number from L, or when its frame had a framing error. The error count of a correctable sector is the number of roots in the data positions, and 0 otherwise. Without the parity evaluator, every sector with an error in its parity field would be reported uncorrectable.
 
 Error list
 ~~~~~~~~~~
 
-``error_list`` has two slots, one written by the search and one read by the output. An entry is the search cycle (the group) and the P-bit mask of that cycle, so any number of roots in one cycle takes one entry. The locator held has degree 24 at most, so a slot never needs more than 24 entries, and the search writes no more than 24. The entries are held in flip-flops.
+``error_list`` has two slots, one written by the search and one read by the output. An entry is the search cycle (the group) and the P-bit mask of that cycle, so any number of roots in one cycle takes one entry. The locator held has degree 24 at most, so a slot never needs more than 24 entries, and the search writes no more than 24. The entries are held in flip-flops. Each slot is clocked through its own clock gate only at the edges that write it, which for the read slot include the edge at which the output releases it and the write slot moves in.
 
-Words are requested in order, so the list counts the requests itself and compares every entry of the read slot with the groups of the next word one cycle ahead, registering the result. No head pointer has to advance in the cycle of the lookup, and the word index sent by the output is not used. The masks of the matching entries are aligned to the word's first data bit and mapped to byte lanes, and the flip mask is registered one cycle after the request. A word covers 32 data bits, so it spans at most the number of groups in the table.
+Words are requested in order, so the list counts the requests itself and compares every entry of the read slot with the groups of the next word one cycle ahead, registering the result. No head pointer has to advance in the cycle of the lookup, and the word index sent by the output is not used. The masks of the matching entries are aligned to the word's first data bit and mapped to byte lanes, and the flip mask is loaded through a clock gate only at the edge that ends the request cycle, ready for the returning word. A word covers 32 data bits, so it spans at most the number of groups in the table.
 
 .. list-table::
    :header-rows: 1
@@ -256,6 +258,8 @@ Output
 
 The words leave through an output register backed by a skid register. The head of the FIFO moves into whichever of the two is empty, so ``hs_tready`` only chooses between them and drives flip-flop enables alone.
 
+Each of the eight FIFO entries is clocked through its own clock gate when it is written. The skid register is clocked only when the FIFO head moves out, and the output register only while a word is offered in it, in the skid register or at the FIFO head. ``hs_tready`` is left out of that gate's enable, so that it still reaches flip-flops alone.
+
 Sector buffers
 ~~~~~~~~~~~~~~
 
@@ -273,23 +277,23 @@ The SRAMs are grouped in two channels of four. All SRAM inputs of a channel are 
    * - 2
      - SRAM access (read data valid about 5.3 ns later at the slow corner)
    * - 3
-     - read register beside the SRAM
+     - read register beside the SRAM, clocked only for a read of its own macro
    * - 4
-     - selection register after the 8-to-1 selection
+     - selection register (``rd_data``) after the 8-to-1 selection, clocked only for a read
 
 Registers
 ~~~~~~~~~
 
-``reg_port`` serves the request and acknowledge port on ``reg_clk``. Reads of CTRL, ID and the reserved numbers are answered on the ``reg_clk`` side. A CTRL write, and every access to STATUS and the counters, crosses to the core through one four-phase handshake, a request level synchronized into ``core_clk`` and an acknowledge level synchronized back. The core copy of CTRL is loaded whole by that handshake, never bit by bit, and each sector latches the copy at its first beat. After a reset of either side, the register side sends its CTRL value to the core again before it serves the host. A counter read returns a snapshot taken at one core edge. The counters are ``saturating_counter`` instances.
+``reg_port`` serves the request and acknowledge port on ``reg_clk``. Reads of CTRL, ID and the reserved numbers are answered on the ``reg_clk`` side. A CTRL write, and every access to STATUS and the counters, crosses to the core through one four-phase handshake, a request level synchronized into ``core_clk`` and an acknowledge level synchronized back. The core copy of CTRL is loaded whole by that handshake, never bit by bit, and each sector latches the copy at its first beat. After a reset of either side, the register side sends its CTRL value to the core again before it serves the host. A counter read returns a snapshot taken at one core edge. The counters are ``saturating_counter`` instances on one gated clock, which runs only at an edge with an increment or a take. A counter holds at every other edge, and a clear is applied only at a take.
 
-The data of each crossing is held in payload registers that have no reset. The register-side payload (the access type, register number and write data) is loaded only while the handshake is idle, and the core-side payload (the read snapshot) only at the edge at which the core takes the request. Each load enable is a single flip-flop, so the asynchronous assertion of a reset cannot cause a partial load. Each side acts on a level from the other only after seeing it at two edges in a row, which filters a pulse cut short by a reset of the sending side. The register map and the outcome of requests that meet on one register are in Interface, section Register port.
+The data of each crossing is held in payload registers that have no reset. The register-side payload (the access type, register number and write data) is loaded only while the handshake is idle, and the core-side payload (the read snapshot) only at the edge at which the core takes the request, through a clock gate. ``rp_rdata`` is also clocked through a gate, only at the edges that begin and end the acknowledge cycle. Each load enable is a single flip-flop, so the asynchronous assertion of a reset cannot cause a partial load. Each side acts on a level from the other only after seeing it at two edges in a row, which filters a pulse cut short by a reset of the sending side. The register map and the outcome of requests that meet on one register are in Interface, section Register port.
 
 Sizing
 ------
 
 P, the number of positions searched per cycle, is the parameter ``P`` of ``bch_pkg``. It may lie between 8 and 12, and the RTL is correct at every value in the range. A larger P shortens the search and only adds constant multipliers and zero detectors, so the smallest P that keeps the 1,095-cycle limit (see Throughput) gives the fewest cells. That value is 8, and the block is built at P = 8.
 
-The planned size is the measured one. The frozen RTL synthesizes to 56,316 standard cells at P = 8, of which 7,566 are flip-flops and 58 are clock gates, against the first estimate of about 32,000 cells. The synthesis buffers are removed before placement, and the scan swap, the clock tree and the repairs then bring the placed block to about 68,600 instances with fill left out. The table gives the synthesized cells by unit, from the run record Area by module, which also explains the difference from the estimate.
+The planned size is the measured one. The project's synthesis of the gated RTL gives 55,038 standard cells at P = 8, of which 7,570 are flip-flops and 97 are clock gates (see Clock gating), against the first estimate of about 32,000 cells. Release 1.0's frozen RTL synthesized to 56,316 cells, with 7,566 flip-flops and 58 clock gates. The count falls although 39 gates are added, because several gated banks (the remainders, the error list slots, the return FIFO and the read payload among them) no longer need a hold multiplexer. The synthesis buffers are removed before placement. In release 1.0 the scan swap, the clock tree and the repairs then brought the placed block to about 68,600 instances with fill left out. The table gives release 1.0's synthesized cells by unit, from the run record Area by module, which also explains the difference from the estimate.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +328,7 @@ The planned size is the measured one. The frozen RTL synthesizes to 56,316 stand
    * - reset synchronizers and top
      - 23
      - 4
-   * - in all
+   * - in all, release 1.0
      - 56,316
      - 7,566
 
@@ -352,7 +356,7 @@ Clocks, resets and modes
      - 0.75 ns
      - 0.05 ns
 
-Both clocks enter on the north edge and come from the chip. Each control level that crosses between them goes through a two-flop synchronizer behind the wrapper ``sync_2ff``. The data words cross as payload that the handshake holds still while it is captured (see Registers). Paths between the domains, and paths from a reset pin, are bounded by a maximum delay of one ``core_clk`` period and have no hold check, because the handshake and the reset synchronizers leave at least that time before the value is used. Clock gates are ``sg13g2_slgcp_1`` cells behind the wrapper ``clock_gate``, with the test enable on ``scan_en``.
+Both clocks enter on the north edge and come from the chip. Each control level that crosses between them goes through a two-flop synchronizer behind the wrapper ``sync_2ff``. The data words cross as payload that the handshake holds still while it is captured (see Registers). Paths between the domains, and paths from a reset pin, are bounded by a maximum delay of one ``core_clk`` period and have no hold check, because the handshake and the reset synchronizers leave at least that time before the value is used.
 
 ``core_rst_n`` and ``reg_rst_n`` are active low. Each is asserted asynchronously and released through a two-stage reset synchronizer (``reset_sync``) in its own domain. What each reset alone does, and the outcome of a reset in every cycle of a register access, is given in Interface, section Resets.
 
@@ -361,10 +365,139 @@ Minimum reset length
 
 The minimum length of each reset, with its derivation from the register port handshake, is given in Interface, section Resets. The payload registers of the crossings have no reset, so the length is what keeps them safe. It lets the side that is not in reset finish every capture of a payload, and return its handshake to idle, before the side in reset can load the payload again.
 
+Clock gating
+~~~~~~~~~~~~
+
+Register banks that hold their value for a large share of the cycles are clocked through clock gates, to meet the power goal (see Targets). Every gate is an ``sg13g2_slgcp_1`` cell behind the wrapper ``clock_gate``, with its test enable on ``scan_en``. The 97 gates clock 6,485 of the 7,570 flip-flops, against 58 gates and 3,323 flip-flops in release 1.0. A gate takes the place of a bank's hold multiplexer, so the banks in a one-cycle loop (the remainders) or behind a late arrival (the SRAM read registers) gain no logic at their data inputs.
+
+The enable rates below are the share of cycles with the enable at 1 in the testbench's workload run, 32,618 ``core_clk`` cycles that include the clean-stream tail at its end, as printed by ``make enables``. ``rp_rdata`` is counted in ``reg_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 38 20
+
+   * - bank
+     - gates
+     - clocked at an edge
+     - enable rate
+   * - remainders, one group of six units per copy register
+     - 4
+     - with a beat in the copy register
+     - 58.8%
+   * - remainder queue entries
+     - 5
+     - that writes or moves the entry
+     - 0.12 to 0.17%
+   * - solver coefficients of lambda
+     - 25
+     - of the solver steps that load them
+     - 1.77% (lambda_0, lambda_1), 3.46%
+   * - solver correction coefficients
+     - 23
+     - of the solver steps that load them
+     - 1.77%
+   * - solver window, even syndromes, squares and syndrome store
+     - 4
+     - of the solver steps that load them
+     - 0.96 to 1.77%
+   * - solver holding register
+     - 1
+     - that loads a locator
+     - 0.11%
+   * - search registers of lambda_0, degree and tag
+     - 1
+     - while a locator waits and the search is idle
+     - 0.11%
+   * - search term registers, per part
+     - 3
+     - while a locator waits, or in the search of a live part
+     - 75.5, 44.1, 19.0%
+   * - search partial sums, per part
+     - 3
+     - in the search of a live part, and in the first search cycle
+     - 75.3, 44.0, 18.9%
+   * - parity evaluator terms, per part
+     - 3
+     - that takes a locator, or in the evaluation of a live part
+     - 24.8, 14.5, 6.3%
+   * - error list read slot (slot 0)
+     - 1
+     - that writes the slot or moves the write slot into it
+     - 0.78%
+   * - error list write slot (slot 1)
+     - 1
+     - that writes an entry or the result
+     - 0.23%
+   * - flip mask
+     - 1
+     - that ends a request cycle
+     - 28.3%
+   * - return FIFO entries
+     - 8
+     - that writes the entry
+     - 3.5% each
+   * - skid register
+     - 1
+     - that moves the FIFO head out
+     - 28.3%
+   * - host output registers
+     - 1
+     - while a word is offered (``hs_tready`` not in the enable)
+     - 28.4%
+   * - SRAM read registers
+     - 8
+     - that ends the cycle in which the macro output is valid
+     - 3.1 to 3.9%
+   * - selection register ``rd_data``
+     - 1
+     - after a read register is loaded
+     - 28.3%
+   * - counters
+     - 1
+     - with an increment or a take
+     - 2.58%
+   * - read payload
+     - 1
+     - of a take
+     - 2.41%
+   * - ``rp_rdata`` (``reg_clk``)
+     - 1
+     - that begins or ends the acknowledge cycle
+     - 15.8%
+
+The banks below stay on the ungated clock. The change rate is the share of workload cycles in which the bank takes a new value, from the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 44
+
+   * - bank
+     - flip-flops
+     - change rate
+     - reason
+   * - ``stream_in`` input register
+     - 45
+     - 84.0%
+     - changes in most cycles
+   * - search group pipeline
+     - 38
+     - 75.5%
+     - changes in every search cycle
+   * - SRAM channel mouths
+     - 41 each
+     - 40.9%, 35.4%
+     - fewer than 32 flip-flops under each enable, and their clock arrival sets the hold at the SRAM inputs (see SRAM input hold)
+   * - error list lookup (``selected`` and the word counters)
+     - 40
+     - 28.3%
+     - two groups of 24 and 16 flip-flops
+
+The other free-running flip-flops are control state, synchronizers and banks of fewer than 32 flip-flops, for which a gate saves little.
+
 Modes
 ~~~~~
 
-The block has two modes, functional (``func``) and scan shift (``shift``), with one set of constraints each. In functional operation ``scan_en`` and ``scan_mode`` are 0. All flip-flops are on scan chains. Chains 0 to 6 hold the ``core_clk`` flip-flops and chain 7 the ``reg_clk`` flip-flops, and no chain ends on the first stage of a synchronizer. With ``scan_mode`` at 1 the reset pins drive the flip-flops directly, bypassing the reset synchronizers. The chains are stitched during layout.
+The block has two modes, functional (``func``) and scan shift (``shift``), with one set of constraints each. In functional operation ``scan_en`` and ``scan_mode`` are 0. All flip-flops are on scan chains. Every clock gate is open while ``scan_en`` is 1, so the gated banks shift at every edge like the others. Chains 0 to 6 hold the ``core_clk`` flip-flops and chain 7 the ``reg_clk`` flip-flops, and no chain ends on the first stage of a synchronizer. With ``scan_mode`` at 1 the reset pins drive the flip-flops directly, bypassing the reset synchronizers. The chains are stitched during layout.
 
 Floorplan
 ---------
@@ -494,7 +627,7 @@ The limit is 5 edges. The RTL uses 3, and the testbench measures 3 in all of its
 SRAM read path
 ~~~~~~~~~~~~~~
 
-The kit's slow view gives the SRAM read data 5.1 ns to 5.4 ns after the clock, depending on slew and load. With the read register beside the pins, at 7.3 ns the path keeps 7.3 - 0.25 (uncertainty) - 5.3 (read) - 0.27 (5% OCV on the read) - about 0.25 (register setup and wire) = about 1.2 ns. At 7.6 ns it keeps about 1.5 ns. Any logic between the SRAM and its read register would eat this margin, so the 8-to-1 selection follows the read registers, and each read register loads at every edge with no enable multiplexer. The macro holds its output between reads, and the selection takes the one valid cycle.
+The kit's slow view gives the SRAM read data 5.1 ns to 5.4 ns after the clock, depending on slew and load. With the read register beside the pins, at 7.3 ns the path keeps 7.3 - 0.25 (uncertainty) - 5.3 (read) - 0.27 (5% OCV on the read) - about 0.25 (register setup and wire) = about 1.2 ns. At 7.6 ns it keeps about 1.5 ns. Any logic between the SRAM and its read register would eat this margin, so the 8-to-1 selection follows the read registers, and no enable multiplexer lies in front of a read register. Each read register is instead clocked through its own clock gate, enabled from a flip-flop, only at the edge that ends the cycle in which its macro's output is valid. The register then holds that word, and the selection passes it to ``rd_data`` at the next edge. ``rd_data`` is clocked through a gate only at that edge and keeps its last word between reads, which the output unit never takes.
 
 SRAM input hold
 ~~~~~~~~~~~~~~~
@@ -565,9 +698,12 @@ The targets hold at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also a
    * - bank spare height of 20 um or more
      - spare height
      - ``make check-floorplan``, in CI, and the macro placement script
+   * - power on the workload within 54.0 mW
+     - power at the typical corner on the workload run, at each revision's own period
+     - ``signoff run``
    * - clock skew and insertion delay
      - report
-     - project script, not yet written
+     - ``make own-clocks``
    * - ECO touches at most 5% of instances and is equivalent to the frozen netlist
      - touched instances, equivalence
      - ECO sign-off configuration and the ECO script's record
