@@ -9,6 +9,7 @@ all: bench
 include model/model.mk
 include tb/bench.mk
 include tb/counters.mk
+include tb/collision.mk
 include tb/enables.mk
 include flow/flow.mk
 include scripts/ownchecks.mk

@@ -44,6 +44,10 @@ step signoff-function signoff_verdict build/ci_function --only lock,design,bench
 step counters make --no-print-directory counters
 step counters-fault make --no-print-directory counters-fault
 
+# release of a held sector in every cycle of the next sector's search, and its planted fault
+step collision make --no-print-directory collision
+step collision-fault make --no-print-directory collision-fault
+
 # flow through placement with its checks, the early sign-off and the floorplan check
 step flow make --no-print-directory flow-ci NUM_CORES="$jobs"
 

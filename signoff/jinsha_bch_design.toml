@@ -80,3 +80,11 @@ reason = "scan_mode hands each reset pin straight to the flip-flops, bypassing t
 # data nets, set by the SDC of every mode (Specification, Timing budgets)
 [timing]
 max_slew_ns = 0.75
+
+# the last word of each sector is held so that its release falls in every cycle of the next sector's search
+[[extra_bench]]
+top = "list_collision_tb"
+files = ["tb/list_collision_tb.sv"]
+timescale = "1ns/1ps"
+defines = ["FUNCTIONAL"]
+plusargs = ["+first=255 +last=647", "+first=648 +last=1040", "+late_first=255 +late_last=520"]
