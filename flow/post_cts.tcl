@@ -136,6 +136,173 @@ dict for {name pins} $::sram_clock_nets {
 }
 global_connect
 
+# branch balance
+# The builder hangs each clock gate on the tree as a sink of its own and misjudges the branch
+# below it: a small branch (the 32 read registers beside an SRAM) comes out up to 0.4 ns after the
+# free registers of its clock, and a large one (the solver's holding register) up to 0.2 ns before
+# them. The SRAM buffers above hang where the tree has room, which can be early too. Each branch
+# head, a clock gate or an SRAM buffer, whose registers are late by more than the tolerance moves
+# up its path to the root, onto the net whose arrival makes up the difference best and that has
+# room under the fanout limit. An early head gets buffers in front of it. A buffer left without a
+# load is removed. Every round is timed again with placement parasitics.
+set ::branch_tolerance 0.06
+set ::fanout_limit $fanout_limit
+set delay_buffer sg13g2_buf_2
+set delay_step 0.10
+set_propagated_clock [all_clocks]
+
+proc register_clock_pins {net gated} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[get_property $pin is_register_clock]} {
+        lappend pins $pin
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set gate [string match *slgcp* [get_property $cell ref_name]]
+      if {$gate && !$gated} continue
+      if {!$gate && ![get_property [get_lib_cells -of_objects $cell] is_buffer] \
+          && ![get_property [get_lib_cells -of_objects $cell] is_inverter]} continue
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        set next [get_nets -quiet -of_objects $output]
+        if {$next ne ""} {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# pins that the clock does not reach are left out
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {!$count} {
+    return ""
+  }
+  expr {$total / $count}
+}
+
+proc known {arrival} {
+  expr {[string is double -strict $arrival] && $arrival ne "" && abs($arrival) < 1e6}
+}
+
+# the net up the path from a head pin whose arrival gains most nearly the lateness
+proc earlier_net {head_pin late} {
+  set arrival [get_property $head_pin arrival_max_rise]
+  set best ""
+  set best_error $late
+  set net [get_nets -of_objects $head_pin]
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set driver_cell [get_cells -of_objects $driver]
+    if {![get_property [get_lib_cells -of_objects $driver_cell] is_buffer]} break
+    set net [get_nets -of_objects [get_pins -of_objects $driver_cell -filter "direction == input"]]
+    set source [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    if {[llength $source] != 1 || $loads >= $::fanout_limit} continue
+    set source_arrival [get_property $source arrival_max_rise]
+    if {![known $source_arrival]} break
+    set gain [expr {$arrival - $source_arrival}]
+    if {$gain > $late + $::branch_tolerance} break
+    if {abs($late - $gain) < $best_error} {
+      set best [sta::sta_to_db_net $net]
+      set best_error [expr {abs($late - $gain)}]
+    }
+  }
+  return $best
+}
+
+set moved 0
+set delayed 0
+set delay_index 0
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set changed 0
+  foreach clock [all_clocks] {
+    set free [register_clock_pins [get_nets [get_name $clock]] 0]
+    set target [mean_arrival $free]
+    if {$target eq ""} {
+      utl::error FLW 818 "No free register of [get_name $clock] is reached by the clock."
+    }
+
+    # branch heads: clock gates, and the SRAM buffers
+    set heads {}
+    foreach pin [get_pins -hierarchical */gate_cell/CLK] {
+      set cell [get_cells -of_objects $pin]
+      dict set heads $pin [register_clock_pins [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] 1]
+    }
+    foreach cell [get_cells sram_clock_buffer_*] {
+      set pin [get_pins -of_objects $cell -filter "direction == input"]
+      dict set heads $pin [register_clock_pins [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] 1]
+    }
+
+    dict for {head_pin sinks} $heads {
+      if {[lsearch -exact [lmap head_clock [get_property $head_pin clocks] {get_name $head_clock}] [get_name $clock]] < 0} continue
+      set mean [mean_arrival $sinks]
+      if {$mean eq "" || ![known [get_property $head_pin arrival_max_rise]]} continue
+      set late [expr {$mean - $target}]
+      set name [get_full_name [get_cells -of_objects $head_pin]]
+      set db_pin [sta::sta_to_db_pin $head_pin]
+      set old [$db_pin getNet]
+
+      if {$late > $::branch_tolerance} {
+        set best [earlier_net $head_pin $late]
+        if {$best eq ""} continue
+        $db_pin disconnect
+        $db_pin connect $best
+        utl::info FLW 816 [format "%s: registers %.3f ns late, moved from %s to %s." $name $late [$old getName] [$best getName]]
+        incr moved
+        incr changed
+        while {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
+          set buffer [[lindex [$old getITerms] 0] getInst]
+          set above [[lindex [input_pins $buffer] 0] getNet]
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $old
+          set old $above
+        }
+      } elseif {$late < -$::branch_tolerance} {
+        set count [expr {max(1, min(3, int(round(-$late / $delay_step))))}]
+        set head_inst [$db_pin getInst]
+        set x [[$head_inst getBBox] xMin]
+        set y [[$head_inst getBBox] yMin]
+        set driven $old
+        for {set i 0} {$i < $count} {incr i} {
+          set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] clock_delay_buffer_$delay_index]
+          set net [odb::dbNet_create $block clock_delay_$delay_index]
+          $net setSigType CLOCK
+          [lindex [input_pins $buffer] 0] connect $driven
+          [lindex [output_pins $buffer] 0] connect $net
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+          set driven $net
+          incr delay_index
+        }
+        $db_pin disconnect
+        $db_pin connect $driven
+        utl::info FLW 819 [format "%s: registers %.3f ns early, %d buffers put in front." $name [expr {-$late}] $count]
+        incr delayed
+        incr changed
+      }
+    }
+  }
+  if {!$changed} break
+}
+utl::info FLW 817 "$moved branch heads moved up the tree and $delayed given buffers in front."
+global_connect
+
 # port budgets after the tree
 # The SDC places the port delays at the mean register arrival once the tree exists, so it is read
 # again before any repair.

@@ -52,9 +52,20 @@ proc serpentine {insts direction} {
   return $ordered
 }
 
+# clock gate in front of a flip-flop, or "" for a free-running one
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
 # A chain goes down the west half of its flip-flops and back up the east half, so that both of
 # its ends are near the north edge.
-proc chain_order {insts} {
+proc serpentine_order {insts} {
   set by_x {}
   foreach inst $insts {
     lappend by_x [list [lindex [location $inst] 0] $inst]
@@ -66,6 +77,32 @@ proc chain_order {insts} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [serpentine [lrange $sorted 0 [expr {$half - 1}]] south] \
     [serpentine [lrange $sorted $half end] north]]
+}
+
+# Each shift hop from one clock branch to another carries the skew between them and needs hold
+# delay, so the flip-flops behind one clock gate follow each other. Groups take the chain's
+# serpentine order of their first flip-flop.
+proc chain_order {insts} {
+  set groups {}
+  foreach inst $insts {
+    dict lappend groups [clock_gate_of $inst] $inst
+  }
+  set rank {}
+  set position 0
+  foreach inst [serpentine_order $insts] {
+    dict set rank $inst $position
+    incr position
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set ordered [serpentine_order $members]
+    lappend keyed [list [dict get $rank [lindex $ordered 0]] $ordered]
+  }
+  set chain {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend chain {*}[lindex $item 1]
+  }
+  return $chain
 }
 
 # scan flip-flops by domain
