@@ -45,6 +45,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # placement
+# Repair keeps a fifth of each slew and capacitance limit in hand, since placement parasitics
+# fall short of the extracted ones. route.tcl raises this to half after global routing.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
