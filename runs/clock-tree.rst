@@ -152,4 +152,52 @@ Each idea was built on the same placement, the release 1.0 base's ``3_place.odb`
 
 Leaves of ``sg13g2_buf_4`` cut the tree's power by 46% and shortened nothing that matters: skew fell at both corners and repair needed 54 fewer hold buffers. A ``sg13g2_buf_8`` trunk saves another 3.5 mW but is slow on the 200 um trunk segments, and the skew at the slow corner rises by 0.18 ns. The dummy loads cost 2.4 mW and bought neither skew nor hold buffers, so they are left out. Buffers every 300 um save 1 mW and 0.23 ns of insertion delay, but widen the skew at the slow corner by 0.04 ns, which release 1.0's skew does not allow. ``-balance_levels`` gave the same tree as the chosen one. ``flow/cts.tcl`` sets the chosen tree: ``sg13g2_buf_4`` leaves, ``sg13g2_buf_16`` root and trunk, buffers every 200 um, no dummy loads.
 
-These trials ran on release 1.0's RTL. The gating of the free-running banks changes the tree's sinks, and the tree on the gated RTL is recorded in the record Sign-off of the routed database, section Release 1.1.
+These trials ran on release 1.0's RTL.
+
+Gated branches
+--------------
+
+The gated RTL has 97 clock gates where release 1.0 had 58, and 6,485 of its 7,570 flip-flops lie behind them. Built with the chosen tree on its own placement, it came out with twice the skew and twice the hold buffers. The own clock report (placement parasitics) grouped the register clock pins by the gate above them:
+
+.. code-block:: text
+
+   u_bm_solver/u_hold_gate/gate_cell                              373 min 2.168 mean 2.338 max 2.396
+   u_error_list/u_slot0_gate/gate_cell                            453 min 2.210 mean 2.379 max 2.402
+   free                                                          1084 min 0.849 mean 2.504 max 2.658
+   u_sector_buffers/channel[*].bank[2].u_read_gate/gate_cell       64 min 2.768 mean 2.850 max 2.932
+
+The builder hangs each gate on the tree as a sink of its own and misjudges the branch below it. A small branch, such as the 32 read registers beside an SRAM, came out up to 0.4 ns after the free registers, and a large one, such as the solver's holding register, up to 0.2 ns before them. The SRAM clock buffers of ``post_cts.tcl`` had lost their nearby leaves, because the read registers beside the SRAMs are now gated, and hung up to 280 um away and up to 1 ns early. Of the hold endpoints before repair, about half were scan inputs: a chain ordered by place alone hopped between branches that were clocked 0.2 to 0.4 ns apart.
+
+Two changes followed. ``post_cts.tcl`` now balances every branch head, a clock gate or an SRAM clock buffer, against the mean arrival of the free registers of its clock. A late head moves up its path to the net whose arrival makes up the difference and that has room under the fanout limit, and an early head gets one to three ``sg13g2_buf_2`` in front of it, in up to three rounds. ``scan_stitch.tcl`` keeps the flip-flops of one gate together in their chain, so a chain crosses from one branch to another only about fifteen times. Each step was built on the same placement of the gated RTL, except the last, which needed a new placement because the chains are stitched during placement. Figures are after the tree stage with its repair, placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 10 10
+
+   * - tree of the gated RTL
+     - insertion, skew, slow (ns)
+     - insertion, skew, fast (ns)
+     - hold buffers
+     - setup WNS, slow (ns)
+   * - chosen tree alone
+     - 1.95 to 2.93, 0.986
+     - 1.07 to 1.56, 0.484
+     - 1,091
+     - +0.835
+   * - late heads moved up
+     - 1.95 to 2.80, 0.852
+     - 1.07 to 1.51, 0.433
+     - 1,031
+     - +0.856
+   * - late heads moved up, early heads delayed
+     - 2.32 to 2.78, 0.455
+     - 1.10 to 1.49, 0.391
+     - 987
+     - +0.866
+   * - as above, chains ordered by clock gate
+     - 2.41 to 2.72, 0.319
+     - 1.15 to 1.39, 0.242
+     - 319
+     - +0.795
+
+The last row is the flow of release 1.1. Its global route added 11 hold buffers and left +0.882 ns of setup slack and +0.104 ns of hold slack. On that placement every gated group lies within 0.20 ns of the free registers' mean at the slow corner. The SRAM clocks, which hang high in the tree, took up to nine delay buffers in front of their own buffers. The extracted figures of the released layout are in the record Sign-off of the routed database, section Release 1.1.
