@@ -23,11 +23,6 @@ export SETUP_SLACK_MARGIN = 0.8
 export HOLD_SLACK_MARGIN = 0.1
 
 # global route
-# The repair after global routing would otherwise over-fix slew by half of the 0.75 ns limit,
-# with buffers on some thousands of nets. Sign-off extracts the slow corner about 12% above the
-# global-route estimate, so a fifth is kept in hand, as in the ECO stage.
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 

@@ -200,4 +200,4 @@ Two changes followed. ``post_cts.tcl`` now balances every branch head, a clock g
      - 319
      - +0.795
 
-The last row is the flow of release 1.1. Its global route added 11 hold buffers and left +0.882 ns of setup slack and +0.104 ns of hold slack. On that placement every gated group lies within 0.20 ns of the free registers' mean at the slow corner. The SRAM clocks, which hang high in the tree, took up to nine delay buffers in front of their own buffers. The extracted figures of the released layout are in the record Sign-off of the routed database, section Release 1.1.
+The last row is the flow of release 1.1. Its global route added 11 hold buffers and left +0.882 ns of setup slack and +0.104 ns of hold slack. On that placement the mean arrival of every gated group lies within 0.10 ns of that of the free registers (2.60 ns) at the slow corner. The SRAM clocks, which hang high in the tree, took up to nine delay buffers in front of their own buffers. The extracted figures of the released layout are in the record Sign-off of the routed database, section Release 1.1.
