@@ -24,7 +24,7 @@ OWN_SRAM_MODEL := $(OWN_SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(OWN_SRAM_VERILOG)/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 
 .PHONY: own-checks own-scan own-xcheck own-clocks own-sram-hold own-outline own-faults own-frozen own-frozen-fault \
-  own-power own-power-fault
+  own-power own-power-fault own-slews
 
 own_need_db = @test -f $(DB) || { echo "$@: FAIL, $(DB) does not exist"; exit 1; }
 
@@ -257,3 +257,13 @@ own-power-fault:
 	done; \
 	if [ $$status -eq 0 ]; then echo "own-power-fault: PASS, the report stops on every bad table"; \
 	else echo "own-power-fault: FAIL, a bad table was accepted or failed for another reason, logs in $(OWN_OUT)/faults/power"; exit 1; fi
+
+# pins over 0.75, 1.0 and 1.5 ns at the slow corner, with the sign-off run's parasitics
+own-slews:
+	$(own_need_db)
+	@mkdir -p $(OWN_OUT)/slews
+	@OWN_DB=$(DB) OWN_CORNER=slow_1p08V_125C OWN_LIBS="$(OWN_LIBS_slow_1p08V_125C)" OWN_SDC="$(OWN_SDC_func)" \
+	  OWN_SPEF=$(OWN_SPEF_DIR)/slow_1p08V_125C.spef $(OWN_OPENROAD) scripts/slew_report.tcl \
+	  > $(OWN_OUT)/slews/slow_1p08V_125C.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep '^slews ' $(OWN_OUT)/slews/slow_1p08V_125C.log; then :; \
+	else tail -n 3 $(OWN_OUT)/slews/slow_1p08V_125C.log; echo "own-slews: FAIL, see $(OWN_OUT)/slews"; exit 1; fi
