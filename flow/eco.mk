@@ -9,6 +9,9 @@ ECO_MAX_CHANGED_PCT := 5
 # sign-off limits clock-pin slew to 150 ps at the typical corner
 ECO_CLOCK_SLEW := 0.140
 ECO_CLOCK_BUFFER := sg13g2_buf_8
+# the SRAM's Liberty limit on its input slew, and the buffer that a pin over it gets
+ECO_SRAM_SLEW := 0.6
+ECO_SRAM_BUFFER := sg13g2_buf_4
 ECO_CONFIG := signoff/jinsha_bch.toml
 ECO_CORES = $(SIGNOFF_CORES)
 
@@ -49,11 +52,11 @@ eco-parasitics: $(ECO_BASE_STAGE)
 	  && grep -hv '^\*DATE' $(ECO_SPEFS) | sha256sum > $(ECO_PARASITICS)/spef.digest,$(ECO_PARASITICS)/spef.digest)
 
 flow-eco: eco-parasitics
-	$(call eco_stage,eco,$(ECO_INPUTS),$(ECO_SDC) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_MAX_CHANGED_PCT) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER),\
+	$(call eco_stage,eco,$(ECO_INPUTS),$(ECO_SDC) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_MAX_CHANGED_PCT) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER) $(ECO_SRAM_SLEW) $(ECO_SRAM_BUFFER),\
 	  rm -f $(ECO_RESULTS)/6_1_fill.odb && ECO_BASE_DB=$(CURDIR)/$(ECO_BASE)/6_final.odb \
 	  ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics ECO_SDC=$(CURDIR)/$(ECO_SDC) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_MAX_CHANGED_PCT=$(ECO_MAX_CHANGED_PCT) \
-	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
+	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) ECO_SRAM_SLEW=$(ECO_SRAM_SLEW) ECO_SRAM_BUFFER=$(ECO_SRAM_BUFFER) \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco,$(ECO_RESULTS)/6_1_fill.odb)
 
 flow-eco-final: flow-eco

@@ -158,6 +158,39 @@ if {$::env(ECO_CLOCK_SLEW) ne ""} {
   utl::info FLW 849 "Clock tree kept as built, no clock buffers inserted."
 }
 
+# SRAM input slews
+# Repair of a net that runs from a channel mouth to its SRAMs can leave the SRAM pins on a small
+# driver at the end of a long wire, timed on estimates, so that extraction then finds them over
+# the SRAM's own slew limit. Before that repair, while every net still has sign-off's
+# parasitics, each SRAM input pin whose slew at the slow corner is over that limit less the
+# margin gets a buffer of its own beside it.
+set sram_pins {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_*"] -filter "direction == input"] {
+  if {[get_property $pin is_clock] || [get_property $pin is_register_clock]} continue
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= (1 - $::env(ECO_SLEW_MARGIN) / 100.0) * $::env(ECO_SRAM_SLEW)} continue
+  lappend sram_pins $pin
+}
+set count 0
+foreach pin $sram_pins {
+  set net [get_full_name [get_nets -of_objects $pin]]
+  set macro [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set scale [$block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set macro_box [$macro getBBox]
+  if {$pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y} {
+    set y [expr {[$macro_box yMin] / double($scale) - 4.0}]
+  } else {
+    set y [expr {[$macro_box yMax] / double($scale) + 4.0}]
+  }
+  insert_buffer -buffer_cell $::env(ECO_SRAM_BUFFER) -net $net -load_pins [list $pin] \
+    -location [list $x $y] -buffer_name eco_sram_buffer_$count -net_name eco_sram_net_$count
+  incr count
+}
+utl::info FLW 850 "$count SRAM input pins over [expr {(1 - $::env(ECO_SLEW_MARGIN) / 100.0) * $::env(ECO_SRAM_SLEW)}] ns given a buffer of their own."
+
 # slew and capacitance
 # New nets are timed here on global-route estimates, and sign-off extracts the slow corner at 1.12
 # times the nominal capacitance, so the slew limits are repaired with a margin.

@@ -69,6 +69,55 @@ proc tree_nets {root} {
   return $nets
 }
 
+# clock fanout
+# On a gated net whose registers lie close together the builder leaves out the levels between
+# the root buffer and the leaf buffers, so the root drives 16 or 32 of them, over the Liberty
+# fanout limit of 8. The loads of such a tree buffer are split by place into groups of at most 8,
+# each behind a new buffer of the same cell at the group's centre.
+set split_index 0
+set splitting 1
+while {$splitting} {
+  set splitting 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] && ![string match clock_split_* [$inst getName]]} continue
+    set output [lindex [output_pins $inst] 0]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {[[$pin getMTerm] getIoType] eq "INPUT"} {
+        lappend loads [list [lindex [pin_center $pin] 0] [lindex [pin_center $pin] 1] $pin]
+      }
+    }
+    if {[llength $loads] <= $fanout_limit} continue
+    set groups [expr {int(ceil([llength $loads] / double($fanout_limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set ordered [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+      set group [lrange $ordered $first [expr {$first + $size - 1}]]
+      set buffer [odb::dbInst_create $block [$inst getMaster] clock_split_$split_index]
+      set split_net [odb::dbNet_create $block clock_split_net_$split_index]
+      $split_net setSigType CLOCK
+      set x 0
+      set y 0
+      foreach load $group {
+        set pin [lindex $load 2]
+        $pin disconnect
+        $pin connect $split_net
+        incr x [lindex $load 0]
+        incr y [lindex $load 1]
+      }
+      [lindex [input_pins $buffer] 0] connect $net
+      [lindex [output_pins $buffer] 0] connect $split_net
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr split_index
+    }
+    utl::info FLW 809 "[$inst getName] drove [llength $loads] loads, now $groups buffers."
+    set splitting 1
+  }
+}
+
 # sram clocks onto the register tree
 # Each SRAM gets a buffer of its own, of the leaf buffers' cell, beside its clock pin and driven by
 # the net that feeds the nearest leaf buffer with room under the fanout limit. The SRAM is then

@@ -44,11 +44,11 @@ rev-parasitics: flow-eco-final
 
 # The same ECO script as the base, against the 7.3 ns constraints, with the clock tree kept.
 flow-rev: rev-parasitics
-	$(call rev_stage,eco,$(REV_INPUTS),$(REV_SDC) $(REV_SETUP_MARGIN) $(REV_HOLD_MARGIN) $(REV_SLEW_MARGIN) $(REV_MAX_CHANGED_PCT),\
+	$(call rev_stage,eco,$(REV_INPUTS),$(REV_SDC) $(REV_SETUP_MARGIN) $(REV_HOLD_MARGIN) $(REV_SLEW_MARGIN) $(REV_MAX_CHANGED_PCT) $(ECO_SRAM_SLEW) $(ECO_SRAM_BUFFER),\
 	  rm -f $(REV_RESULTS)/6_1_fill.odb && ECO_BASE_DB=$(CURDIR)/$(REV_START)/6_final.odb \
 	  ECO_SPEF_DIR=$(CURDIR)/$(REV_PARASITICS)/parasitics ECO_SDC=$(CURDIR)/$(REV_SDC) \
 	  ECO_SETUP_MARGIN=$(REV_SETUP_MARGIN) ECO_HOLD_MARGIN=$(REV_HOLD_MARGIN) ECO_SLEW_MARGIN=$(REV_SLEW_MARGIN) ECO_MAX_CHANGED_PCT=$(REV_MAX_CHANGED_PCT) \
-	  ECO_CLOCK_SLEW= ECO_CLOCK_BUFFER= \
+	  ECO_CLOCK_SLEW= ECO_CLOCK_BUFFER= ECO_SRAM_SLEW=$(ECO_SRAM_SLEW) ECO_SRAM_BUFFER=$(ECO_SRAM_BUFFER) \
 	  $(REV_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco,$(REV_RESULTS)/6_1_fill.odb)
 
 flow-rev-final: flow-rev
