@@ -357,3 +357,32 @@ The own checks passed on both databases with each run's parasitics and each revi
    own-frozen-fault: PASS, the comparison fails on both faults
 
 The lines above are the base's, except the frozen lines, which are the revision's. The revision's clock report reads the same tree within 1 ps. The mutant check left one survivor, bit 21 of the UNCORRECTABLE counter stuck at 0 (Status in the README). ``make release`` took 15 minutes, the two runs side by side, with DRC left to the main rules as the signoff command does at a release of this size (the ordinary runs took the extra rules too, 37 minutes of DRC). ``make handoff`` wrote the views of both revisions in 13 minutes, and ``make handoff-check`` passed on both. The picture ``layout.png`` is of this run's signed-off base.
+
+Release 1.1
+-----------
+
+Release 1.1 recovers power at unchanged function, outline, floorplan, SRAM places, pins, grid and targets. Its RTL gates the register banks that hold their value in most cycles (Specification, Clock gating), its tree is built for power with branch balancing and chains ordered by clock gate (record Clock tree, sections Tree for power and Gated branches), and every SDC limits transitions to 0.75 ns.
+
+First clean-checkout run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 9237e17 built the base and its ECO round, and the base's sign-off run failed one check. The run was stopped while DRC, LVS and the mutants were still running and the revision was being built, so those results and the revision's were not seen.
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 19 items passed, 227 s
+           fail slew/func/slow_1p08V_125C: 20 pins over; worst u_sector_buffers/channel[0].bank[3].u_sram/u_macro/A_DIN[8] 0.8504 ns (at most 0.5952)
+           fail fanout/func/slow_1p08V_125C: 10 pins over; worst clkbuf_0_u_reg_port/counter_clock/X 32 (at most 8), clkbuf_0_u_chien_search/sum_clock[0]/X 16 (at most 8)
+
+Every other check that finished passed, among them slack, clocks, power, ir, gatesim, rtl, equiv and crossings. The power check's table of that run added up to 37.7 mW on the workload, against 69.7 mW in release 1.0.
+
+Two causes were found. On ten gated nets whose registers lie close together (the counters, the search's sum and parity term branches and the remainder groups), the tree builder left out the levels between the root buffer and the leaf buffers, so the root drove 16 or 32 of them. ``post_cts.tcl`` now splits the loads of any tree buffer over the fanout limit by place into groups of at most 8, each behind a new buffer of the same cell; on the same placement this left no buffer over the limit and changed neither the hold buffers (319) nor the setup slack by more than 7 ps. The SRAM data and mask pins were driven by ``sg13g2_buf_1`` cells that the ECO stage's own repair had put at the far end of 330 um wires, timed there on estimates:
+
+.. code-block:: text
+
+   net of channel[0].bank[3] A_DIN[8]
+     load_slew28370 sg13g2_buf_1 X OUTPUT 777.12 1459.08
+     u_sector_buffers/channel[0].bank[3].u_sram/u_macro A_DIN[8] INPUT 446.88 1277.64
+     u_sector_buffers/channel[0].bank[1].u_sram/u_macro A_DIN[8] INPUT 446.88 1474.2
+
+The ECO stage now gives each SRAM input pin whose slew at the slow corner is over the SRAM's limit less the margin a ``sg13g2_buf_4`` of its own beside it, before its repair and while every net still carries sign-off's parasitics. Both fixes went into commit 03b7620, whose clean-checkout run is the release run below.
