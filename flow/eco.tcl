@@ -196,6 +196,33 @@ utl::info FLW 850 "$count SRAM input pins over [expr {(1 - $::env(ECO_SLEW_MARGI
 # times the nominal capacitance, so the slew limits are repaired with a margin.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 
+# long new nets
+# Around the SRAM bank the routed wire detours from its estimate, and a new sg13g2_buf_1 of the
+# repair above was found 0.06 ns over the limit at the far end of a 400 um wire after extraction.
+# Every buffer that the repair added and that drives a net longer than ECO_LONG_NET_UM takes
+# ECO_LONG_NET_BUFFER instead.
+set long_buffer [[ord::get_db] findMaster $::env(ECO_LONG_NET_BUFFER)]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[dict exists $start [$inst getName]]} continue
+  if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach pin [$net getITerms] {
+    set box [[$pin getInst] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  set length [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$length <= $::env(ECO_LONG_NET_UM)} continue
+  $inst swapMaster $long_buffer
+  incr upsized
+}
+utl::info FLW 851 "$upsized new buffers on nets over $::env(ECO_LONG_NET_UM) um given $::env(ECO_LONG_NET_BUFFER)."
+
 # repair, setup first
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 log_cmd repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
