@@ -236,4 +236,31 @@ Each row is one run of the flow on the netlist named in it, in order. Timing is 
      - 0
      - 1,163,137
 
+   * - gated RTL of commit e5590d7, tree for power, chains by place, trial to global route (record Clock tree, section Gated branches)
+     - global route, 1,091 hold buffers after the tree
+     - +1.059
+     - 0
+     - +0.066
+     - 0
+     -
+     - 1,171,560
+
+   * - same RTL, branches balanced and chains ordered by clock gate, trial to global route (same section)
+     - global route, 319 hold buffers after the tree
+     - +0.882
+     - 0
+     - +0.104
+     - 0
+     -
+     - 1,159,470
+
+   * - commit 9237e17, ``make signoff`` in a clean checkout, base (record Sign-off of the routed database, section Release 1.1)
+     - sign-off, FAIL on electrical (clock fanout, SRAM input slew); stopped before DRC, LVS and the revision
+     - +1.160
+     - 0
+     - +0.052
+     -
+     -
+     -
+
 The picture ``placement.png`` is of the timing-driven run, and ``layout.png`` of the signed-off base of the release run.
