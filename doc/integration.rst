@@ -51,7 +51,7 @@ Clocks
      - 25 ns
      - 40 ns
 
-Both streams and the verdict are synchronous to ``core_clk`` with no crossing inside the block, so the flash sequencer and the host-side logic must run on the same clock. The port delays of the block are referred to the clock at one of its registers that sits at the mean insertion delay of the block's tree. The chip's clock tree must therefore reach the neighbours' registers at that same time. The insertion delay of ``core_clk`` to the registers is 1.899 ns to 2.320 ns at the slow corner and 0.820 ns to 1.051 ns at the fast corner, and that of ``reg_clk`` 0.357 ns to 0.365 ns and 0.150 ns to 0.158 ns (``make own-clocks`` on the signed-off base of the release 1.0 run, commit 908b9f6). The ECO revision keeps that tree. Inside the block, 97 clock gates now clock most of the flip-flops (Specification, Clock gating), where release 1.0 had 58, so these figures will be measured again on the next signed-off layout.
+Both streams and the verdict are synchronous to ``core_clk`` with no crossing inside the block, so the flash sequencer and the host-side logic must run on the same clock. The port delays of the block are referred to the clock at one of its registers that sits at the mean insertion delay of the block's tree. The chip's clock tree must therefore reach the neighbours' registers at that same time. The insertion delay of ``core_clk`` to the registers is 2.269 ns to 2.682 ns at the slow corner and 0.951 ns to 1.160 ns at the fast corner, and that of ``reg_clk`` 0.852 ns to 0.878 ns and 0.370 ns to 0.378 ns (``make own-clocks`` on the signed-off base of the release 1.1 run, commit 3eecb68). The ECO revision keeps that tree. Inside the block, 97 clock gates clock most of the flip-flops (Specification, Clock gating), and their branches are balanced against the free registers after the tree.
 
 Resets
 ------
@@ -78,7 +78,7 @@ Scan
 Power
 -----
 
-The block's supply pins (``VDD`` and ``VSS``) are its TopMetal1 straps, 2.2 um wide, which run north-south across the block with a pair every 75.6 um. The chip's TopMetal2 straps, running east-west, should cross every TopMetal1 pin and connect to it by vias. The static drop inside the block is held within 3% of the supply on each rail, analysed with the supply applied over the block's TopMetal1 pins. The chip's own drop, down to and along those pins between its TopMetal2 crossings, adds to this figure, so the chip's budget must leave the block its 3%. The sign-off run measures the drop on the routed block, and the run record Sign-off of the routed database keeps its figure.
+The block's supply pins (``VDD`` and ``VSS``) are its TopMetal1 straps, 2.2 um wide, which run north-south across the block with a pair every 75.6 um. The chip's TopMetal2 straps, running east-west, should cross every TopMetal1 pin and connect to it by vias. The static drop inside the block is held within 3% of the supply on each rail, analysed with the supply applied over the block's TopMetal1 pins. The chip's own drop, down to and along those pins between its TopMetal2 crossings, adds to this figure, so the chip's budget must leave the block its 3%. The sign-off run measures the drop on the routed block, and the run record Sign-off of the routed database keeps its figure. On the workload at the typical corner the block takes 37.9 mW at 7.6 ns and 39.4 mW at 7.3 ns, with a static drop of 0.10% on the worse rail (release 1.1 run).
 
 I/O budgets
 -----------

@@ -263,4 +263,22 @@ Each row is one run of the flow on the netlist named in it, in order. Timing is 
      -
      -
 
+   * - commit 3eecb68, release 1.1, ``make signoff`` in a clean checkout, base (record Sign-off of the routed database, section Release 1.1)
+     - SIGNOFF PASS, and SIGNOFF PASS with ``--release``
+     - +1.134
+     - 0
+     - +0.070
+     -
+     - 0
+     - 1,161,642
+
+   * - same run, ECO revision at 7.3 ns
+     - SIGNOFF PASS, and SIGNOFF PASS with ``--release``, 3 instances resized
+     - +0.837
+     - 0
+     - +0.072
+     -
+     - 0
+     - 1,161,648
+
 The picture ``placement.png`` is of the timing-driven run, and ``layout.png`` of the signed-off base of the release run.

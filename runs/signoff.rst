@@ -386,3 +386,56 @@ Two causes were found. On ten gated nets whose registers lie close together (the
      u_sector_buffers/channel[0].bank[1].u_sram/u_macro A_DIN[8] INPUT 446.88 1474.2
 
 The ECO stage now gives each SRAM input pin whose slew at the slow corner is over the SRAM's limit less the margin a ``sg13g2_buf_4`` of its own beside it, before its repair and while every net still carries sign-off's parasitics. Both fixes went into commit 03b7620, whose clean-checkout run is the release run below.
+
+Release run
+~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of commit 3eecb68 and was followed in the same checkout by ``make release``, ``make handoff`` and ``make handoff-check``, which all passed. The release runs took DRC without the kit's extra rules, as the signoff command does at a release of this size, and the ordinary runs took them and passed. Synthesis to the base GDS took 49 minutes on 8 threads, the base's ECO stage with its extraction 18, the revision's build 11, and the two sign-off runs, side by side on 7 threads each, about 35. ``make signoff`` ended after 113 minutes.
+
+.. code-block:: text
+
+   [INFO FLW-0850] 52 SRAM input pins over 0.48 ns given a buffer of their own.
+   [INFO FLW-0851] 9 new buffers on nets over 150 um given sg13g2_buf_4.
+   [INFO FLW-0842] routed: 99 inserted, 27 resized, 0 removed, 0 with pins swapped, 126 of 71313 instances changed (0.177%); 55 reconnected, 0 moved
+   SIGNOFF PASS jinsha_bch: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   [INFO FLW-0842] routed: 0 inserted, 3 resized, 0 removed, 0 with pins swapped, 3 of 71412 instances changed (0.004%); 0 reconnected, 0 moved
+   SIGNOFF PASS jinsha_bch-eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS jinsha_bch: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS jinsha_bch-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   handoff-check build/handoff/base: PASS
+   handoff-check build/handoff/eco: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, 7.6 ns
+     - revision, 7.3 ns
+   * - setup slack, func, slow, typical and fast corners
+     - +1.134, +2.167, +2.665 ns
+     - +0.837, +2.017, +2.516 ns
+   * - hold slack, func, slow, typical and fast corners
+     - +0.271, +0.154, +0.070 ns
+     - +0.271, +0.154, +0.072 ns
+   * - setup and hold slack, shift, worst
+     - +17.497, +0.070 ns
+     - +17.497, +0.072 ns
+   * - clock latency, skew, port skew (slow corner)
+     - 2.378 ns, 0.393 ns, 0.116 ns
+     - 2.377 ns, 0.394 ns, 0.118 ns
+   * - clock pin slew, typical corner
+     - 70 ps
+     - 70 ps
+   * - pins over 0.75 ns at the slow corner (``make own-slews``)
+     - 0, worst 0.637 ns
+     - 0, worst 0.616 ns
+   * - static IR drop, power on the workload
+     - 0.10% (1.17 mV), 37.9 mW
+     - 0.10% (1.22 mV), 39.4 mW
+   * - cells after synthesis, placed, cell area
+     - 55,030, 71,404, 1,161,642 um2
+     - 55,030, 71,404, 1,161,648 um2
+
+The goals passed in both runs: the sector cycles (1,028), the verdict latency (3), ``die_area_um2`` (4,162,378.752 um2), ``power_mw`` against 54.0, and the revision's period of 7.3 ns. Power by part and unit is in the README, section Release 1.1, and in ``make own-power``'s tables of this run. Before and after, at the slow corner with each run's own parasitics (``make own-slews``), the base had 5,297, 1,678 and 175 pins over 0.75, 1.0 and 1.5 ns in release 1.0 and none in release 1.1. The own checks passed on both revisions: scan shift through all 8 chains (7,567 flip-flops), the four-state simulation, the clock report (``core_clk`` skew 0.413 ns slow and 0.209 ns fast), SRAM input hold (600 pins, worst +0.080 ns, 117 delay cells), the floorplan check on the final layout (51.0% over the L with fill left out) and ``make own-frozen`` on the revision.
+
+``lock`` is not applicable in a checkout that has no locked folder beside it; ``signoff lock`` in the working checkout printed ``LOCK PASS``. ``record`` is not applicable in the run that wrote ``runs/signoff.csv``.
