@@ -5,8 +5,10 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 REPO_DIR := $(abspath $(FLOW_DIR)/..)
 
 # sources and constraints
+# revision A1 is synthesized from its own design file, with the patched copy of its RTL
+DESIGN_JSON ?= design.json
 export VERILOG_FILES = $(addprefix $(REPO_DIR)/,$(shell python3 -c \
-  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REPO_DIR)/design.json))
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REPO_DIR)/$(DESIGN_JSON)))
 export SDC_FILE = $(REPO_DIR)/constraints/jinsha_bch_flow.sdc
 
 # sram bank, slow and fast views only
@@ -52,7 +54,7 @@ export CAP_MARGIN = 20
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_wires.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 include $(FLOW_DIR)/backend.mk

@@ -13,6 +13,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 801 "[dict size $::sram_clock_nets] macros taken off the clock nets for the tree."
 
+# The spare groups' clock gates are taken off too and hung on a leaf net in post_cts.tcl. As sinks
+# of the tree they came out as 47 small gated branches, which the builder matched to the register
+# tree with some 700 delay buffers.
+set ::spare_gate_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_*_clock_gate [$inst getName]]} continue
+  set pin [$inst findITerm CLK]
+  dict set ::spare_gate_clocks [$inst getName] [[$pin getNet] getName]
+  $pin disconnect
+}
+utl::info FLW 802 "[dict size $::spare_gate_clocks] spare clock gates taken off the clock nets for the tree."
+
 # tree arguments
 # A leaf drives its 8 sinks and their short wires, about 30 fF, which sg13g2_buf_4 drives well
 # inside the clock-pin slew limit at a quarter of the input capacitance and internal power of

@@ -16,7 +16,7 @@ FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C
 SYNTH_INPUTS = design.json $(FLOW_RTL) $(sort $(wildcard constraints/*)) flow/config.mk
 FLOORPLAN_INPUTS = flow/outline.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/floorplan.tcl \
   flow/scan_replace.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/scan_stitch.tcl flow/repair_wires.tcl flow/supplies.tcl
+PLACE_INPUTS = flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/repair_wires.tcl flow/supplies.tcl
 
 .PHONY: flow-synth flow-outline flow-floorplan flow-place flow-checks flow-early flow-picture flow-report \
   check-floorplan check-floorplan-fault flow-ci flow-unit-cells

@@ -185,6 +185,41 @@ dict for {name pins} $::sram_clock_nets {
 }
 global_connect
 
+# spare clock gates onto leaf nets
+# Each gate joins the nearest net that a leaf buffer of its own clock drives, with room under the
+# fanout limit. The branch balance below then treats it like the other gates, since an ECO can
+# take its flip-flops into functional use.
+if {![info exists ::spare_gate_clocks]} {
+  utl::error FLW 831 "No spare clock gates were taken off before the tree; cts.tcl must run as PRE_CTS_TCL."
+}
+dict for {name root_name} $::spare_gate_clocks {
+  if {![dict exists $trees $root_name]} {
+    dict set trees $root_name [tree_nets [$block findNet $root_name]]
+  }
+  set pin [[$block findInst $name] findITerm CLK]
+  lassign [pin_center [[$block findInst $name] findITerm GCLK]] x y
+  set best ""
+  set best_distance 0
+  dict for {net_name entry} [dict get $trees $root_name] {
+    lassign $entry net loads driver leaf
+    if {!$leaf || $loads >= $fanout_limit || ![is_buffer [$driver getInst]]} continue
+    lassign [pin_center $driver] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net_name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 832 "No leaf net of $root_name has room for $name."
+  }
+  $pin connect [lindex [dict get $trees $root_name $best] 0]
+  lassign [dict get $trees $root_name $best] leaf_net loads leaf_driver leaf_flag
+  dict set trees $root_name $best [list $leaf_net [expr {$loads + 1}] $leaf_driver $leaf_flag]
+}
+utl::info FLW 833 "[dict size $::spare_gate_clocks] spare clock gates hung on leaf nets."
+global_connect
+
 # branch balance
 # The builder hangs each clock gate on the tree as a sink of its own and misjudges the branch
 # below it: a small branch (the 32 read registers beside an SRAM) comes out up to 0.4 ns after the
@@ -192,12 +227,10 @@ global_connect
 # them. The SRAM buffers above hang where the tree has room, which can be early too. Each branch
 # head, a clock gate or an SRAM buffer, whose registers are late by more than the tolerance moves
 # up its path to the root, onto the net whose arrival makes up the difference best and that has
-# room under the fanout limit. An early head gets buffers in front of it. A buffer left without a
-# load is removed. Every round is timed again with placement parasitics.
+# room under the fanout limit. An early head gets delay cells in front of it. A buffer left without
+# a load is removed. Every round is timed again with placement parasitics.
 set ::branch_tolerance 0.06
 set ::fanout_limit $fanout_limit
-set delay_buffer sg13g2_buf_2
-set delay_step 0.10
 set_propagated_clock [all_clocks]
 
 proc register_clock_pins {net gated} {
@@ -274,9 +307,93 @@ proc earlier_net {head_pin late} {
   return $best
 }
 
+# Delay in front of a head is a chain of at most two cells, chosen from their nominal slow-corner
+# delays so that the head with its own buffer is at most three stages below its tap. A long
+# string of small buffers on a macro clock is exposed to variation and noise.
+set ::delay_cells {sg13g2_buf_2 0.14 sg13g2_dlygate4sd1_1 0.25 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd3_1 0.62}
+
+proc delay_chain {db_pin} {
+  set chain {}
+  set net [$db_pin getNet]
+  while {1} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[[$pin getMTerm] getIoType] eq "OUTPUT"} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clock_delay_buffer_* [$driver getName]]} break
+    set chain [linsert $chain 0 $driver]
+    set net [[lindex [input_pins $driver] 0] getNet]
+  }
+  return [list $chain $net]
+}
+
+proc chain_delay {cells} {
+  set total 0.0
+  foreach cell $cells {
+    set total [expr {$total + [dict get $::delay_cells $cell]}]
+  }
+  return $total
+}
+
+proc best_cells {target} {
+  set best {}
+  set best_error $target
+  set names [dict keys $::delay_cells]
+  foreach first $names {
+    set error [expr {abs($target - [chain_delay [list $first]])}]
+    if {$error < $best_error} {
+      set best [list $first]
+      set best_error $error
+    }
+    foreach second $names {
+      set error [expr {abs($target - [chain_delay [list $first $second]])}]
+      if {$error < $best_error} {
+        set best [list $first $second]
+        set best_error $error
+      }
+    }
+  }
+  return $best
+}
+
+proc rebuild_chain {db_pin cells} {
+  set block [ord::get_db_block]
+  lassign [delay_chain $db_pin] old tap
+  set old_cells [lmap inst $old {[$inst getMaster] getName}]
+  if {$old_cells eq $cells} {
+    return 0
+  }
+  set head_inst [$db_pin getInst]
+  set x [[$head_inst getBBox] xMin]
+  set y [[$head_inst getBBox] yMin]
+  $db_pin disconnect
+  foreach inst $old {
+    set output [lindex [output_pins $inst] 0]
+    set net [$output getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set driven $tap
+  foreach cell $cells {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_delay_buffer_$::delay_index]
+    set net [odb::dbNet_create $block clock_delay_$::delay_index]
+    $net setSigType CLOCK
+    [lindex [input_pins $buffer] 0] connect $driven
+    [lindex [output_pins $buffer] 0] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set driven $net
+    incr ::delay_index
+  }
+  $db_pin connect $driven
+  return 1
+}
+
 set moved 0
 set delayed 0
-set delay_index 0
+set ::delay_index 0
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set changed 0
@@ -287,9 +404,13 @@ for {set round 1} {$round <= 3} {incr round} {
       utl::error FLW 818 "No free register of [get_name $clock] is reached by the clock."
     }
 
-    # branch heads: clock gates, and the SRAM buffers
+    # branch heads: clock gates, the spare groups' gates and the SRAM buffers
     set heads {}
     foreach pin [get_pins -hierarchical */gate_cell/CLK] {
+      set cell [get_cells -of_objects $pin]
+      dict set heads $pin [register_clock_pins [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] 1]
+    }
+    foreach pin [get_pins spare_*_clock_gate/CLK] {
       set cell [get_cells -of_objects $pin]
       dict set heads $pin [register_clock_pins [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] 1]
     }
@@ -303,11 +424,25 @@ for {set round 1} {$round <= 3} {incr round} {
       set mean [mean_arrival $sinks]
       if {$mean eq "" || ![known [get_property $head_pin arrival_max_rise]]} continue
       set late [expr {$mean - $target}]
+      if {abs($late) <= $::branch_tolerance} continue
       set name [get_full_name [get_cells -of_objects $head_pin]]
       set db_pin [sta::sta_to_db_pin $head_pin]
-      set old [$db_pin getNet]
+      lassign [delay_chain $db_pin] chain tap
+      set present [chain_delay [lmap inst $chain {[$inst getMaster] getName}]]
 
+      # a late head first gives up delay in front of it
+      if {$late < -$::branch_tolerance || $present > 0} {
+        set cells [best_cells [expr {$present - $late}]]
+        if {[rebuild_chain $db_pin $cells]} {
+          utl::info FLW 819 [format "%s: registers %.3f ns %s, delay in front now %s." $name [expr {abs($late)}] \
+            [expr {$late < 0 ? "early" : "late"}] [expr {[llength $cells] ? [join $cells ", "] : "none"}]]
+          incr delayed
+          incr changed
+          continue
+        }
+      }
       if {$late > $::branch_tolerance} {
+        set old [$db_pin getNet]
         set best [earlier_net $head_pin $late]
         if {$best eq ""} continue
         $db_pin disconnect
@@ -322,28 +457,6 @@ for {set round 1} {$round <= 3} {incr round} {
           odb::dbNet_destroy $old
           set old $above
         }
-      } elseif {$late < -$::branch_tolerance} {
-        set count [expr {max(1, min(3, int(round(-$late / $delay_step))))}]
-        set head_inst [$db_pin getInst]
-        set x [[$head_inst getBBox] xMin]
-        set y [[$head_inst getBBox] yMin]
-        set driven $old
-        for {set i 0} {$i < $count} {incr i} {
-          set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] clock_delay_buffer_$delay_index]
-          set net [odb::dbNet_create $block clock_delay_$delay_index]
-          $net setSigType CLOCK
-          [lindex [input_pins $buffer] 0] connect $driven
-          [lindex [output_pins $buffer] 0] connect $net
-          $buffer setLocation $x $y
-          $buffer setPlacementStatus PLACED
-          set driven $net
-          incr delay_index
-        }
-        $db_pin disconnect
-        $db_pin connect $driven
-        utl::info FLW 819 [format "%s: registers %.3f ns early, %d buffers put in front." $name [expr {-$late}] $count]
-        incr delayed
-        incr changed
       }
     }
   }

@@ -86,6 +86,21 @@ puts $out "Database: $db"
 puts $out "Parasitics: $parasitics"
 puts $out ""
 
+# cells in series between a macro clock pin and the tree net that its own buffer hangs on
+proc macro_stages {pin} {
+  set cells {}
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^(sram_clock_buffer|clock_delay_buffer)_} [get_full_name $cell]]} break
+    set cells [linsert $cells 0 [get_property $cell ref_name]]
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return "[llength $cells] stages ([join $cells {, }])"
+}
+
 set failures 0
 set summary {}
 set reached 0
@@ -114,7 +129,8 @@ foreach clock [all_clocks] {
     lappend latencies $arrival
     set cell [get_cells -of_objects $sink]
     if {[string match RM_* [get_property $cell ref_name]]} {
-      lappend macro_latencies [format "%s %.3f" [get_full_name $sink] $arrival]
+      lappend macro_latencies [format "%s %.3f, slew %.3f, %s" [get_full_name $sink] $arrival \
+        [get_property $sink slew_max] [macro_stages $sink]]
     }
   }
   if {![llength $latencies]} {

@@ -267,3 +267,31 @@ own-slews:
 	  > $(OWN_OUT)/slews/slow_1p08V_125C.log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ] && grep '^slews ' $(OWN_OUT)/slews/slow_1p08V_125C.log; then :; \
 	else tail -n 3 $(OWN_OUT)/slews/slow_1p08V_125C.log; echo "own-slews: FAIL, see $(OWN_OUT)/slews"; exit 1; fi
+
+# Spare cells: count, mix, area, state and the distance from each unit's registers to the nearest
+# free spare of each type. SPARES_FREE=1 fails on any spare in use, as in the base.
+SPARES_FREE ?= 0
+SPARES_POWER ?=
+SPARES_RENAMED ?=
+.PHONY: own-spares own-spares-fault
+own-spares:
+	$(own_need_db)
+	@mkdir -p $(OWN_OUT)/spares
+	@SPARE_DB=$(DB) SPARE_EXPECT_FREE=$(SPARES_FREE) SPARE_POWER=$(SPARES_POWER) SPARE_RENAMED=$(SPARES_RENAMED) SPARE_BOXES=$(OWN_OUT)/spares/boxes.txt \
+	  $(OWN_OPENROAD) scripts/spare_report.tcl > $(OWN_OUT)/spares/report.txt 2>&1; status=$$?; \
+	grep '^FAIL' $(OWN_OUT)/spares/report.txt | head -20; \
+	if [ $$status -eq 0 ] && grep -q '^spares: PASS' $(OWN_OUT)/spares/report.txt; then \
+	  grep '^spares: PASS' $(OWN_OUT)/spares/report.txt; \
+	else \
+	  echo "spares: FAIL, see $(OWN_OUT)/spares/report.txt"; exit 1; \
+	fi
+
+# the report must fail on a spare input left open
+own-spares-fault:
+	$(own_need_db)
+	@mkdir -p $(OWN_FAULTS)
+	@SPARE_DB=$(DB) SPARE_FAULT=open_input $(OWN_OPENROAD) scripts/spare_report.tcl > $(OWN_FAULTS)/spares.log 2>&1 \
+	  && { echo "own-spares-fault: FAIL, the report passed an open spare input"; exit 1; }; \
+	grep -q '^FAIL spare_.*_nand2_1_0/A is open' $(OWN_FAULTS)/spares.log \
+	  || { echo "own-spares-fault: FAIL, the report stopped without naming the open input"; exit 1; }; \
+	echo "own-spares-fault: PASS, the report fails on an open spare input"
