@@ -11,6 +11,8 @@ include tb/bench.mk
 include tb/counters.mk
 include tb/collision.mk
 include tb/enables.mk
+include eco/a1_bench.mk
+include eco/a1_logic.mk
 include flow/flow.mk
 include scripts/ownchecks.mk
 
