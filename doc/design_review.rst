@@ -183,3 +183,38 @@ The clock gates added for power after release 1.0 were reviewed by a reviewer wh
      - low
      - None. Function is unchanged, and the accept is known too late in the cycle for a gate enable. The cost appears only while the host stalls, which the workload does not do.
      - ``make enables`` gives the rates on the workload.
+
+Review of revision A1
+---------------------
+
+Revision A1 was reviewed by a reviewer who had no part in it and was given the requirements, the Interface and Specification sections on A1 and on the spare cells, A1's RTL and the physical patch (the spare cells, the script that takes them into use and the logic comparison). The reviewer read the RTL and the scripts and ran no simulation or timing. The cases were worked through cycle by cycle: REFRESH_LEVEL written while a transfer is in flight and resent after either reset, a W1C clear of STATUS bit 1 at the edge that sets it, the counting edge with COUNT_EN and CORRECT_EN at 0 and with a stalled host, uncorrectable sectors and fragments, a core or register reset in mid-sector, the scan path through the spare flip-flops that A1 takes into use, and spare inputs left open or still tied. The RTL held in every case. One serious finding lies in the constraints and two medium ones in the physical patch and its base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A1-1
+     - The five REFRESH_LEVEL bits of the request payload cross from ``reg_clk`` to ``core_clk``, but the payload's maximum delay in the constraints names only the base's payload registers. In A1 these paths were timed as synchronous paths between a 25 ns and a 7.3 ns clock, whose nearest edges lie 0.1 ns apart, so setup would fail and a hold check would apply that the rest of the payload does not have.
+     - serious
+     - A1's constraints (``eco/a1_func.sdc``, ``eco/a1_shift.sdc``) add the same bound and hold exception for ``u_reg_port/request_refresh_level*``. The spare flip-flops that A1 takes into use are renamed after their registers, so that the constraints and the crossing entry find them.
+     - ``make a1-crossing``: each of the five paths into ``core_clk`` ends on the payload bound with no hold check, and the same check fails with the timing revision's constraints alone.
+   * - A1-2
+     - A ``reg_clk`` spare group's one tie-high cell already drives its eight ``RESET_B`` pins, the Liberty fanout limit. A group whose flip-flops all keep their tie-high reset, such as one that holds only payload bits, had no tie-high with room left for its clock gate's enable, and the patch stage would stop.
+     - medium
+     - A constant comes from a tie cell of the spare's own group if it has room, else from the nearest group's.
+     - The patch stage of ``make a1`` and ``make own-spares`` on A1, which fails on an open spare input.
+   * - A1-3
+     - Releases 1.0 and 1.1 have no spare cells, so A1 cannot be a metal-only change of either. Spares change the base layers, the clock tree and the power.
+     - medium
+     - The base and the timing revision are rebuilt with spares and signed off again as release 1.2, and A1's ``[frozen]`` table starts from the rebuilt timing revision.
+     - The sign-off runs of release 1.2.
+   * - A1-4
+     - The patch runs on size-1 spare gates taken from groups 245 um apart and on long new wires, and a metal-only change cannot add hold buffers, so setup, hold and transitions of the patch are not known until its layout is timed.
+     - low
+     - None in the patch stage. A violation would be mended in metal with spares.
+     - ``slack`` and ``electrical`` of A1's sign-off run.

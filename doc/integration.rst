@@ -75,6 +75,11 @@ Scan
 
 ``scan_en`` and ``scan_mode`` are held at 0 in functional operation. Shift runs at 25 MHz on both clocks, and the constraints leave half of the shift period to the tester side of ``scan_in`` and ``scan_out``. The chains are stitched by location during layout. In the signed-off base of release 1.0, chains 0 to 6 hold 1,072 to 1,074 flip-flops each and chain 7 holds 51, 7,563 in all (``make own-scan``, same run). The gated RTL synthesizes to 7,570 flip-flops against release 1.0's 7,566, so the chains of the next layout will be slightly longer. The ECO revision adds no flip-flop.
 
+Spare cells
+-----------
+
+The base carries 1,043 spare cells in 49 groups, spread over the standard-cell area on a grid of 245 um pitch and beside the register port, so that a later functional change can be made in metal and via layers alone (Specification, Spare cells). Their 110 flip-flops are on the scan chains, 94 on chains 0 to 6 and 16 on chain 7, and are clocked only in scan shift until an ECO takes them into use.
+
 Power
 -----
 
@@ -184,6 +189,30 @@ Check
 ``make handoff-check-fault`` runs the check on a copy of the base views whose abstract has lost the pin ``rp_ack``, and passes only when the check fails on that pin.
 
 ``make handoff`` wrote the views of both revisions from the release 1.0 run of commit 908b9f6 in 13 minutes, beside the release runs, and ``make handoff-check`` passed on both.
+
+Revision A1
+-----------
+
+Revision A1 is the ECO revision with a read-refresh flag for the firmware, wired from the spare cells in metal and via layers alone. It runs at 7.3 ns, and its cells, pins and outline are those of the ECO revision. Two registers change, and every other register and port behaves as in the ECO revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 30 42
+
+   * - register
+     - bits
+     - base and ECO revision
+     - revision A1
+   * - CTRL (0x00)
+     - 12:8
+     - read 0, writes ignored
+     - REFRESH_LEVEL, read and write, reset 0, with 0 turning the flag off
+   * - STATUS (0x01)
+     - 1
+     - read 0, writes ignored
+     - REFRESH, write 1 to clear, set by a correctable sector sent to the host with an error count of REFRESH_LEVEL or more
+
+The rules of the flag are in Interface, section Revision A1. ID is the same in every revision. Firmware tells A1 apart by writing a nonzero REFRESH_LEVEL to CTRL and reading CTRL back. A1 returns the level, while the base and the ECO revision return 0 in bits 12:8. Firmware that writes 0 to those bits sees the flag off in A1. In A1, ``rp_wdata[12:8]`` load REFRESH_LEVEL, so the write data bits that no register reads are ``rp_wdata[31:13]`` and ``rp_wdata[7:2]``.
 
 SRAM model caveat
 -----------------

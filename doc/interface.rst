@@ -1,7 +1,7 @@
 Interface
 =========
 
-Jinsha-BCH is seen from outside through four groups of ports: the flash-side input stream with its verdict, the host-side output stream, the register port, and the clock, reset and test pins. This chapter states what each port does, cycle by cycle, in enough detail to verify the block from its pins. Sizes and figures that depend on the search width refer to P, the positions searched per cycle (see the Specification, section Sizing).
+Jinsha-BCH is seen from outside through four groups of ports: the flash-side input stream with its verdict, the host-side output stream, the register port, and the clock, reset and test pins. This chapter states what each port does, cycle by cycle, in enough detail to verify the block from its pins. Sizes and figures that depend on the search width refer to P, the positions searched per cycle (see the Specification, section Sizing). The base and the ECO revision have the same interface. Revision A1 adds a read-refresh flag to two registers and is otherwise the same (section Revision A1).
 
 Ports
 -----
@@ -21,7 +21,7 @@ All ports except the clocks, the resets and the test pins are synchronous to the
      - in
      - 1
      -
-     - core clock, 7.6 ns (7.3 ns in the ECO revision)
+     - core clock, 7.6 ns (7.3 ns in the ECO revision and in revision A1)
    * - ``core_rst_n``
      - in
      - 1
@@ -294,6 +294,8 @@ The register port runs on ``reg_clk``. An access is requested by ``rp_req`` at 1
      - 0
      - reserved: reads return 0, writes are acknowledged and ignored
 
+In revision A1, CTRL and STATUS gain one field each, given in section Revision A1.
+
 The counters are 32 bits wide and stop at 0xFFFF_FFFF. SECTORS, DIRTY and FRAME_ERRORS count at the edge after the one that launches the verdict, which is the edge at which the flash side samples ``fs_verdict_valid`` at 1. For a fragment they count at the edge after the one that accepts its closing beat. ERROR_BITS and UNCORRECTABLE count at the second edge after the one at which the host takes the sector's last word. A counter counts an event only if the sector's latched COUNT_EN is 1. STATUS.FRAME_ERR is set regardless of COUNT_EN.
 
 Where requests meet on one register:
@@ -318,7 +320,7 @@ Reads of CTRL, ID and the reserved numbers, and writes to ID and the reserved nu
 Crossing to the core
 ~~~~~~~~~~~~~~~~~~~~
 
-CTRL writes and the accesses to STATUS and the counters reach ``core_clk`` through a four-phase handshake of two levels, request and acknowledge, each seen by the other side through a two-flop synchronizer. The register side loads a payload word (write flag, register number and two data bits) at the edge that raises the request. Once the core has seen the request at two edges in a row, it acts at one edge: it loads its CTRL copy, applies the write, or loads a snapshot of the register into a read payload word, and it raises the acknowledge. Once the register side has seen the acknowledge at two edges in a row, it launches ``rp_ack`` with the read payload and lowers the request. The core then lowers the acknowledge, and the handshake is idle when the register side has seen it low at two edges.
+CTRL writes and the accesses to STATUS and the counters reach ``core_clk`` through a four-phase handshake of two levels, request and acknowledge, each seen by the other side through a two-flop synchronizer. The register side loads a payload word (write flag, register number and two data bits, and in revision A1 the five REFRESH_LEVEL bits) at the edge that raises the request. Once the core has seen the request at two edges in a row, it acts at one edge: it loads its CTRL copy, applies the write, or loads a snapshot of the register into a read payload word, and it raises the acknowledge. Once the register side has seen the acknowledge at two edges in a row, it launches ``rp_ack`` with the read payload and lowers the request. The core then lowers the acknowledge, and the handshake is idle when the register side has seen it low at two edges.
 
 The two payload words have no reset. Each is loaded only while its handshake is idle, and only by a flip-flop that is 1 for one cycle, so that an asynchronous reset on either side can neither change a word while the other side reads it nor glitch its load enable. Because a level is used only after it has been seen at two edges, a pulse that a reset cuts to less than one cycle is ignored. A payload word that such a pulse might have caught half loaded is therefore never used.
 
@@ -428,3 +430,79 @@ The table gives the outcome of a reset asserted in each cycle of an access that 
      - complete, no effect
 
 A write applied a second time loads the CTRL copy with the same value or clears a register that the reset has already cleared, and it is applied within 9 ``core_clk`` cycles of the release, before any event can reach a counter. A CTRL write that is dropped leaves CTRL at its reset value, which the register side sends to the core after the release, whether or not the core had loaded the written value. A read of CTRL, ID or a reserved number that is cut by ``reg_rst_n`` in its acknowledge cycle also ends without an acknowledge, and ``core_rst_n`` does not affect it. A CTRL transfer that the register side started by itself is started again after a register reset, and waits for the release after a core reset.
+
+Revision A1
+-----------
+
+Revision A1 is the ECO revision with a read-refresh flag. The flag tells firmware that a sector needed many corrections, so that the data of its NAND block can be moved before its sectors become uncorrectable, without reading the status of every sector. A1 runs at 7.3 ns. Its ports, the other registers and bits, every other output cycle by cycle, the verdict and the cycle counts are those of the ECO revision, and the rest of this chapter applies to it unchanged. It differs in two registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 18 14 46
+
+   * - number
+     - name
+     - access
+     - reset value
+     - content in revision A1
+   * - 0x00
+     - CTRL
+     - read, write
+     - 0x0000_0003
+     - bit 0 CORRECT_EN, bit 1 COUNT_EN, bits 12:8 REFRESH_LEVEL; other bits read 0
+   * - 0x01
+     - STATUS
+     - read, write 1 to clear
+     - 0
+     - bit 0 FRAME_ERR, bit 1 REFRESH; other bits read 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 16 8 20 38
+
+   * - register
+     - bits
+     - field
+     - reset
+     - base and ECO revision
+     - revision A1
+   * - CTRL
+     - 12:8
+     - REFRESH_LEVEL
+     - 0
+     - read 0, writes ignored
+     - read and write, the least error count at which a sector sets REFRESH (0 turns the flag off)
+   * - STATUS
+     - 1
+     - REFRESH
+     - 0
+     - read 0, writes ignored
+     - set by a sector that needed REFRESH_LEVEL or more corrections, cleared by a write of 1
+
+ID reads 0x4243_1808 (P = 8) in every revision. Firmware tells A1 apart by writing a nonzero REFRESH_LEVEL to CTRL and reading CTRL back. A1 returns the level in bits 12:8, while the base and the ECO revision return 0 there.
+
+Read-refresh flag
+~~~~~~~~~~~~~~~~~
+
+REFRESH is set by each correctable sector sent to the host whose error count (``hs_tuser[4:0]``) is at least REFRESH_LEVEL, while REFRESH_LEVEL is not 0. It is set at the edge at which ERROR_BITS counts the sector (section Register port), regardless of the sector's COUNT_EN and CORRECT_EN. Uncorrectable sectors, those with a framing error among them, and discarded fragments never set it. No sector reaches a level of 25 to 31, although such a level is held and read back like any other. REFRESH stays 1 until a STATUS write with bit 1 at 1 clears it. Each of FRAME_ERR and REFRESH is cleared only by a 1 in its own bit.
+
+The level that applies is the one that the core's copy of CTRL holds at the edge that sets the flag, not the one latched at the sector's first beat. This is the one exception to the rule of section Host-side stream that a sector uses the CTRL value latched at its first beat, and it avoids storing a level for each sector. The core loads its whole copy of CTRL, REFRESH_LEVEL included, at one edge, and the new level applies to the sectors counted after that edge. A CTRL write is still acknowledged only once the core's copy holds the whole new value, so every sector counted after the host samples ``rp_ack`` is compared with the new level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - REFRESH cleared and set at the same core edge
+     - REFRESH stays 1
+   * - STATUS read and REFRESH set at the same core edge
+     - the read returns the value before the set
+   * - core copy of CTRL loaded and a sector counted at the same core edge
+     - the sector is compared with the previous level
+   * - CTRL write while sectors are in flight
+     - CORRECT_EN and COUNT_EN follow section Register port, and each sector is compared with the level that the core's copy holds when the sector is counted
+
+``core_rst_n`` clears REFRESH with the rest of STATUS and returns the core's copy of REFRESH_LEVEL to 0. After the release the register side sends CTRL again, REFRESH_LEVEL included, as in section Resets. ``reg_rst_n`` returns REFRESH_LEVEL to 0 and leaves REFRESH unchanged. The core's copy follows with the CTRL transfer that starts at the first edge after the release, and until that transfer is applied a counted sector is compared with the level that the copy still holds.
+
+In A1 the request payload word of the handshake (section Crossing to the core) also carries the five REFRESH_LEVEL bits (``request_refresh_level``), loaded from the register side's REFRESH_LEVEL at the same edge as the rest of the word in every transfer. The core loads them into its copy together with CORRECT_EN and COUNT_EN and ignores them in other accesses. Like the rest of the payload they have no reset. The handshake, the latencies of section Latency and the outcomes of a reset during an access are those of the base.

@@ -3,7 +3,7 @@ Specification
 
 Jinsha-BCH corrects up to 24 bit errors in each 1 KB sector read from one NAND channel of an SSD controller. It sits between the flash sequencer, which sends each sector as it is read, and the host side of the controller, which takes the corrected data. The controller carries two copies of the block, one per channel.
 
-The block is built in IHP SG13G2 as one flat level, ``jinsha_bch``, with eight 256x32 single-port SRAMs and about 55,000 standard cells at P = 8, against a first estimate of about 32,000 (see Sizing). The base database runs ``core_clk`` at 7.6 ns (131.6 MHz). A timing ECO on the routed base database raises the clock to 7.3 ns (137 MHz), at which a channel with errors in every sector keeps up with a 133 MT/s NAND part. Both revisions are delivered.
+The block is built in IHP SG13G2 as one flat level, ``jinsha_bch``, with eight 256x32 single-port SRAMs and about 55,000 standard cells at P = 8, against a first estimate of about 32,000 (see Sizing). The base database runs ``core_clk`` at 7.6 ns (131.6 MHz). A timing ECO on the routed base database raises the clock to 7.3 ns (137 MHz), at which a channel with errors in every sector keeps up with a 133 MT/s NAND part. Both revisions are delivered. Revision A1 adds a read-refresh flag to the ECO revision in metal and via layers alone, on spare cells that the base carries (see Spare cells and Revision A1).
 
 What is seen at the ports and registers is specified, cycle by cycle, in Interface.
 
@@ -600,6 +600,97 @@ Signals are allowed on Metal1 to Metal5, and the router uses Metal2 to Metal5, w
 
 The TopMetal1 straps are 2.2 um wide, with a pair every 75.6 um (20 rows). The Metal5 straps of the core are 1.2 um wide, also a pair every 75.6 um, and each lies midway between two rails, because a wider strap or one over a rail leaves no room for the rail's via stack up to TopMetal1. They take about 5% of the Metal5 tracks, which leaves the rest for signals. Over the SRAMs, Metal5 straps 2.0 um wide every 10 um cross the macros' Metal4 supply stripes (``VDD!``, ``VDDARRAY!`` and ``VSS!``), which run north-south across each macro, and connect to them by vias. ``VDD!`` and ``VDDARRAY!`` both join ``VDD``. The static drop must stay within 3% of the supply on each rail. It is measured with the supply applied at the block's TopMetal1 pins, where the chip's TopMetal2 straps will cross them.
 
+Spare cells
+-----------
+
+The base carries spare cells so that a functional change found after its base masks are made can be wired in metal and via layers alone. They are sized at about 1 to 2% of the synthesized cells, with at least 64 spare flip-flops on ``core_clk`` and 16 on ``reg_clk``. The spares are grouped, and every group holds the same logic cells. A group on ``core_clk`` holds two flip-flops and a group beside the register port eight flip-flops on ``reg_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 16 46
+
+   * - cell
+     - ``core_clk`` group
+     - ``reg_clk`` group
+     - use in a patch
+   * - ``sg13g2_inv_1``
+     - 2
+     - 2
+     - inversion
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 2 each
+     - decoding
+   * - ``sg13g2_nand3_1``
+     - 1
+     - 1
+     - decoding of three terms
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - 1 each
+     - compares
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 1 each
+     - selects, and set and clear terms
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 1
+     - selects
+   * - ``sg13g2_buf_8``
+     - 1
+     - 1
+     - a long or heavily loaded net
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 8
+     - new state, scan flip-flop with reset
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - 1
+     - clock gate of the group's flip-flops
+   * - ``sg13g2_tielo``
+     - 4
+     - 5
+     - constant 0 for at most 8 inputs each
+   * - ``sg13g2_tiehi``
+     - 1
+     - 1
+     - constant 1 for the flip-flops' ``RESET_B``
+   * - cells per group
+     - 21
+     - 28
+     -
+
+The mix follows from what a small patch is built from. Inverters, NAND and NOR gates decode, XOR and XNOR gates compare, and the AOI and OAI gates and the multiplexer select. The strong buffer drives a net that a patch has to carry far or to many loads. New state needs flip-flops with a reset, and scan flip-flops keep the block fully scanned. The tie cells hold the spare inputs at constants, and a patch can also take 0 and 1 from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - base
+   * - groups on ``core_clk``
+     - 47
+   * - groups on ``reg_clk``
+     - 2
+   * - spare cells
+     - 1,043, about 1.9% of the 55,030 synthesized cells
+   * - spare flip-flops
+     - 94 on ``core_clk``, 16 on ``reg_clk``
+   * - cell area
+     - 17,046 um2
+
+Every input of the spare logic cells is tied low and every output is left open. The flip-flops have ``D`` tied low and ``RESET_B`` tied high, and are clocked through their group's clock gate, whose test enable is ``scan_en`` and whose ``GATE`` is driven by the group's first flip-flop. That flip-flop loads its tied 0 at the first clock edge and closes the gate for good, so in functional operation the spares draw leakage only, and they are clocked again only in scan test. A tie on ``GATE`` would hold the gate off as well, but static timing would then see no clock on the spare flip-flops in functional mode and leave the scan path out of them and the chain outputs behind them unconstrained. The flip-flops are stitched into the scan chains of their clock with the others (chains 0 to 6 for ``core_clk``, chain 7 for ``reg_clk``), so a flip-flop that an ECO takes into use is already scanned.
+
+To take a spare flip-flop into use, an ECO ties its group's ``GATE`` to 1 in place of the first flip-flop's output and connects ``D`` and ``RESET_B``. The other flip-flops of the group are then clocked too and keep loading 0. The ``Q`` net keeps its connection to the chain and gains the new loads, so the scan order does not change.
+
+The ``core_clk`` groups lie on a square grid over the standard-cell rows. The grid starts half a pitch from the southwest corner of the core, and a grid point takes a group if a row covers it with 25 um to either side and no SRAM lies within 20 um. The pitch is the largest, in steps of 5 um down from 400 um, at which the grid holds at least 45 groups. On the block's outline this is 245 um, with 47 groups. The two ``reg_clk`` groups are placed 30 um to the west and to the east of the mean position of the register port's flip-flops. The cells of a group are set side by side along the rows at their point.
+
+The spares are added after global placement, before the scan chains are stitched, and are legalized with the other cells by detailed placement. From then on they are held in place (``FIRM``), so later legalization moves other cells around them. Every spare is marked ``dont_touch``, except the flip-flops and their clock gates, because the clock tree builder must reach them and stops on a ``dont_touch`` sink. The tie nets are left without ``dont_touch``, because the router leaves such nets unrouted. They carry no timing, so no repair changes them. Because the spares are not in the synthesized netlist, the outline, the utilization at floorplan and the counts of sections Sizing and Clock gating leave them out.
+
+``make own-spares`` lists the spares of a database by type, with those in use, and fails on a spare input left open or a spare flip-flop outside the scan chains.
+
 Timing budgets
 --------------
 
@@ -707,3 +798,53 @@ The targets hold at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also a
    * - ECO touches at most 5% of instances and is equivalent to the frozen netlist
      - touched instances, equivalence
      - ECO sign-off configuration and the ECO script's record
+
+Revision A1
+-----------
+
+Revision A1 is the ECO revision with the read-refresh flag of Interface, section Revision A1, wired in metal and via layers from the spare cells of the base. Its cells are those of the ECO revision, in the same places. The frozen RTL stays unchanged, so make still rebuilds the base and the ECO revision from it. A1's change to ``reg_port`` is the patch ``eco/a1_rtl.patch``, which make applies to a copy of the RTL. The RTL changes after the freeze only for this flag.
+
+The patch adds these registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 6 8 52
+
+   * - register
+     - clock
+     - bits
+     - reset
+     - loaded
+   * - ``refresh_level``
+     - ``reg_clk``
+     - 5
+     - 0
+     - from ``rp_wdata[12:8]`` by a host write to CTRL, with the register side's CTRL
+   * - ``request_refresh_level``
+     - ``reg_clk``
+     - 5
+     - none
+     - from ``refresh_level``, with the rest of the request payload
+   * - ``refresh_level_copy``
+     - ``core_clk``
+     - 5
+     - 0
+     - from the request payload, with the core's copy of CTRL
+   * - ``refresh_count``
+     - ``core_clk``
+     - 5
+     - 0
+     - at every edge, with the error count of a correctable sector sent to the host, and with 0 otherwise
+   * - ``refresh``
+     - ``core_clk``
+     - 1
+     - 0
+     - STATUS.REFRESH, set when ``refresh_count`` reaches a nonzero ``refresh_level_copy``, cleared by a STATUS write with bit 1 at 1
+
+``refresh_count`` is loaded at the same edge and from the same sent-sector event as the ERROR_BITS increment, but without COUNT_EN. The flag is therefore set at the edge at which ERROR_BITS counts the sector, whatever COUNT_EN. The comparison reads ``refresh_level_copy`` as it stands at that edge, so the sector tag carries no level. A set has priority over the clear at the same edge. CTRL reads on the register side return ``refresh_level`` in bits 12:8, and the STATUS snapshot takes ``refresh`` into bit 1.
+
+``request_refresh_level`` is loaded in every transfer, while the handshake is idle, and the core reads it only at the edge that takes a CTRL transfer. It crosses under the same bound as the rest of the payload. It must have no reset, for the reason given in Interface, section Crossing to the core, so the spare flip-flops that hold it keep ``RESET_B`` tied high. The other new flip-flops take the reset of their own domain.
+
+The change needs 21 flip-flops, 10 on ``reg_clk`` and 11 on ``core_clk``. The ``reg_clk`` flip-flops are more than one register-port group holds, so both of those groups are taken into use.
+
+A1 has its own sign-off configuration, ``jinsha_bch-a1``, with the locked limits and a period goal of 7.3 ns, and is held to every target of the ECO revision. Its frozen table compares A1 with the final database of the ECO revision and requires the base layers, the pins, their order and the outline to be unchanged, as well as every metal and via mask that the patch does not use. A1 is not equivalent to the frozen netlist, so its equivalence is proved against the synthesized netlist of its own RTL.

@@ -185,10 +185,21 @@ dict for {name pins} $::sram_clock_nets {
 }
 global_connect
 
-# spare clock gates onto leaf nets
-# Each gate joins the nearest net that a leaf buffer of its own clock drives, with room under the
-# fanout limit. The branch balance below then treats it like the other gates, since an ECO can
-# take its flip-flops into functional use.
+# a leaf net of the register tree, not of the clock gates' own tree
+proc drives_registers {net} {
+  foreach pin [$net getITerms] {
+    if {[string match sg13g2_sdfrbp* [[[$pin getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# spare clock gates onto the tree
+# Each gate joins the net that feeds the nearest leaf buffer of its own clock, where that net has
+# room under the fanout limit, so that its flip-flops come one gate delay after the leaves, as
+# the leaves come one buffer delay after that net. Gates moved further up by the branch balance
+# loaded the trunk nets with long wires and slowed every register below them.
 if {![info exists ::spare_gate_clocks]} {
   utl::error FLW 831 "No spare clock gates were taken off before the tree; cts.tcl must run as PRE_CTS_TCL."
 }
@@ -196,28 +207,34 @@ dict for {name root_name} $::spare_gate_clocks {
   if {![dict exists $trees $root_name]} {
     dict set trees $root_name [tree_nets [$block findNet $root_name]]
   }
+  set nets [dict get $trees $root_name]
   set pin [[$block findInst $name] findITerm CLK]
   lassign [pin_center [[$block findInst $name] findITerm GCLK]] x y
   set best ""
   set best_distance 0
-  dict for {net_name entry} [dict get $trees $root_name] {
+  dict for {net_name entry} $nets {
     lassign $entry net loads driver leaf
-    if {!$leaf || $loads >= $fanout_limit || ![is_buffer [$driver getInst]]} continue
+    if {!$leaf || ![drives_registers $net]} continue
+    set leaf_buffer [$driver getInst]
+    if {![is_buffer $leaf_buffer]} continue
+    set parent [[lindex [input_pins $leaf_buffer] 0] getNet]
+    if {![dict exists $nets [$parent getName]]} continue
+    if {[lindex [dict get $nets [$parent getName]] 1] >= $fanout_limit} continue
     lassign [pin_center $driver] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net_name
+      set best [$parent getName]
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    utl::error FLW 832 "No leaf net of $root_name has room for $name."
+    utl::error FLW 832 "No net above the leaves of $root_name has room for $name."
   }
-  $pin connect [lindex [dict get $trees $root_name $best] 0]
-  lassign [dict get $trees $root_name $best] leaf_net loads leaf_driver leaf_flag
-  dict set trees $root_name $best [list $leaf_net [expr {$loads + 1}] $leaf_driver $leaf_flag]
+  lassign [dict get $nets $best] parent_net loads parent_driver parent_leaf
+  $pin connect $parent_net
+  dict set trees $root_name $best [list $parent_net [expr {$loads + 1}] $parent_driver $parent_leaf]
 }
-utl::info FLW 833 "[dict size $::spare_gate_clocks] spare clock gates hung on leaf nets."
+utl::info FLW 833 "[dict size $::spare_gate_clocks] spare clock gates hung above the leaves."
 global_connect
 
 # branch balance
@@ -281,8 +298,9 @@ proc known {arrival} {
 }
 
 # the net up the path from a head pin whose arrival gains most nearly the lateness
-proc earlier_net {head_pin late} {
+proc earlier_net {head_pin late {reach 0}} {
   set arrival [get_property $head_pin arrival_max_rise]
+  lassign [pin_center [sta::sta_to_db_pin $head_pin]] head_x head_y
   set best ""
   set best_error $late
   set net [get_nets -of_objects $head_pin]
@@ -297,6 +315,10 @@ proc earlier_net {head_pin late} {
     if {[llength $source] != 1 || $loads >= $::fanout_limit} continue
     set source_arrival [get_property $source arrival_max_rise]
     if {![known $source_arrival]} break
+    if {$reach} {
+      lassign [pin_center [sta::sta_to_db_pin $source]] source_x source_y
+      if {abs($source_x - $head_x) + abs($source_y - $head_y) > $reach} continue
+    }
     set gain [expr {$arrival - $source_arrival}]
     if {$gain > $late + $::branch_tolerance} break
     if {abs($late - $gain) < $best_error} {
@@ -307,9 +329,10 @@ proc earlier_net {head_pin late} {
   return $best
 }
 
-# Delay in front of a head is a chain of at most two cells, chosen from their nominal slow-corner
-# delays so that the head with its own buffer is at most three stages below its tap. A long
-# string of small buffers on a macro clock is exposed to variation and noise.
+# Delay in front of an SRAM buffer is a chain of at most two cells, chosen from their nominal
+# slow-corner delays, so that the SRAM clock pin is at most three stages below its tap. A long
+# string of small buffers on a macro clock is exposed to variation and noise. Clock gates keep
+# their strings of sg13g2_buf_2, as in release 1.1.
 set ::delay_cells {sg13g2_buf_2 0.14 sg13g2_dlygate4sd1_1 0.25 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd3_1 0.62}
 
 proc delay_chain {db_pin} {
@@ -394,6 +417,9 @@ proc rebuild_chain {db_pin cells} {
 set moved 0
 set delayed 0
 set ::delay_index 0
+set delay_buffer sg13g2_buf_2
+set delay_step 0.10
+set ::spare_reach 150
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set changed 0
@@ -406,11 +432,11 @@ for {set round 1} {$round <= 3} {incr round} {
 
     # branch heads: clock gates, the spare groups' gates and the SRAM buffers
     set heads {}
-    foreach pin [get_pins -hierarchical */gate_cell/CLK] {
+    foreach pin [get_pins -quiet spare_*_clock_gate/CLK] {
       set cell [get_cells -of_objects $pin]
       dict set heads $pin [register_clock_pins [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] 1]
     }
-    foreach pin [get_pins spare_*_clock_gate/CLK] {
+    foreach pin [get_pins -hierarchical */gate_cell/CLK] {
       set cell [get_cells -of_objects $pin]
       dict set heads $pin [register_clock_pins [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] 1]
     }
@@ -427,23 +453,29 @@ for {set round 1} {$round <= 3} {incr round} {
       if {abs($late) <= $::branch_tolerance} continue
       set name [get_full_name [get_cells -of_objects $head_pin]]
       set db_pin [sta::sta_to_db_pin $head_pin]
-      lassign [delay_chain $db_pin] chain tap
-      set present [chain_delay [lmap inst $chain {[$inst getMaster] getName}]]
 
-      # a late head first gives up delay in front of it
-      if {$late < -$::branch_tolerance || $present > 0} {
-        set cells [best_cells [expr {$present - $late}]]
-        if {[rebuild_chain $db_pin $cells]} {
-          utl::info FLW 819 [format "%s: registers %.3f ns %s, delay in front now %s." $name [expr {abs($late)}] \
-            [expr {$late < 0 ? "early" : "late"}] [expr {[llength $cells] ? [join $cells ", "] : "none"}]]
-          incr delayed
-          incr changed
-          continue
+      # SRAM clocks: a sized chain of at most two cells
+      if {[string match sram_clock_buffer_* $name]} {
+        lassign [delay_chain $db_pin] chain tap
+        set present [chain_delay [lmap inst $chain {[$inst getMaster] getName}]]
+        if {$late < -$::branch_tolerance || $present > 0} {
+          set cells [best_cells [expr {$present - $late}]]
+          if {[rebuild_chain $db_pin $cells]} {
+            utl::info FLW 819 [format "%s: registers %.3f ns %s, delay in front now %s." $name [expr {abs($late)}] \
+              [expr {$late < 0 ? "early" : "late"}] [expr {[llength $cells] ? [join $cells ", "] : "none"}]]
+            incr delayed
+            incr changed
+            continue
+          }
         }
       }
+
+      # A spare gate moves up only to a net whose driver lies near, so that no trunk net takes
+      # a long wire for it.
+      set old [$db_pin getNet]
       if {$late > $::branch_tolerance} {
-        set old [$db_pin getNet]
-        set best [earlier_net $head_pin $late]
+        set reach [expr {[string match spare_* $name] ? [ord::microns_to_dbu $::spare_reach] : 0}]
+        set best [earlier_net $head_pin $late $reach]
         if {$best eq ""} continue
         $db_pin disconnect
         $db_pin connect $best
@@ -457,6 +489,28 @@ for {set round 1} {$round <= 3} {incr round} {
           odb::dbNet_destroy $old
           set old $above
         }
+      } elseif {$late < -$::branch_tolerance} {
+        set count [expr {max(1, min(3, int(round(-$late / $delay_step))))}]
+        set head_inst [$db_pin getInst]
+        set x [[$head_inst getBBox] xMin]
+        set y [[$head_inst getBBox] yMin]
+        set driven $old
+        for {set i 0} {$i < $count} {incr i} {
+          set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] clock_delay_buffer_$::delay_index]
+          set net [odb::dbNet_create $block clock_delay_$::delay_index]
+          $net setSigType CLOCK
+          [lindex [input_pins $buffer] 0] connect $driven
+          [lindex [output_pins $buffer] 0] connect $net
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+          set driven $net
+          incr ::delay_index
+        }
+        $db_pin disconnect
+        $db_pin connect $driven
+        utl::info FLW 819 [format "%s: registers %.3f ns early, %d buffers put in front." $name [expr {-$late}] $count]
+        incr delayed
+        incr changed
       }
     }
   }

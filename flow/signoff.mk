@@ -7,6 +7,8 @@ SIGNOFF_LOG := build/signoff/full.log
 OWN_LOG := build/signoff/own_checks.log
 POWER_LOG := build/signoff/own_power.log
 SIGNOFF_BASE_OUT := build/signoff/signoff_base.out
+SIGNOFF_A1_OUT := build/signoff/signoff_a1.out
+RELEASE_JOBS := 5
 RELEASE_OUT := build/signoff/release
 RELEASE_LOG := build/signoff/release.log
 REV_RELEASE_OUT := build/signoff/release_eco
@@ -21,6 +23,7 @@ FINAL_INPUTS = flow/backend.mk flow/final.tcl
 
 include flow/eco.mk
 include flow/revision.mk
+include flow/a1.mk
 include flow/handoff.mk
 
 .PHONY: flow-cts flow-grt flow-route flow-final flow-gds flow-layout-picture eco-layout-picture rev-layout-picture signoff release
@@ -47,29 +50,36 @@ flow-layout-picture: flow-gds
 eco-layout-picture: flow-eco-final
 	klayout -zz -r flow/layout_picture.py -rd gds=$(ECO_RESULTS)/6_final.gds -rd image=runs/layout.png
 
-# make signoff builds and judges both revisions, the base at 7.6 ns and the ECO revision at 7.3 ns,
-# and fails if either fails. Both always run, so that one failure does not hide the other. Once
-# the base is built, its sign-off run goes side by side with the revision's build.
+# make signoff builds and judges the base at 7.6 ns, the timing revision at 7.3 ns and revision A1,
+# and fails if any fails. All always run, so that one failure does not hide another. Once the base
+# is built, its sign-off run goes side by side with the revision's build, and once the revision is
+# built, A1's build and sign-off go beside the revision's sign-off.
 signoff:
 	@$(MAKE) --no-print-directory flow-eco-final
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base > $(SIGNOFF_BASE_OUT) 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory flow-rev-final || status=1; \
+	$(MAKE) --no-print-directory signoff-a1 > $(SIGNOFF_A1_OUT) 2>&1 & a1=$$!; \
 	$(MAKE) --no-print-directory signoff-rev || status=1; \
 	wait $$base || status=1; \
-	cat $(SIGNOFF_BASE_OUT); \
+	wait $$a1 || status=1; \
+	cat $(SIGNOFF_BASE_OUT) $(SIGNOFF_A1_OUT); \
 	exit $$status
 
-# the release bars on both revisions, on the databases that make signoff judged
+# the release bars on all three, on the databases that make signoff judged
 release:
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@status=0; \
-	{ signoff run signoff/jinsha_bch.toml -D variant=$(ECO_VARIANT) --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT) \
+	{ signoff run signoff/jinsha_bch.toml -D variant=$(ECO_VARIANT) --release -j $(RELEASE_JOBS) --out $(RELEASE_OUT) \
 	  > $(RELEASE_LOG) 2>&1; echo $$? > $(RELEASE_LOG).status; } & base=$$!; \
-	signoff run $(REV_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(REV_RELEASE_OUT) > $(REV_RELEASE_LOG) 2>&1; \
+	{ signoff run $(A1_CONFIG) --release -j $(RELEASE_JOBS) --out $(A1_RELEASE_OUT) \
+	  > $(A1_RELEASE_LOG) 2>&1; echo $$? > $(A1_RELEASE_LOG).status; } & a1=$$!; \
+	signoff run $(REV_CONFIG) --release -j $(RELEASE_JOBS) --out $(REV_RELEASE_OUT) > $(REV_RELEASE_LOG) 2>&1; \
 	echo $$? > $(REV_RELEASE_LOG).status; \
 	wait $$base; \
-	for log in $(RELEASE_LOG) $(REV_RELEASE_LOG); do \
+	wait $$a1; \
+	for log in $(RELEASE_LOG) $(REV_RELEASE_LOG) $(A1_RELEASE_LOG); do \
 	  tail -n 1 $$log; \
 	  [ "$$(cat $$log.status)" = 0 ] && tail -n 1 $$log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \

@@ -98,9 +98,10 @@ proc tie_source {group kind} {
   }
   set master [expr {$kind eq "lo" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
   set pin [expr {$kind eq "lo" ? "L_LO" : "L_HI"}]
-  set name ${group}_tie${kind}_$::tie_count($key)
-  set tie [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  set net [odb::dbNet_create $::block $name]
+  # The net takes a name apart from its cell's, since a parasitics reader takes a name that is
+  # both for the cell and then misses the net's internal nodes.
+  set tie [odb::dbInst_create $::block [$::db findMaster $master] ${group}_tie${kind}_$::tie_count($key)]
+  set net [odb::dbNet_create $::block ${group}_${kind}_$::tie_count($key)]
   [$tie findITerm $pin] connect $net
   lappend ::spare_cells $tie
   incr ::tie_count($key)

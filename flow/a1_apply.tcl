@@ -1,0 +1,516 @@
+package require json
+
+read_db $::env(A1_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set file [open $::env(A1_PATCH)]
+set patch [json::json2dict [read $file]]
+close $file
+
+proc fail {message} {
+  utl::error FLW 960 $message
+}
+
+# The database escapes brackets in instance and net names, the netlists don't.
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst $name]
+  }
+  if {$inst eq "NULL"} {
+    fail "instance $name is not in the database"
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  foreach candidate [list [db_name $name] $name] {
+    set net [$::block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  fail "net $name is not in the database"
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc is_tie {net} {
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getIoType] eq "OUTPUT" && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# wires above the patch's top layer, whose mask a reroute of the net would change
+set ::patch_layers {}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+  lappend ::patch_layers $layer
+  if {$layer eq $::env(A1_LAYER)} break
+}
+set ::high_layer_cost [expr {1000 * $dbu}]
+
+proc high_layers {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set high 0
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layers {}
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layers [list [[$decoder getLayer] getName]]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set layers [list [[[$decoder getVia] getTopLayer] getName]]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layers [list [[[$decoder getTechVia] getTopLayer] getName]]
+    }
+    foreach layer $layers {
+      if {[lsearch -exact $::patch_layers $layer] < 0} {
+        incr high
+      }
+    }
+  }
+  return $high
+}
+
+# A reused net is routed again whole, so its length, taken as the half perimeter of its pins,
+# counts toward the choice.
+proc wire_length {net} {
+  set points [pin_points $net]
+  if {[llength $points] < 2} {
+    return 0
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc pin_points {net} {
+  set points {}
+  foreach pin [$net getITerms] {
+    lappend points [center [$pin getInst]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $points
+}
+
+proc nearest_point {points x y} {
+  set best ""
+  set best_distance 0
+  foreach point $points {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $point
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# Spares that an earlier routing attempt could not reach are passed over.
+set banned {}
+if {[info exists ::env(A1_BANNED)] && [file readable $::env(A1_BANNED)]} {
+  set file [open $::env(A1_BANNED)]
+  foreach name [split [read $file] \n] {
+    if {$name ne ""} {
+      dict set banned $name 1
+    }
+  }
+  close $file
+}
+
+# free spares by cell, flip-flops by clock
+set free {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name] || [dict exists $banned $name]} continue
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_tie* $master] || $master eq "sg13g2_slgcp_1"} continue
+  set unused 1
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getIoType] ne "INPUT" || [$pin getSigType] in {POWER GROUND CLOCK}} continue
+    if {[[$pin getMTerm] getName] in {SCD SCE CLK}} continue
+    if {[$pin getNet] eq "NULL" || ![is_tie [$pin getNet]]} {
+      set unused 0
+    }
+  }
+  if {!$unused} continue
+  if {$master eq "sg13g2_sdfrbpq_1"} {
+    set key [expr {[string match spare_reg_* $name] ? "sg13g2_sdfrbpq_1:reg_clk" : "sg13g2_sdfrbpq_1:core_clk"}]
+  } else {
+    set key $master
+  }
+  dict lappend free $key $inst
+}
+
+# cells of the patch
+set cells {}
+foreach cell [dict get $patch cells] {
+  dict set cells [dict get $cell id] $cell
+}
+proc cell_key {cell} {
+  set type [dict get $cell type]
+  if {$type eq "sg13g2_sdfrbpq_1"} {
+    return $type:[dict get $cell domain]
+  }
+  return $type
+}
+
+# database nets that a source may use: the net itself or a proven equal one
+set alternatives [dict get $patch alternatives]
+proc source_nets {name} {
+  set names [list $name]
+  if {[dict exists $::alternatives $name]} {
+    lappend names {*}[dict get $::alternatives $name]
+  }
+  return [lmap candidate $names {find_net $candidate}]
+}
+
+# loads of each cell: other cells, and the rewired endpoints
+set loads {}
+dict for {id cell} $cells {
+  dict for {pin source} [dict get $cell inputs] {
+    if {[dict exists $source cell]} {
+      dict lappend loads [dict get $source cell] [list cell $id]
+    }
+  }
+}
+foreach rewire [dict get $patch rewires] {
+  set source [dict get $rewire source]
+  set point [center [find_inst [dict get $rewire instance]]]
+  if {[dict exists $source cell]} {
+    dict lappend loads [dict get $source cell] [list point $point]
+  }
+}
+
+# Places: each cell sits at the mean of its drivers and loads, the fixed ones at their nearest
+# pin, repeated until it settles. Spares are then taken nearest first, flip-flops and the scarcer
+# cells ahead of the rest, and the places are settled again around the spares taken.
+set anchor_x 0
+set anchor_y 0
+set anchors 0
+foreach rewire [dict get $patch rewires] {
+  lassign [center [find_inst [dict get $rewire instance]]] x y
+  incr anchor_x $x
+  incr anchor_y $y
+  incr anchors
+}
+if {!$anchors} {
+  fail "the patch rewires no endpoint"
+}
+set position {}
+dict for {id cell} $cells {
+  dict set position $id [list [expr {$anchor_x / $anchors}] [expr {$anchor_y / $anchors}]]
+}
+
+proc neighbours {id} {
+  set points {}
+  lassign [dict get $::position $id] x y
+  dict for {pin source} [dict get $::cells $id inputs] {
+    if {[dict exists $source cell]} {
+      lappend points [dict get $::position [dict get $source cell]]
+    } elseif {[dict exists $source net]} {
+      set best ""
+      foreach net [source_nets [dict get $source net]] {
+        lassign [nearest_point [pin_points $net] $x $y] point distance
+        if {$point ne "" && ($best eq "" || $distance < [lindex $best 1])} {
+          set best [list $point $distance]
+        }
+      }
+      if {$best ne ""} {
+        lappend points [lindex $best 0]
+      }
+    }
+  }
+  if {[dict exists $::loads $id]} {
+    foreach load [dict get $::loads $id] {
+      lassign $load kind value
+      lappend points [expr {$kind eq "cell" ? [dict get $::position $value] : $value}]
+    }
+  }
+  return $points
+}
+
+proc settle {fixed rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    dict for {id cell} $::cells {
+      if {[dict exists $fixed $id]} continue
+      set points [neighbours $id]
+      if {![llength $points]} continue
+      set x 0
+      set y 0
+      foreach point $points {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+      }
+      dict set ::position $id [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    }
+  }
+}
+
+settle {} 30
+set order {}
+dict for {id cell} $cells {
+  set key [cell_key $cell]
+  set scarcity [expr {[dict exists $free $key] ? [llength [dict get $free $key]] : 0}]
+  lappend order [list [expr {[string match sg13g2_sdfrbpq* $key] ? 0 : 1}] $scarcity $id]
+}
+set order [lsort -integer -index 1 $order]
+set order [lsort -integer -index 0 $order]
+
+set assigned {}
+set taken {}
+foreach pass {1 2} {
+  set assigned {}
+  set taken {}
+  foreach item $order {
+    set id [lindex $item 2]
+    set key [cell_key [dict get $cells $id]]
+    if {![dict exists $free $key]} {
+      fail "no free spare of $key for $id"
+    }
+    lassign [dict get $position $id] x y
+    set best ""
+    set best_distance 0
+    foreach inst [dict get $free $key] {
+      if {[dict exists $taken $inst]} continue
+      lassign [center $inst] spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {[string match sg13g2_sdfrbpq* $key]} {
+        set q [[$inst findITerm Q] getNet]
+        set distance [expr {$distance + [wire_length $q] + ([high_layers $q] ? $::high_layer_cost : 0)}]
+      }
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      fail "the free spares of $key are used up at $id"
+    }
+    dict set assigned $id $best
+    dict set taken $best $id
+    dict set position $id [center $best]
+  }
+  if {$pass == 1} {
+    settle {} 30
+  }
+}
+
+# rewiring
+dict for {id inst} $assigned {
+  $inst setDoNotTouch 0
+}
+set changed {}
+proc touch {net} {
+  dict set ::changed [$net getName] $net
+}
+
+proc output_net {id} {
+  set inst [dict get $::assigned $id]
+  set pin [$inst findITerm [dict get $::cells $id output]]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block a1_[dict get $::cells $id id]]
+    $pin connect $net
+  }
+  return $net
+}
+
+proc source_net {source x y} {
+  if {[dict exists $source cell]} {
+    return [output_net [dict get $source cell]]
+  }
+  if {[dict exists $source const]} {
+    return [dict get $source const]
+  }
+  set best ""
+  set best_cost 0
+  foreach net [source_nets [dict get $source net]] {
+    lassign [nearest_point [pin_points $net] $x $y] point distance
+    if {$point eq ""} continue
+    set cost [expr {$distance + [wire_length $net] + ([high_layers $net] ? $::high_layer_cost : 0)}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    fail "no database net for [dict get $source net]"
+  }
+  return $best
+}
+
+# A constant comes from a tie cell with room under the fanout limit, of the spare's own group
+# or else of the nearest group.
+proc tie_net {inst value} {
+  set kind [expr {$value ? "hi" : "lo"}]
+  set pin_name [expr {$value ? "L_HI" : "L_LO"}]
+  regexp {^(spare_(?:reg_)?[0-9]+)_} [$inst getName] -> group
+  lassign [center $inst] x y
+  set best ""
+  set best_distance 0
+  foreach tie [$::block getInsts] {
+    if {![regexp "^(spare_(?:reg_)?\[0-9\]+)_tie${kind}_" [$tie getName] -> tie_group]} continue
+    set net [[$tie findITerm $pin_name] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 8} continue
+    lassign [center $tie] tie_x tie_y
+    set distance [expr {$tie_group eq $group ? -1 : abs($tie_x - $x) + abs($tie_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    fail "no tie-$kind cell has room for [$inst getName]"
+  }
+  return $best
+}
+
+proc connect {pin net} {
+  [$pin getInst] setDoNotTouch 0
+  set old [$pin getNet]
+  if {$old ne "NULL"} {
+    if {$old eq $net} {
+      return
+    }
+    touch $old
+    $old setDoNotTouch 0
+    $pin disconnect
+  }
+  $net setDoNotTouch 0
+  $pin connect $net
+  touch $net
+}
+
+dict for {id inst} $assigned {
+  set cell [dict get $cells $id]
+  lassign [center $inst] x y
+  dict for {pin source} [dict get $cell inputs] {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      fail "$id: [$inst getName] has no pin $pin"
+    }
+    set net [source_net $source $x $y]
+    if {$net in {0 1}} {
+      set net [tie_net $inst $net]
+    }
+    connect $iterm $net
+  }
+  touch [output_net $id]
+}
+
+# every input of a used spare is driven by the patch
+dict for {id inst} $assigned {
+  foreach pin [$inst getITerms] {
+    set name [[$pin getMTerm] getName]
+    if {[[$pin getMTerm] getIoType] ne "INPUT" || [$pin getSigType] in {POWER GROUND} || $name in {CLK SCD SCE}} continue
+    if {![dict exists [dict get $cells $id inputs] $name]} {
+      fail "$id: [$inst getName]/$name is left on its tie"
+    }
+  }
+}
+
+# flip-flops in use get their group's clock gate opened
+set gates {}
+dict for {id inst} $assigned {
+  if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} continue
+  regexp {^(spare_(?:reg_)?[0-9]+)_} [$inst getName] -> group
+  dict set gates $group 1
+}
+foreach group [dict keys $gates] {
+  set gate [$block findInst ${group}_clock_gate]
+  if {$gate eq "NULL"} {
+    fail "group $group has no clock gate"
+  }
+  connect [$gate findITerm GATE] [tie_net $gate 1]
+}
+
+# Flip-flops in use take the names of their registers, so that the constraints, the crossing
+# entries and the records find them as in the RTL. Names are no mask.
+dict for {id inst} $assigned {
+  set spare_name($id) [$inst getName]
+  set cell [dict get $cells $id]
+  if {[dict exists $cell register]} {
+    $inst rename [db_name [dict get $cell register]]
+  }
+}
+
+# endpoints
+foreach rewire [dict get $patch rewires] {
+  set inst [find_inst [dict get $rewire instance]]
+  set pin [$inst findITerm [dict get $rewire pin]]
+  lassign [center $inst] x y
+  set net [source_net [dict get $rewire source] $x $y]
+  if {$net in {0 1}} {
+    fail "rewire of [dict get $rewire instance] to a constant"
+  }
+  connect $pin $net
+}
+
+# spares keep their protection
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]] && ![string match sg13g2_sdfrbpq* $master] && $master ne "sg13g2_slgcp_1"} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Changed nets lose their wires, and the router gives them new ones.
+set list [open $::env(A1_NETS) w]
+set high 0
+dict for {name net} $changed {
+  if {[high_layers $net]} {
+    incr high
+    utl::warn FLW 961 "$name had wires above $::env(A1_LAYER)."
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    puts $list $name
+  }
+}
+close $list
+
+set report [open $::env(A1_REPORT) w]
+puts $report "spares used by cell"
+set by_type {}
+dict for {id inst} $assigned {
+  dict incr by_type [[$inst getMaster] getName]
+}
+dict for {type count} $by_type {
+  puts $report [format "  %-18s %4d" $type $count]
+}
+puts $report "clock gates opened: [llength [dict keys $gates]]"
+puts $report "nets changed: [dict size $changed], of them $high with wires above $::env(A1_LAYER) before"
+puts $report "patch cell, spare, cell type"
+dict for {id inst} $assigned {
+  puts $report [format "%-6s %-28s %s" $id [$inst getName] [dict get $cells $id type]]
+}
+close $report
+set file [open $::env(A1_ASSIGNED) w]
+dict for {id inst} $assigned {
+  set box [$inst getBBox]
+  puts $file [format "%s %s %s %.3f %.3f %.3f %.3f" $id [$inst getName] $spare_name($id) \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+close $file
+utl::info FLW 962 "A1 patch: [dict size $assigned] spares used, [llength [dict keys $gates]] clock gates opened, [dict size $changed] nets changed."
+write_db $::env(A1_RESULT)

@@ -1,0 +1,51 @@
+#!/usr/bin/env python3
+"""Spares to pass over after a patch routing attempt, from the router's violations."""
+import re
+import sys
+
+
+def main():
+    report, assigned_path, banned_path = sys.argv[1:4]
+    assigned = {}
+    boxes = []
+    for line in open(assigned_path):
+        fields = line.split()
+        if len(fields) != 7:
+            sys.exit(f'a1_banned: cannot read {assigned_path}: {line.strip()}')
+        cell, _, spare = fields[:3]
+        assigned[cell] = spare
+        boxes.append((spare, *map(float, fields[3:7])))
+
+    text = open(report).read()
+    violations = re.findall(r'violation type: (.*?)\n\tsrcs: (.*?)\n\tbbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)', text)
+    if text.count('violation type:') != len(violations):
+        sys.exit(f'a1_banned: {report} has violations that could not be read')
+    if not violations:
+        sys.exit(f'a1_banned: {report} lists no violation')
+
+    banned = set()
+    for kind, sources, *box in violations:
+        x = (float(box[0]) + float(box[2])) / 2
+        y = (float(box[1]) + float(box[3])) / 2
+        cells = [name for name in re.findall(r'net:a1_(\w+)', sources) if name in assigned]
+        spares = [assigned[name] for name in cells]
+        # the spare whose pins the violation touches, within a micron of its outline
+        near = [spare for spare, x1, y1, x2, y2 in boxes if x1 - 1 <= x <= x2 + 1 and y1 - 1 <= y <= y2 + 1]
+        # a tie net routed again after a spare left it: the group's spares in the patch
+        groups = re.findall(r'net:(spare_(?:reg_)?\d+)_(?:tie)?(?:lo|hi)_\d+', sources)
+        grouped = [spare for spare, *_ in boxes for group in groups if spare.startswith(group + '_')]
+        # the chain net of a spare flip-flop in the patch, routed again with its new loads
+        flops = [f'{group}_flop_{index}' for group, index in re.findall(r'net:(spare_(?:reg_)?\d+)_flop_(\d+)_q', sources)]
+        flops = [spare for spare in flops if any(spare == box[0] for box in boxes)]
+        found = [spare for spare in spares if spare in near] or near or spares or grouped or flops
+        if not found:
+            sys.exit(f'a1_banned: {kind} at ({x:.2f}, {y:.2f}) between {sources} lies at no spare of the patch')
+        banned.update(found)
+
+    with open(banned_path, 'a') as stream:
+        for spare in sorted(banned):
+            stream.write(spare + '\n')
+    print(f'{len(violations)} violations, {len(banned)} spares passed over: {" ".join(sorted(banned))}')
+
+
+main()
