@@ -512,5 +512,17 @@ dict for {id inst} $assigned {
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 close $file
+# nets on the pins of each spare in use, by the spare's own name
+if {[info exists ::env(A1_PINS)] && $::env(A1_PINS) ne ""} {
+  set file [open $::env(A1_PINS) w]
+  dict for {id inst} $assigned {
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] ne "NULL" && [$pin getSigType] ni {POWER GROUND}} {
+        puts $file "$spare_name($id) [[$pin getNet] getName]"
+      }
+    }
+  }
+  close $file
+}
 utl::info FLW 962 "A1 patch: [dict size $assigned] spares used, [llength [dict keys $gates]] clock gates opened, [dict size $changed] nets changed."
 write_db $::env(A1_RESULT)

@@ -5,12 +5,12 @@ set -uo pipefail
 : "${A1_DB:?}" "${A1_PATCH:?}" "${A1_DIR:?}" "${A1_RESULT:?}" "${A1_LAYER:?}" "${A1_ROUTE_MAKE:?}"
 attempts=${A1_ATTEMPTS:-6}
 banned=$A1_DIR/banned.txt
-: > "$banned"
+if [ -n "${A1_BANNED_START:-}" ]; then cp "$A1_BANNED_START" "$banned"; else : > "$banned"; fi
 
 for attempt in $(seq 1 "$attempts"); do
   echo "attempt $attempt"
   A1_BANNED=$banned A1_RESULT=$A1_DIR/patched.odb A1_NETS=$A1_DIR/nets.txt A1_REPORT=$A1_DIR/spares.txt \
-    A1_ASSIGNED=$A1_DIR/assigned.txt \
+    A1_ASSIGNED=$A1_DIR/assigned.txt A1_PINS=$A1_DIR/pins.txt \
     openroad -no_init -no_splash -threads "${A1_THREADS:-4}" -exit flow/a1_apply.tcl > "$A1_DIR/apply_$attempt.log" 2>&1 \
     || { tail -n 20 "$A1_DIR/apply_$attempt.log"; echo "a1: the patch could not take its spares"; exit 1; }
   grep 'FLW-0962' "$A1_DIR/apply_$attempt.log"
@@ -25,8 +25,15 @@ for attempt in $(seq 1 "$attempts"); do
     echo "a1: patch routed at attempt $attempt"
     exit 0
   fi
-  grep 'FLW-0877' "$A1_DIR/route_$attempt.log" || { tail -n 20 "$A1_DIR/route_$attempt.log"; echo "a1: patch routing stopped"; exit 1; }
-  python3 scripts/a1_banned.py "$report" "$A1_DIR/assigned.txt" "$banned" || exit 1
+  if grep 'FLW-0877' "$A1_DIR/route_$attempt.log"; then
+    python3 scripts/a1_banned.py "$report" "$A1_DIR/assigned.txt" "$banned" "$A1_DIR/pins.txt" || exit 1
+  elif grep 'FLW-0878' "$A1_DIR/route_$attempt.log"; then
+    # a long new wire on a spare's input breaks the antenna rule: that spare is passed over
+    antennas=$(grep -o 'see [^ ]*antennas.log' "$A1_DIR/route_$attempt.log" | cut -d' ' -f2)
+    python3 scripts/a1_banned.py --antennas "$antennas" "$A1_DIR/assigned.txt" "$banned" || exit 1
+  else
+    tail -n 20 "$A1_DIR/route_$attempt.log"; echo "a1: patch routing stopped"; exit 1
+  fi
 done
 echo "a1: the patch did not route in $attempts attempts"
 exit 1

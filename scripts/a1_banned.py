@@ -4,8 +4,37 @@ import re
 import sys
 
 
+def antennas(log_path, assigned_path, banned_path):
+    spare_of = {}
+    for line in open(assigned_path):
+        fields = line.split()
+        spare_of[fields[1].replace('\\', '')] = fields[2]
+    # only the pins with a layer marked as violated
+    pins = []
+    for block in re.split(r'^\s+Pin:', open(log_path).read(), flags=re.M)[1:]:
+        if '(VIOLATED)' in block:
+            pins.append(block.split()[0].rsplit('/', 1)[0])
+    if not pins:
+        sys.exit(f'a1_banned: {log_path} names no pin')
+    banned = sorted({spare_of[pin.replace('\\', '')] for pin in pins if pin.replace('\\', '') in spare_of})
+    if not banned:
+        sys.exit(f'a1_banned: no antenna violation of {log_path} lies on a spare of the patch')
+    with open(banned_path, 'a') as stream:
+        for spare in banned:
+            stream.write(spare + '\n')
+    print(f'{len(pins)} pins over the antenna rules, {len(banned)} spares passed over: {" ".join(banned)}')
+
+
 def main():
+    if sys.argv[1] == '--antennas':
+        antennas(*sys.argv[2:5])
+        return
     report, assigned_path, banned_path = sys.argv[1:4]
+    on_net = {}
+    if len(sys.argv) > 4:
+        for line in open(sys.argv[4]):
+            spare, net = line.split()
+            on_net.setdefault(net, set()).add(spare)
     assigned = {}
     boxes = []
     for line in open(assigned_path):
@@ -37,7 +66,9 @@ def main():
         # the chain net of a spare flip-flop in the patch, routed again with its new loads
         flops = [f'{group}_flop_{index}' for group, index in re.findall(r'net:(spare_(?:reg_)?\d+)_flop_(\d+)_q', sources)]
         flops = [spare for spare in flops if any(spare == box[0] for box in boxes)]
-        found = [spare for spare in spares if spare in near] or near or spares or grouped or flops
+        # a net that the patch loads, routed again: the spares on it
+        loading = sorted({spare for net in re.findall(r'net:(\S+)', sources) for spare in on_net.get(net, ())})
+        found = [spare for spare in spares if spare in near] or near or spares or grouped or flops or loading
         if not found:
             sys.exit(f'a1_banned: {kind} at ({x:.2f}, {y:.2f}) between {sources} lies at no spare of the patch')
         banned.update(found)

@@ -34,6 +34,7 @@ proc scan_loads {net} {
     if {[[$load getMTerm] getIoType] ne "INPUT"} continue
     set inst [$load getInst]
     set master [[$inst getMaster] getName]
+    if {[string match sg13g2_antenna* $master]} continue
     if {[[$load getMTerm] getName] eq "SCD" || [string match scan_out_buffer_* [$inst getName]]} {
       set chained 1
     } elseif {[[$load getMTerm] getName] eq "GATE" && [string match spare_*_clock_gate [$inst getName]]} {
@@ -189,7 +190,7 @@ if {[info exists ::env(SPARE_POWER)] && $::env(SPARE_POWER) ne ""} {
 set free_spares {}
 foreach inst $spares {
   if {[lsearch -exact $used $inst] < 0} {
-    dict lappend free_spares [[$inst getMaster] getName] [center $inst]
+    dict lappend free_spares [regsub {_[0-9]+$} [[$inst getMaster] getName] {}] [center $inst]
   }
 }
 set units {}
