@@ -202,19 +202,19 @@ Revision A1 was reviewed by a reviewer who had no part in it and was given the r
      - The five REFRESH_LEVEL bits of the request payload cross from ``reg_clk`` to ``core_clk``, but the payload's maximum delay in the constraints names only the base's payload registers. In A1 these paths were timed as synchronous paths between a 25 ns and a 7.3 ns clock, whose nearest edges lie 0.1 ns apart, so setup would fail and a hold check would apply that the rest of the payload does not have.
      - serious
      - A1's constraints (``eco/a1_func.sdc``, ``eco/a1_shift.sdc``) add the same bound and hold exception for ``u_reg_port/request_refresh_level*``. The spare flip-flops that A1 takes into use are renamed after their registers, so that the constraints and the crossing entry find them.
-     - ``make a1-crossing``: each of the five paths into ``core_clk`` ends on the payload bound with no hold check, and the same check fails with the timing revision's constraints alone.
+     - ``make a1-crossing`` checks that each of the five paths into ``core_clk`` ends on the payload bound with no hold check, and that the same check fails with the timing revision's constraints alone. It runs on A1's routed database, which does not exist yet (record Revision A1), so it has not run.
    * - A1-2
      - A ``reg_clk`` spare group's one tie-high cell already drives its eight ``RESET_B`` pins, the Liberty fanout limit. A group whose flip-flops all keep their tie-high reset, such as one that holds only payload bits, had no tie-high with room left for its clock gate's enable, and the patch stage would stop.
      - medium
      - A constant comes from a tie cell of the spare's own group if it has room, else from the nearest group's.
-     - The patch stage of ``make a1`` and ``make own-spares`` on A1, which fails on an open spare input.
+     - The patch stage of ``make a1``, run on a trial base (record Revision A1), and ``make own-spares``, which fails on an open spare input.
    * - A1-3
      - Releases 1.0 and 1.1 have no spare cells, so A1 cannot be a metal-only change of either. Spares change the base layers, the clock tree and the power.
      - medium
-     - The base and the timing revision are rebuilt with spares and signed off again as release 1.2, and A1's ``[frozen]`` table starts from the rebuilt timing revision.
-     - The sign-off runs of release 1.2.
+     - The base and the timing revision are rebuilt with spares and signed off again, and A1's ``[frozen]`` table starts from the rebuilt timing revision.
+     - The clean-checkout run of the spare base (record Sign-off of the routed database, section Spare base).
    * - A1-4
      - The patch runs on size-1 spare gates taken from groups 245 um apart and on long new wires, and a metal-only change cannot add hold buffers, so setup, hold and transitions of the patch are not known until its layout is timed.
      - low
      - None in the patch stage. A violation would be mended in metal with spares.
-     - ``slack`` and ``electrical`` of A1's sign-off run.
+     - ``slack`` and ``electrical`` of A1's sign-off run, which has not run yet. On the trial base the patch's new wires also broke the antenna rule (record Revision A1).

@@ -847,4 +847,4 @@ The patch adds these registers.
 
 The change needs 21 flip-flops, 10 on ``reg_clk`` and 11 on ``core_clk``. The ``reg_clk`` flip-flops are more than one register-port group holds, so both of those groups are taken into use.
 
-A1 has its own sign-off configuration, ``jinsha_bch-a1``, with the locked limits and a period goal of 7.3 ns, and is held to every target of the ECO revision. Its frozen table compares A1 with the final database of the ECO revision and requires the base layers, the pins, their order and the outline to be unchanged, as well as every metal and via mask that the patch does not use. A1 is not equivalent to the frozen netlist, so its equivalence is proved against the synthesized netlist of its own RTL.
+A1 has its own sign-off configuration, ``jinsha_bch-a1``, with the locked limits and a period goal of 7.3 ns, and is held to every target of the ECO revision. Its frozen table compares A1 with the final database of the ECO revision and requires the base layers, the pins, their order, the outline and the top metal with its vias to be unchanged. A1 is not equivalent to the frozen netlist, so its equivalence is proved against the synthesized netlist of its own RTL.

@@ -31,13 +31,14 @@ HANDOFF_FAULT_DIR ?= $(HANDOFF_BUILD)/fault
 
 .PHONY: handoff handoff-views handoff-eco-parasitics handoff-check handoff-check-fault
 
-handoff: rev-parasitics flow-rev-final handoff-eco-parasitics a1-final
+handoff: rev-parasitics flow-rev-final handoff-eco-parasitics
 	@$(MAKE) --no-print-directory handoff-views HANDOFF_DB=$(ECO_RESULTS)/6_final.odb \
 	  HANDOFF_SPEF_DIR=$(REV_PARASITICS)/parasitics HANDOFF_SDC_FUNC=constraints/jinsha_bch_func.sdc \
 	  HANDOFF_DIR=$(HANDOFF_BUILD)/base
 	@$(MAKE) --no-print-directory handoff-views HANDOFF_DB=$(REV_RESULTS)/6_final.odb \
 	  HANDOFF_SPEF_DIR=$(HANDOFF_ECO_PARASITICS)/parasitics HANDOFF_SDC_FUNC=eco/jinsha_bch_func.sdc \
 	  HANDOFF_DIR=$(HANDOFF_BUILD)/eco
+	@$(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_DIRS="$(HANDOFF_BUILD)/base $(HANDOFF_BUILD)/eco"
 	@test -s $(A1_OUT)/parasitics/typ_1p20V_25C.spef || { echo "handoff: A1's views need the parasitics of its sign-off run, make signoff first"; exit 1; }
 	@$(MAKE) --no-print-directory handoff-views HANDOFF_DB=$(A1_RESULTS)/6_final.odb \
 	  HANDOFF_SPEF_DIR=$(A1_OUT)/parasitics HANDOFF_SDC_FUNC=eco/a1_func.sdc HANDOFF_SDC_SHIFT=eco/a1_shift.sdc \

@@ -26,7 +26,7 @@ for layer, datatype, colour in LAYERS:
     view.insert_layer(view.end_layers(), properties)
 # spare cells, drawn larger than life on a layer of their own: green free, red in use
 if 'spares' in globals() and spares:
-    cellview = view.cellview(view.active_cellview_index())
+    cellview = view.active_cellview()
     layout = cellview.layout()
     top = cellview.cell
     for state, colour in (('free', 0x00c000), ('used', 0xff0000)):

@@ -201,3 +201,35 @@ Two changes followed. ``post_cts.tcl`` now balances every branch head, a clock g
      - +0.795
 
 The last row is the flow of release 1.1. Its global route added 11 hold buffers and left +0.882 ns of setup slack and +0.104 ns of hold slack. On that placement the mean arrival of every gated group lies within 0.10 ns of that of the free registers (2.60 ns) at the slow corner. The SRAM clocks, which hang high in the tree, took up to nine delay buffers in front of their own buffers. The extracted figures of the released layout are in the record Sign-off of the routed database, section Release 1.1.
+
+Spare gates and SRAM chains
+---------------------------
+
+Release 1.2 adds 49 spare clock gates (Specification, Spare cells) and bounds the delay in front of each SRAM buffer. The trials below were built from the placement of the spare base and judged with placement parasitics by ``make own-clocks`` on the tree stage's database, as was release 1.1's tree for comparison. The figures cover every ``core_clk`` register clock pin, the spare flip-flops included, since their gates are not held off by a constant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - tree stage
+     - insertion, skew, slow (ns)
+     - insertion, skew, fast (ns)
+   * - release 1.1, no spares
+     - 2.405 to 2.722, 0.317
+     - 1.148 to 1.390, 0.242
+   * - spare gates as sinks of the tree builder
+     - stopped: 729 delay buffers, against 68
+     -
+   * - spare gates on leaf nets and in the branch balance, every head behind at most two sized delay cells
+     - 2.423 to 3.069, 0.646
+     - 1.149 to 1.502, 0.352
+   * - spare gates above the leaves, out of the balance
+     - 2.423 to 2.907, 0.483
+     - 1.149 to 1.443, 0.293
+   * - as above, clock gates back on release 1.1's strings of ``sg13g2_buf_2``, spare gates moved up only to nets within 150 um
+     - 2.430 to 2.907, 0.477
+     - 1.149 to 1.443, 0.293
+
+As sinks of the builder, the spare gates formed 47 small gated branches, which the builder matched to the register tree with delay buffers. On leaf nets they came out late, and the branch balance moved them up onto trunk nets, whose slew then rose to 0.53 ns at the slow corner and slowed every register below them. Hung on the nets above the leaves they add no trunk wire, but their flip-flops still come one gate delay after the leaves: the latest ``core_clk`` pins of the last trial are spare flip-flops at 2.86 to 2.91 ns, and the latest functional registers, the SRAM channel controls of ``sector_buffers``, are at 2.85 ns. The last row is the flow of release 1.2. Its skew misses release 1.1's by about 0.16 ns at the tree stage, and the extracted figures of the released layout are in the record Sign-off of the routed database, section Release 1.2.
+
+The SRAM buffers hang where the tree has room, which can be 1.3 ns early. Release 1.1 put up to nine ``sg13g2_buf_2`` in front of them. The balance now puts at most two cells there, chosen from ``sg13g2_buf_2`` and the three ``sg13g2_dlygate4sd*_1`` cells by their nominal slow-corner delays (0.14, 0.25, 0.33 and 0.62 ns), so an SRAM clock pin is at most three stages below its tap. The delay cells came out slower in the tree than their nominal figures, and the three rounds of the balance settled an SRAM that was 1.3 ns early on ``sg13g2_buf_2`` with ``sg13g2_dlygate4sd3_1``.

@@ -439,3 +439,64 @@ Release run
 The goals passed in both runs: the sector cycles (1,028), the verdict latency (3), ``die_area_um2`` (4,162,378.752 um2), ``power_mw`` against 54.0, and the revision's period of 7.3 ns. Power by part and unit is in the README, section Release 1.1, and in ``make own-power``'s tables of this run. Before and after, at the slow corner with each run's own parasitics (``make own-slews``), the base had 5,297, 1,678 and 175 pins over 0.75, 1.0 and 1.5 ns in release 1.0 and none in release 1.1. The own checks passed on both revisions: scan shift through all 8 chains (7,567 flip-flops), the four-state simulation, the clock report (``core_clk`` skew 0.413 ns slow and 0.209 ns fast), SRAM input hold (600 pins, worst +0.080 ns, 117 delay cells), the floorplan check on the final layout (51.0% over the L with fill left out) and ``make own-frozen`` on the revision.
 
 ``lock`` is not applicable in a checkout that has no locked folder beside it; ``signoff lock`` in the working checkout printed ``LOCK PASS``. ``record`` is not applicable in the run that wrote ``runs/signoff.csv``.
+
+Spare base
+----------
+
+The base and the timing revision were rebuilt with the spare cells (record Spare cells) and the new branch balance (record Clock tree, section Spare gates and SRAM chains). ``make signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of commit 55b4a19, with a copy of the locked folder beside it, so that the sign-off command judged ``lock`` too. It was followed in the same checkout by ``make release``. The run built revision A1 as well, whose patch stage stopped on the antenna rule (record Revision A1), so ``make signoff`` ended with a failure and no release was made from it.
+
+.. code-block:: text
+
+   [INFO FLW-0833] 49 spare clock gates hung above the leaves.
+   [INFO FLW-0848] 16 clock pins over 0.140 ns at the typical corner, 2 clock buffers inserted.
+   [INFO FLW-0842] routed: 93 inserted, 35 resized, 0 removed, 0 with pins swapped, 128 of 72314 instances changed (0.177%); 75 reconnected, 0 moved
+   SIGNOFF PASS jinsha_bch: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   [INFO FLW-0842] routed: 0 inserted, 2 resized, 0 removed, 0 with pins swapped, 2 of 72407 instances changed (0.003%); 0 reconnected, 0 moved
+   SIGNOFF PASS jinsha_bch-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The first four lines are the base's, the last two the timing revision's at 7.3 ns, with setup slack +0.694 ns at the slow corner, hold slack +0.061 ns at the fast one and 39.7 mW. The own checks passed on the base. The 16 clock pins over the limit were those of the two ``reg_clk`` spare groups, whose gates drive eight flip-flops each, and the ECO stage put a buffer behind each of the two gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base 1.1
+     - spare base
+   * - setup slack, func, slow, typical and fast corners
+     - +1.134, +2.167, +2.665 ns
+     - +0.994, +2.074, +2.599 ns
+   * - hold slack, func, slow, typical and fast corners
+     - +0.271, +0.154, +0.070 ns
+     - +0.276, +0.158, +0.061 ns
+   * - power on the workload, typical corner
+     - 37.9 mW
+     - 38.2 mW, of which the spares 0.10 mW
+   * - static IR drop
+     - 0.10%
+     - 0.13%
+   * - placed instances
+     - 71,404
+     - 72,399
+   * - hold buffers after the tree and global routing
+     - 332
+     - 271
+   * - ``core_clk`` insertion and skew at the registers, slow corner (``make own-clocks``)
+     - 2.269 to 2.682 ns, 0.413 ns
+     - 2.294 to 2.851 ns, 0.556 ns
+   * - ``core_clk`` insertion and skew, fast corner
+     - 0.951 to 1.160 ns, 0.209 ns
+     - 0.990 to 1.250 ns, 0.260 ns
+   * - ``reg_clk`` skew, slow and fast corners
+     - 0.026, 0.009 ns
+     - 0.297, 0.128 ns
+   * - stages from an SRAM clock pin to its tap
+     - 1 to 10
+     - 1 to 3
+   * - SRAM clock-pin slew, slow and fast corners
+     - 0.038 to 0.059, 0.017 to 0.025 ns
+     - 0.039 to 0.063, 0.017 to 0.028 ns
+   * - SRAM input hold slack, fast corner (``make own-sram-hold``)
+     - +0.080 ns
+     - +0.105 ns
+
+The release 1.1 figures are those of its release run (section Release 1.1), and its SRAM stages and slews come from ``make own-clocks`` on that run's database. Every target of release 1.1 holds in the spare base except the clock skew. The latest ``core_clk`` registers are the spare flip-flops, one gate delay below the leaves, and the ``reg_clk`` skew follows the two buffered ``reg_clk`` spare groups. Neither skew enters a check of the signoff command, which passed ``clocks`` and ``slack`` in both modes at every corner.
