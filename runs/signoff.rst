@@ -454,7 +454,7 @@ The base and the timing revision were rebuilt with the spare cells (record Spare
    [INFO FLW-0842] routed: 0 inserted, 2 resized, 0 removed, 0 with pins swapped, 2 of 72407 instances changed (0.003%); 0 reconnected, 0 moved
    SIGNOFF PASS jinsha_bch-eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The run wrote the figures of both to ``runs/signoff.csv``, which now holds those of commit 55b4a19 in place of release 1.1's. The first four lines are the base's, the last two the timing revision's at 7.3 ns, with setup slack +0.694 ns at the slow corner, hold slack +0.061 ns at the fast one and 39.7 mW. The own checks passed on the base. The 16 clock pins over the limit were those of the two ``reg_clk`` spare groups, whose gates drive eight flip-flops each, and the ECO stage put a buffer behind each of the two gates.
+The run wrote the figures of both to ``runs/signoff.csv``, which now holds those of commit 55b4a19 in place of release 1.1's. The first four lines are the base's, the last two the timing revision's at 7.3 ns, with setup slack +0.694 ns at the slow corner, hold slack +0.061 ns at the fast one and 39.7 mW. The own checks and the power report passed on both, and ``make own-frozen`` found the SRAM places and supply wiring of the timing revision equal to the base. The 16 clock pins over the limit were those of the two ``reg_clk`` spare groups, whose gates drive eight flip-flops each, and the ECO stage put a buffer behind each of the two gates.
 
 .. list-table::
    :header-rows: 1
