@@ -20,6 +20,27 @@ Revision A1 adds the read-refresh flag (Interface, section Revision A1) to the t
 
 The checks of the stage (``make a1``) verify the routed netlist against A1's with the patch tool, compare every net's wires with the timing revision's (``scripts/route_compare.tcl``, which fails on any wire changed outside the patch), time the REFRESH_LEVEL payload paths (``make a1-crossing``) and run A1's testbench on the timing revision's netlist (``make a1-bench-revision``).
 
+Testbench
+---------
+
+A1's testbench is the locked one with ``eco/a1_tb.patch`` applied to a copy. It keeps every check of the locked testbench except the expected values that A1's Interface changes, models REFRESH like FRAME_ERR in every run, and adds the directed tests of the flag to the existing runs, so it still has twelve runs. ``make a1-bench`` passes all twelve on A1's RTL. ``make a1-mutants`` catches all ten mutants of the new logic in ``eco/a1_mutants``. On A1's configuration ``signoff run --only lock,design,bench,coverage,mutants`` passed, with 28 of 30 mutants caught by the testbench alone and the survivor of release 1.1. Its draw placed no mutant in the new lines, which the ten own mutants cover.
+
+``make a1-bench-base`` runs A1's testbench on the unchanged RTL, and ``make a1-bench-revision`` on the timing revision's final netlist (run so far on release 1.1's, on which 7 of the 12 runs failed). Both pass only when the testbench fails, and only in the refresh checks and the CTRL reads of bits 12:8. ``make a1-locked`` runs the locked testbench on A1's RTL, which fails in four runs, and only in reads that A1 changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - reads that differ from the locked expectation
+   * - ``test=registers``
+     - CTRL after writing 0xFFFF_FFFC reads 0x0000_1F00 (expected 0) and after 0xFFFF_FFFF reads 0x0000_1F03 (expected 3)
+   * - ``test=core_reset``
+     - CTRL reads 0x0000_1F03 and 0x0000_0B03 (expected 3), STATUS reads 0x0000_0002 (expected 0)
+   * - ``test=reset_min +seed=2``
+     - CTRL reads 0x0000_1D02, 0x0000_1E03 and 0x0000_1202
+   * - ``test=random +seed=1``
+     - STATUS reads 0x0000_0002 and 0x0000_0003, CTRL reads 0x0000_0102
+
 Patch on a trial base
 ---------------------
 
