@@ -443,7 +443,7 @@ The goals passed in both runs: the sector cycles (1,028), the verdict latency (3
 Spare base
 ----------
 
-The base and the timing revision were rebuilt with the spare cells (record Spare cells) and the new branch balance (record Clock tree, section Spare gates and SRAM chains). ``make signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of commit 55b4a19, with a copy of the locked folder beside it, so that the sign-off command judged ``lock`` too. It was followed in the same checkout by ``make release``. The run built revision A1 as well, whose patch stage stopped on the antenna rule (record Revision A1), so ``make signoff`` ended with a failure and no release was made from it.
+The base and the timing revision were rebuilt with the spare cells (record Spare cells) and the new branch balance (record Clock tree, section Spare gates and SRAM chains). ``make signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of commit 55b4a19, with a copy of the locked folder beside it, so that the sign-off command judged ``lock`` too. It was followed in the same checkout by ``make release`` and ``make handoff``. The run built revision A1 as well, whose patch stage stopped on the antenna rule (record Revision A1), so ``make signoff`` and ``make release`` ended with a failure on A1 and no release was made from the run. ``make release`` gave SIGNOFF PASS with the release bars for the base (30 passed) and the timing revision (31 passed), with ``lock`` and ``record`` judged. ``make handoff`` of that commit waits for A1's database before any view and was stopped, so no hand-off views were written.
 
 .. code-block:: text
 
