@@ -218,6 +218,20 @@ dict for {id cell} $cells {
   dict set position $id [list [expr {$anchor_x / $anchors}] [expr {$anchor_y / $anchors}]]
 }
 
+# A port buffer sits at its port.
+set port_fixed {}
+dict for {id cell} $cells {
+  if {[dict exists $cell port]} {
+    set bterms [[find_net [dict get $cell port]] getBTerms]
+    if {![llength $bterms]} {
+      fail "port [dict get $cell port] of $id has no pin"
+    }
+    set box [[lindex $bterms 0] getBBox]
+    dict set position $id [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict set port_fixed $id 1
+  }
+}
+
 proc neighbours {id} {
   set points {}
   lassign [dict get $::position $id] x y
@@ -263,7 +277,7 @@ proc settle {fixed rounds} {
   }
 }
 
-settle {} 30
+settle $port_fixed 30
 set order {}
 dict for {id cell} $cells {
   set key [cell_key $cell]
@@ -308,7 +322,7 @@ foreach pass {1 2} {
     dict set position $id [center $best]
   }
   if {$pass == 1} {
-    settle {} 30
+    settle $port_fixed 30
   }
 }
 

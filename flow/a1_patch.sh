@@ -3,7 +3,7 @@
 # way to reach is passed over, and the patch is taken again, a few times at most.
 set -uo pipefail
 : "${A1_DB:?}" "${A1_PATCH:?}" "${A1_DIR:?}" "${A1_RESULT:?}" "${A1_LAYER:?}" "${A1_ROUTE_MAKE:?}"
-attempts=${A1_ATTEMPTS:-6}
+attempts=${A1_ATTEMPTS:-10}
 banned=$A1_DIR/banned.txt
 if [ -n "${A1_BANNED_START:-}" ]; then cp "$A1_BANNED_START" "$banned"; else : > "$banned"; fi
 

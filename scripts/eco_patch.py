@@ -1573,15 +1573,44 @@ class PatchBuilder:
         rewires = []
         for point, spec in sorted(sources.items()):
             rewires.append(self.locate(point, spec))
+        buffers = self.port_buffers(flops + new_cells, rewires)
         self.patch = {'database': os.path.abspath(self.args.database),
                       'netlist': os.path.abspath(self.args.netlist),
-                      'cells': flops + new_cells,
+                      'cells': flops + buffers + new_cells,
                       'rewires': rewires,
                       'reused_nets': sorted({s['net'] for c in flops + new_cells for s in c['inputs'].values() if 'net' in s}
                                             | {r['source']['net'] for r in rewires if 'net' in r['source']}),
                       'alternatives': {net: nets for net, nets in sorted(self.alternatives.items()) if nets},
                       'differing_endpoints': self.differing,
                       'depth': self.mapped_depth}
+
+    def port_buffers(self, cells, rewires):
+        """a buffer for each input port that the database leaves unread and the patch reads
+
+        Every port that switches has a buffer beside it, and a port wire that runs to a small gate
+        of the patch breaks the antenna rule, since nothing drives it in the block. Each such port
+        gets the spare buffer type; the spare stage takes the free one nearest the port."""
+        read = set()
+        for cell_type, pins in self.database.cells.values():
+            kind = self.library.get(cell_type)
+            read |= {net for pin, net in pins.items() if kind is None or pin not in kind.outputs}
+        read |= set(self.database.outputs.values())
+        unread = [net for net in self.database.inputs if net not in read]
+        specs = [spec for cell in cells for spec in cell['inputs'].values()]
+        specs += [rewire['source'] for rewire in rewires]
+        ports = sorted({spec['net'] for spec in specs if spec.get('net') in unread}, key=natural_key)
+        buffers = []
+        for index, port in enumerate(ports):
+            cell_id = f'pb{index + 1}'
+            buffers.append({'id': cell_id, 'type': self.args.port_buffer_type, 'inputs': {'A': {'net': port}},
+                            'output': 'X', 'port': port})
+            for spec in specs:
+                if spec.get('net') == port:
+                    spec.clear()
+                    spec['cell'] = cell_id
+        if ports:
+            log(f'port buffers: {len(ports)} ports unread in the database, {" ".join(ports)}')
+        return buffers
 
     def locate(self, point, spec):
         """database pin to rewire for an endpoint, moved back over buffers that serve it alone"""
@@ -2039,6 +2068,7 @@ def main():
     patch.add_argument('--allow-removed', type=int, default=0)
     patch.add_argument('--yosys', default='yosys')
     patch.add_argument('--flop-type', default='sg13g2_sdfrbpq_1')
+    patch.add_argument('--port-buffer-type', default='sg13g2_buf_8')
     patch.add_argument('--spare-types', default='sg13g2_inv_1,sg13g2_nand2_1,sg13g2_nand3_1,sg13g2_nor2_1,'
                        'sg13g2_xor2_1,sg13g2_xnor2_1,sg13g2_a21oi_1,sg13g2_o21ai_1,sg13g2_mux2_1,sg13g2_buf_8')
     check = commands.add_parser('verify')
