@@ -78,7 +78,7 @@ a1-checks: a1-final
 	  $(A1_PATCH_DIR)/patch.json $(A1_PATCH_DIR)/assigned.txt $(A1_PATCH_DIR)/patch_assigned.json
 	TMPDIR=/tmp python3 scripts/eco_patch.py verify --patched $(A1_RESULTS)/6_final.v \
 	  --netlist $(A1_RESULTS)/1_2_yosys.v --patch $(A1_PATCH_DIR)/patch_assigned.json
-	COMPARE_BEFORE=$(A1_START)/6_final.odb COMPARE_AFTER=$(A1_RESULTS)/6_final.odb COMPARE_NETS=$(A1_PATCH_DIR)/nets.txt \
+	COMPARE_BEFORE=$(A1_START)/6_final.odb COMPARE_AFTER=$(A1_RESULTS)/6_final.odb COMPARE_NETS=$(A1_PATCH_DIR)/nets_all.txt COMPARE_RENAMED=$(A1_PATCH_DIR)/assigned.txt \
 	  $(A1_OPENROAD) scripts/route_compare.tcl > $(A1_PATCH_DIR)/compare.log 2>&1 \
 	  || { tail -n 20 $(A1_PATCH_DIR)/compare.log; exit 1; }
 	@cat $(A1_PATCH_DIR)/spares.txt

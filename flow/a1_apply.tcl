@@ -487,8 +487,11 @@ foreach inst [$block getInsts] {
 
 # Changed nets lose their wires, and the router gives them new ones.
 set list [open $::env(A1_NETS) w]
+# every changed net, those left with one pin too, for the wire comparison
+set all_changed [open [file rootname $::env(A1_NETS)]_all.txt w]
 set high 0
 dict for {name net} $changed {
+  puts $all_changed $name
   if {[high_layers $net]} {
     incr high
     utl::warn FLW 961 "$name had wires above $::env(A1_LAYER)."
@@ -501,6 +504,7 @@ dict for {name net} $changed {
   }
 }
 close $list
+close $all_changed
 
 set report [open $::env(A1_REPORT) w]
 puts $report "spares used by cell"

@@ -143,10 +143,27 @@ dict for {name _} $names {
   lappend differing $name
 }
 
-# cells and fill
+# cells and fill; a renamed instance (an ECO names the spares it takes after their registers)
+# is found under its new name, from lines 'ID NEW_NAME OLD_NAME ...' of COMPARE_RENAMED
+set renamed {}
+if {[info exists ::env(COMPARE_RENAMED)] && $::env(COMPARE_RENAMED) ne ""} {
+  set stream [open $::env(COMPARE_RENAMED)]
+  foreach line [split [read $stream] \n] {
+    # split on blanks, not as a Tcl list, so that the escapes in the names stay
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] >= 3 && [lindex $fields 1] ne [lindex $fields 2]} {
+      dict set renamed [lindex $fields 2] [lindex $fields 1]
+    }
+  }
+  close $stream
+}
 set moved 0
 foreach inst [$before getInsts] {
-  set other [$after findInst [$inst getName]]
+  set name [$inst getName]
+  if {[dict exists $renamed $name]} {
+    set name [dict get $renamed $name]
+  }
+  set other [$after findInst $name]
   if {$other eq "NULL" || [[$inst getMaster] getName] ne [[$other getMaster] getName]
       || [$inst getLocation] ne [$other getLocation] || [$inst getOrient] ne [$other getOrient]} {
     incr moved
