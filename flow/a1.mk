@@ -72,7 +72,7 @@ a1-final: a1-apply
 a1-checks: a1-final
 	@python3 -c 'import json, sys; \
 	  patch = json.load(open(sys.argv[1])); \
-	  assigned = dict(line.split()[:2] for line in open(sys.argv[2])); \
+	  assigned = {f[0]: f[1].replace(chr(92), "") for f in (line.split() for line in open(sys.argv[2]))}; \
 	  [cell.__setitem__("instance", assigned[cell["id"]]) for cell in patch["cells"]]; \
 	  json.dump(patch, open(sys.argv[3], "w"), indent=1)' \
 	  $(A1_PATCH_DIR)/patch.json $(A1_PATCH_DIR)/assigned.txt $(A1_PATCH_DIR)/patch_assigned.json
