@@ -202,7 +202,7 @@ Revision A1 was reviewed by a reviewer who had no part in it and was given the r
      - The five REFRESH_LEVEL bits of the request payload cross from ``reg_clk`` to ``core_clk``, but the payload's maximum delay in the constraints names only the base's payload registers. In A1 these paths were timed as synchronous paths between a 25 ns and a 7.3 ns clock, whose nearest edges lie 0.1 ns apart, so setup would fail and a hold check would apply that the rest of the payload does not have.
      - serious
      - A1's constraints (``eco/a1_func.sdc``, ``eco/a1_shift.sdc``) add the same bound and hold exception for ``u_reg_port/request_refresh_level*``. The spare flip-flops that A1 takes into use are renamed after their registers, so that the constraints and the crossing entry find them.
-     - ``make a1-crossing`` checks that each of the five paths into ``core_clk`` ends on the payload bound with no hold check, and that the same check fails with the timing revision's constraints alone. It runs on A1's routed database, which does not exist yet (record Revision A1), so it has not run.
+     - ``make a1-crossing`` checks that each of the five paths into ``core_clk`` ends on the payload bound with no hold check, and that the same check fails with the timing revision's constraints alone. On the routed A1 of the scratch runs (record Revision A1, section Port buffers and the routing layers) the five paths ended on the payload bound with 6.43 to 6.45 ns of slack and no hold check, and with the timing revision's constraints alone the check failed on each of them, as a synchronous path with a hold check.
    * - A1-2
      - A ``reg_clk`` spare group's one tie-high cell already drives its eight ``RESET_B`` pins, the Liberty fanout limit. A group whose flip-flops all keep their tie-high reset, such as one that holds only payload bits, had no tie-high with room left for its clock gate's enable, and the patch stage would stop.
      - medium
@@ -217,4 +217,4 @@ Revision A1 was reviewed by a reviewer who had no part in it and was given the r
      - The patch runs on size-1 spare gates taken from groups 245 um apart and on long new wires, and a metal-only change cannot add hold buffers, so setup, hold and transitions of the patch are not known until its layout is timed.
      - low
      - None in the patch stage. A violation would be mended in metal with spares.
-     - ``slack`` and ``electrical`` of A1's sign-off run, which has not run yet. On the trial base the patch's new wires also broke the antenna rule (record Revision A1).
+     - ``slack`` and ``electrical`` of A1's sign-off run. On the routed A1 of the scratch runs both fail: setup -3.084 ns at the slow corner and 223 pins over the slew limit, with capacitance and fanout misses (record Revision A1, section Sign-off of the routed patch). The finding stands and is open.

@@ -847,4 +847,8 @@ The patch adds these registers.
 
 The change needs 21 flip-flops, 10 on ``reg_clk`` and 11 on ``core_clk``. The ``reg_clk`` flip-flops are more than one register-port group holds, so both of those groups are taken into use.
 
-A1 has its own sign-off configuration, ``jinsha_bch-a1``, with the locked limits and a period goal of 7.3 ns, and is held to every target of the ECO revision. Its frozen table compares A1 with the final database of the ECO revision and requires the base layers, the pins, their order, the outline and the top metal with its vias to be unchanged. A1 is not equivalent to the frozen netlist, so its equivalence is proved against the synthesized netlist of its own RTL.
+``rp_wdata[12:8]`` are read by no register in the base, so they have no input buffer there. In A1 each of them gets a spare ``sg13g2_buf_8`` as its buffer, the free one nearest its pin, like every other input that switches. The buffer's gate is also three times that of a size-1 gate, which keeps the wire from the pin, which nothing in the block drives, within the antenna rule.
+
+The patch's nets are routed on Metal2 and Metal3 alone. Each new net then joins its driver on the layer of its longest wire, so no long wire hangs on a gate alone while the metal above it is etched, which is what broke the antenna rule when the patch could use Metal4. An existing net that the patch loads is routed again whole on those layers too, so where it had Metal4 or Metal5 wires, those masks change by the removal of its wires.
+
+A1 has its own sign-off configuration, ``jinsha_bch-a1``, with the locked limits and a period goal of 7.3 ns, and is held to every target of the ECO revision. Its frozen table compares A1 with the final database of the ECO revision and requires the base layers, the pins, their order, the outline and the two top metals with their vias to be unchanged. A1 is not equivalent to the frozen netlist, so its equivalence is proved against the synthesized netlist of its own RTL.

@@ -12,9 +12,9 @@ Revision A1 adds the read-refresh flag (Interface, section Revision A1) to the t
    * - synthesis
      - The frozen RTL with ``eco/a1_rtl.patch`` applied to a copy goes through the project's own synthesis as variant ``a1``. Its netlist is the one that A1 is signed off against.
    * - patch
-     - ``scripts/eco_patch.py`` cuts the timing revision's final netlist and A1's netlist at the flip-flops, SRAM outputs, clock gate outputs and ports, matches the flip-flops by name, and finds the endpoints that differ by simulation, with every input combination where a cone has 22 inputs or fewer and random patterns elsewhere. From each such endpoint it walks A1's cone back to the first nets that have an equal net in the database, maps the logic between them onto the spare cell types with Yosys and ABC on a reduced Liberty, and checks the database with the patch against A1's netlist on fresh patterns.
+     - ``scripts/eco_patch.py`` cuts the timing revision's final netlist and A1's netlist at the flip-flops, SRAM outputs, clock gate outputs and ports, matches the flip-flops by name, and finds the endpoints that differ by simulation, with every input combination where a cone has 22 inputs or fewer and random patterns elsewhere. From each such endpoint it walks A1's cone back to the first nets that have an equal net in the database, maps the logic between them onto the spare cell types with Yosys and ABC on a reduced Liberty, gives each input port that the database leaves unread a spare buffer, and checks the database with the patch against A1's netlist on fresh patterns.
    * - spares and routing
-     - ``flow/a1_apply.tcl`` places each patch cell at the mean of its drivers and loads, takes the nearest free spare of its type (the flip-flops of the right clock first), rewires it, renames the spare flip-flops after their registers, ties the enable of each group gate whose flip-flops are taken to 1, and strips the wires of every net whose pins changed. ``flow/eco_route.tcl`` writes the database as DEF, turns every other net into special wiring with its own shapes, routes the changed nets on Metal2 to Metal4 and copies their wires back. ``flow/a1_patch.sh`` passes over the spares whose pins the router could not reach and takes the patch again, up to six times.
+     - ``flow/a1_apply.tcl`` places each patch cell at the mean of its drivers and loads, takes the nearest free spare of its type (the flip-flops of the right clock first), rewires it, renames the spare flip-flops after their registers, ties the enable of each group gate whose flip-flops are taken to 1, and strips the wires of every net whose pins changed. ``flow/eco_route.tcl`` writes the database as DEF, turns every other net into special wiring with its own shapes, routes the changed nets on Metal2 and Metal3 and copies their wires back. ``flow/a1_patch.sh`` passes over the spares whose pins the router could not reach, and those on a net over the antenna rule, and takes the patch again, up to ten times.
    * - final
      - The flow's final report and GDS stream of the patched database, as variant ``a1``.
 
@@ -106,11 +106,109 @@ In the clean-checkout run of commit 55b4a19 (record Sign-off of the routed datab
 
 The five nets were a new net of the patch, the chain nets of three spare flip-flops taken into use and ``u_reg_port/load_pending``, an existing net that the patch loads and that was routed again whole. Their worst cumulative antenna ratios were 367 to 442 against 200. The stage stopped there, as that commit's stage did on an antenna violation, so A1 has no routed database and ran no sign-off.
 
+Port buffers and the routing layers
+-----------------------------------
+
+The next runs took the same timing revision database, that of the clean-checkout run of commit 55b4a19, into a scratch checkout with the stage's files of the time, and ran the stage's apply and route steps by hand (``flow/a1_patch.sh`` with the make recipe's settings).
+
+With the patch routed on Metal2 and Metal3 alone, each new net joins its driver on the layer of its longest wire. The series routed without a router violation at the fourth attempt, and only two nets broke the antenna rule: ``rp_wdata[10]`` and ``rp_wdata[11]``, input ports that the base leaves unread, run on Metal3 from their pins to spare inverters beside the register port (cumulative ratios 266 and 260 against 200). Nothing in the block drives a port's wire, so only a larger gate near the pin helps, and sign-off's electrical check also asks for a buffer at every port that switches. The patch tool now gives each input port that the database leaves unread and the patch reads a spare ``sg13g2_buf_8`` (gate area 0.725 um2, three times an ``sg13g2_inv_1``), and the spare stage takes the free one nearest the pin: ``spare_41_buf_8_0``, 27 um from ``rp_wdata[12:8]``, then those of groups 35 and 42 (about 262 um) and of the two register-port groups (404 and 477 um).
+
+.. code-block:: text
+
+   attempt 1: 21 violations, 13 spares passed over
+   attempt 2: 2 violations, 9 spares passed over
+   attempt 3: 2 violations, 1 spare passed over
+   attempt 4: 2 violations, 1 spare passed over
+   attempt 5: [INFO FLW-0876] Patch routing: 0 detailed-route violations, 0 nets over the antenna rules.
+
+The patch took 99 spares (21 flip-flops, 5 port buffers, 73 logic cells) from twelve ``core_clk`` groups and both register-port groups, and changed 196 nets with 61.9 mm of new wire. The patch verification (``eco_patch.py verify``) compared 16,662 endpoints of the patched netlist with A1's on 4,096 fresh patterns and proved 48 over their whole support, without a failure. The wire comparison (``scripts/route_compare.tcl``) found no wire changed outside the patch's nets and no cell moved. The masks that changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - nets with changed shapes
+   * - Metal1, Via1, Metal2
+     - 196
+   * - Via2, Metal3
+     - 193
+   * - Via3, Metal4
+     - 5
+   * - Via4, Metal5
+     - 4
+   * - Cont, TopVia1, TopMetal1, TopVia2, TopMetal2
+     - none
+
+Metal4, Metal5 and their vias change only by the removal of the wires of five existing nets that the patch loads and that were routed again whole. Before the comparison passed it failed twice on that database, both times rightly by its own rule: once on the spare flip-flops renamed after their registers, which it looked up by their old names, and once on seven nets that lost all their loads and so were left out of the list of nets to route. It now reads the renames from the spare stage's list and every changed net from ``nets_all.txt``.
+
+Sign-off of the routed patch
+----------------------------
+
+``signoff run signoff/jinsha_bch_a1.toml -j 6`` on that database (scratch checkout, not a release run, no lock beside it) gave SIGNOFF FAIL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - result
+     - checks
+   * - pass
+     - size, structure, placement, antenna, crossings, equiv, design, parasitics, corners, grid, frozen (8 of 8, with TopVia1, TopMetal1, TopVia2 and TopMetal2 held), constrained, exceptions, clocks, sdc, bench, coverage, macros, mutants, routing, power, rtl, ir, gatesim, lvs, drc, goals (27 passed)
+   * - not applicable
+     - lock (no locked folder beside the scratch checkout), rebuilt, levels, faults
+   * - error
+     - record: ``runs/signoff.csv`` has no row for ``jinsha_bch-a1``, since the scratch run was not a ``--record`` run
+   * - fail
+     - electrical: 223 pins over the slew limit at the slow corner (worst 2.84 ns against 0.75), 2 over the capacitance limit (``u_reg_port/load_pending`` 387.5 fF against 300), 9 over the fanout limit (13 loads on ``place20750`` and on ``u_reg_port/load_pending``)
+   * - fail
+     - slack: setup -3.084 ns at the slow corner in the functional mode, from ``refresh_level_copy[3]`` to ``refresh``, the only endpoint of 16,002 that misses
+
+The slew misses lie on 58 nets of the patch, with half perimeters of 180 to 1,300 um, driven by size-1 spares, spare flip-flops and the small gates of ``reg_port`` that the patch loads. Their routed lengths are longer still: the patch's 196 nets hold 61.9 mm of wire, 316 um a net, and the longest is ``u_reg_port/load_pending`` with 1,957 um. At the slow corner an ``sg13g2_inv_1`` reaches the slew limit at about 115 fF, some 400 um of this wire.
+
+The patch is spread by the spare base, not by its logic. A ``core_clk`` group holds two flip-flops and one multiplexer, so the 11 new ``core_clk`` flip-flops take at least six groups 245 um apart, and the nine enable multiplexers of the patch nine groups. The error count comes from ``stream_out``, some 700 um east of the register port, whose side of the patch sits in the two register-port groups. Each spare passed over for an unreachable pin moves the patch to a group further away. The 5 fanout misses come from database nets that already had 8 loads and gained the patch's.
+
+Trial: a shorter choice of spares, fanout buffers and repeaters
+---------------------------------------------------------------
+
+On the same scratch database, a trial version of ``flow/a1_apply.tcl`` added three steps, none of which is in the stage:
+
+- After the nearest-first choice, each patch cell moved to another free spare of its type, or traded spares with a patch cell of its type, wherever the patch's wire cost fell. A net cost its half perimeter, with each micron beyond 300 um counted five times. The cost fell from 84,290 to 46,904 um in five rounds, and the half perimeters of the nets to route from 55.6 mm (69 nets over 300 um) to 36.3 mm (42 nets over 300 um).
+- A database net loaded past the fanout limit of 8 handed the patch's loads, and then its own loads nearest the buffer, to a free spare ``sg13g2_buf_8``: 8 nets, ``u_reg_port/load_pending`` among them.
+- A net longer than 350 um got a repeater near its driver, a free ``sg13g2_buf_8``, or an XOR2 or MUX2 whose other inputs stay tied low. Only 9 of about 30 such nets found one: the spare buffers near the register port were taken by the port and fanout buffers.
+
+The first two steps routed clean of router violations at the fourth attempt but left one net over the antenna rule at a gate that is not the patch's (a hold buffer on the chain net of a spare flip-flop, cumulative ratio 228 on Metal2), where the stage stops. With all three, ten attempts each ended with one violation, from the sixth on the same spacing violation between an existing net that the patch loads and a held net, which passing over spares cannot cure.
+
+Both were also timed before routing, on the patched databases, with placement parasitics at the slow corner and the platform's wire resistance and capacitance scaled by 1.4 (at 1.0 the estimate of the patch above read -1.14 ns and 197 pins over the slew limit where sign-off read -3.084 ns and 223):
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - worst setup slack
+     - pins over slew
+     - over fanout
+     - over capacitance
+   * - as routed and signed above
+     - -4.03 ns
+     - 273
+     - 9
+     - 4
+   * - with the three trial steps
+     - -3.01 ns
+     - 295
+     - 0
+     - 5
+
+The trial did not bring the patch near its limits. Its worst path runs from the register side's ``request_write`` through ``u_reg_port/_489_``, an ``sg13g2_nand4_1`` that the patch loads with 0.33 pF across three groups (slew 5.9 ns), to ``refresh_level_copy[3]``.
+
 Open
 ----
 
-A1 is not yet built from the timing revision and has not been signed off. What stands in its way, as far as these runs show:
+A1 routes from the timing revision within the antenna rule, keeps every mask it must keep, is equivalent to its RTL, and passes DRC, LVS and the other layout checks, but it fails sign-off on slew, capacitance, fanout and setup. A violation in A1 must be mended in metal with spares, and the spare base does not hold what that takes:
 
-- The antenna rule on long new wires, and on existing nets that are routed again whole, into small gates. Passing over the spares did not settle on the trial base. A spare ``sg13g2_buf_8`` beside the far end of such a net, whose larger gate lowers the ratio, is the next step, and the same buffer would serve as the port buffer that ``rp_wdata[12:8]`` lack in the base.
-- The slew of new wires up to some 500 um long driven by size-1 spare gates, against the limit of 0.75 ns, which has not yet been timed.
-- Spare output pins lie under held wires. Routing keep-outs over the spare outputs in the base, which are no mask and could be removed for an ECO, would give the router a way in.
+- Drive. Each group has one strong buffer, and the patch needs a strong driver at the start of each of some 30 to 60 nets that run between groups 245 um apart, several of them from the same group. The base's own small gates that the patch loads (such as ``u_reg_port/_489_``) cannot be resized in metal.
+- Density and mix near the register port. The change sits in the register port and reads the error count of ``stream_out`` about 700 um away. Two flip-flops and one multiplexer a group spread the new registers and their enable multiplexers over at least nine groups.
+- Access. The base router runs other nets over spare pins, and each spare passed over moves the patch further out. Routing keep-outs over the spare pins in the base, taken away for an ECO, would leave them reachable.
+- Existing nets that the patch loads are routed again whole, on Metal2 and Metal3 only, which lengthens them and changes Metal4 and Metal5 where they had wires there.
+
+The next base should carry more drive and more flip-flops beside the register port within the spare budget, and keep-outs over spare pins; the patch stage then needs a choice of spares that keeps nets between groups few and short, buffers where a net leaves its group, and the fanout step above. None of this has been built.
