@@ -139,7 +139,7 @@ The patch took 99 spares (21 flip-flops, 5 port buffers, 73 logic cells) from tw
    * - Cont, TopVia1, TopMetal1, TopVia2, TopMetal2
      - none
 
-Metal4, Metal5 and their vias change only by the removal of the wires of five existing nets that the patch loads and that were routed again whole. Before the comparison passed it failed twice on that database, both times rightly by its own rule: once on the spare flip-flops renamed after their registers, which it looked up by their old names, and once on seven nets that lost all their loads and so were left out of the list of nets to route. It now reads the renames from the spare stage's list and every changed net from ``nets_all.txt``.
+Metal4, Metal5 and their vias change only by the removal of the wires of five existing nets that the patch loads and that were routed again whole. On that database the comparison first failed twice. It looked up the spare flip-flops renamed after their registers by their new names in the timing revision, and counted them as removed, which was its own fault. It also found seven nets changed that were not in the list it was given, the list of nets to route, which leaves out nets left with one pin: those nets had lost their wires, so that failure was a real change outside the list. It now reads the renames from the spare stage's list and every changed net from ``nets_all.txt``, and then passed.
 
 Sign-off of the routed patch
 ----------------------------
@@ -162,6 +162,8 @@ Sign-off of the routed patch
      - electrical: 223 pins over the slew limit at the slow corner (worst 2.84 ns against 0.75), 2 over the capacitance limit (``u_reg_port/load_pending`` 387.5 fF against 300), 9 over the fanout limit (13 loads on ``place20750`` and on ``u_reg_port/load_pending``)
    * - fail
      - slack: setup -3.084 ns at the slow corner in the functional mode, from ``refresh_level_copy[3]`` to ``refresh``, the only endpoint of 16,002 that misses
+
+The clean-checkout run of commit 5a8d1b3, with the locked folder beside it, built the same patch from committed files, routed it at the same fifth attempt, and its sign-off of A1 gave the same failures and figures, with ``lock`` and ``drc`` passed and 28 checks passed in all (record Sign-off of the routed database, section Spare base, run of commit 5a8d1b3).
 
 The slew misses lie on 58 nets of the patch, with half perimeters of 180 to 1,300 um, driven by size-1 spares, spare flip-flops and the small gates of ``reg_port`` that the patch loads. Their routed lengths are longer still: the patch's 196 nets hold 61.9 mm of wire, 316 um a net, and the longest is ``u_reg_port/load_pending`` with 1,957 um. At the slow corner an ``sg13g2_inv_1`` reaches the slew limit at about 115 fF, some 400 um of this wire.
 

@@ -500,3 +500,17 @@ The run wrote the figures of both to ``runs/signoff.csv``, which now holds those
      - +0.105 ns
 
 The release 1.1 figures are those of its release run (section Release 1.1), and its SRAM stages and slews come from ``make own-clocks`` on that run's database. Every target of release 1.1 holds in the spare base except the clock skew. The latest ``core_clk`` registers are the spare flip-flops, one gate delay below the leaves, and the ``reg_clk`` skew follows the two buffered ``reg_clk`` spare groups. Neither skew enters a check of the signoff command, which passed ``clocks`` and ``slack`` in both modes at every corner.
+
+Spare base, run of commit 5a8d1b3
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran again in a clean checkout of commit 5a8d1b3, with a copy of the locked folder beside it, followed by ``make release`` and ``make handoff`` in the same checkout. The inputs of the base and the timing revision were those of commit 55b4a19, and both came out the same: every figure of the two sign-off reports equals that of the run of commit 55b4a19 except the simulator's run time.
+
+.. code-block:: text
+
+   SIGNOFF PASS jinsha_bch: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS jinsha_bch-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF FAIL jinsha_bch-a1 (not signed off): 28 passed; failed: slack, electrical; not applicable: rebuilt, levels, faults, record
+
+A1's patch stage ran its routing attempts as in the scratch runs and routed at the fifth (record Revision A1, section Port buffers and the routing layers). Its checks passed in that checkout: the patch verification (16,662 endpoints on fresh patterns, 48 proven whole), the wire comparison (196 nets changed, none outside the patch, no cell moved), ``make a1-crossing`` (the five REFRESH_LEVEL payload paths end on the payload bound without a hold check, and the check fails with the timing revision's constraints alone) and ``make a1-bench-revision`` (A1's testbench fails on the timing revision's netlist in the refresh checks alone). A1's sign-off, with ``lock`` judged, failed on ``electrical`` and ``slack`` with the figures of the scratch run: 223 pins over the slew limit at the slow corner (worst 2.84 ns), 2 over capacitance (387.5 fF), 9 over fanout (13) and setup -3.084 ns, from ``refresh_level_copy[3]`` to ``refresh``. Every other check passed, ``lock``, ``frozen``, ``equiv``, ``drc`` and ``lvs`` among them. A1's hold slack is +0.060 ns at the fast corner and its power on the workload 39.9 mW, against the timing revision's 39.7 mW. The run wrote A1's figures to ``runs/signoff.csv`` beside those of the base and the timing revision, which were unchanged. The rows ``jinsha_bch-a1:electrical`` and ``jinsha_bch-a1:slack`` of ``signoff/pending``, added after this run, hold its misses.
+
