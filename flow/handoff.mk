@@ -89,7 +89,8 @@ handoff-views:
 handoff-check:
 	@status=0; \
 	for dir in $(HANDOFF_CHECK_DIRS); do \
-	  HANDOFF_CHECK_DIR=$$dir HANDOFF_CHECK_LIBS="$(HANDOFF_LIBS_slow_1p08V_125C)" \
+	  unread=2-31; [ "$$(basename $$dir)" = a1 ] && unread="2-7 13-31"; \
+	  HANDOFF_CHECK_DIR=$$dir HANDOFF_CHECK_LIBS="$(HANDOFF_LIBS_slow_1p08V_125C)" HANDOFF_UNREAD_WDATA="$$unread" \
 	    sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/check.tcl > $${dir}_check.log 2>&1 || status=1; \
 	  grep -E '^(FAIL|no arcs)' $${dir}_check.log; \
 	  grep "^handoff-check $$dir: " $${dir}_check.log || \

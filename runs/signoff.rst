@@ -514,3 +514,5 @@ Spare base, run of commit 5a8d1b3
 
 A1's patch stage ran its routing attempts as in the scratch runs and routed at the fifth (record Revision A1, section Port buffers and the routing layers). Its checks passed in that checkout: the patch verification (16,662 endpoints on fresh patterns, 48 proven whole), the wire comparison (196 nets changed, none outside the patch, no cell moved), ``make a1-crossing`` (the five REFRESH_LEVEL payload paths end on the payload bound without a hold check, and the check fails with the timing revision's constraints alone) and ``make a1-bench-revision`` (A1's testbench fails on the timing revision's netlist in the refresh checks alone). A1's sign-off, with ``lock`` judged, failed on ``electrical`` and ``slack`` with the figures of the scratch run: 223 pins over the slew limit at the slow corner (worst 2.84 ns), 2 over capacitance (387.5 fF), 9 over fanout (13) and setup -3.084 ns, from ``refresh_level_copy[3]`` to ``refresh``. Every other check passed, ``lock``, ``frozen``, ``equiv``, ``drc`` and ``lvs`` among them. A1's hold slack is +0.060 ns at the fast corner and its power on the workload 39.9 mW, against the timing revision's 39.7 mW. The run wrote A1's figures to ``runs/signoff.csv`` beside those of the base and the timing revision, which were unchanged. The rows ``jinsha_bch-a1:electrical`` and ``jinsha_bch-a1:slack`` of ``signoff/pending``, added after this run, hold its misses.
 
+``make release`` in the same checkout gave SIGNOFF PASS with the release bars for the base (30 passed) and the timing revision (31 passed), with ``lock`` and ``record`` judged, and SIGNOFF FAIL for A1 (29 passed; failed: slack, electrical). ``make handoff`` wrote the views of all three. Its check passed on the base's and the timing revision's views and failed on A1's: it expected ``rp_wdata[12:8]`` to have no timing arc, as in the base, while A1 reads them into REFRESH_LEVEL. The check now takes the unread bits of each revision (``scripts/handoff/check.tcl``, ``HANDOFF_UNREAD_WDATA``); run by hand on that run's views afterwards, it passed on all three.
+

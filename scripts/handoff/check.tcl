@@ -188,8 +188,17 @@ set without_arcs {
   scan_en {held at 0 by the functional mode's case analysis}
   scan_mode {held at 0 by the functional mode's case analysis}
 }
-for {set bit 2} {$bit < 32} {incr bit} {
-  dict set without_arcs rp_wdata\[$bit\] {read by no register (Interface, section Register port)}
+# Revision A1 reads rp_wdata[12:8] into REFRESH_LEVEL (Interface, section Revision A1), so its
+# check is given the bits that stay unread as ranges, such as '2-7 13-31'.
+set unread {2-31}
+if {[info exists ::env(HANDOFF_UNREAD_WDATA)] && $::env(HANDOFF_UNREAD_WDATA) ne ""} {
+  set unread $::env(HANDOFF_UNREAD_WDATA)
+}
+foreach range $unread {
+  lassign [split $range -] first last
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    dict set without_arcs rp_wdata\[$bit\] {read by no register (Interface, sections Register port and Revision A1)}
+  }
 }
 dict for {role corner} $roles {
   read_liberty $dir/jinsha_bch_$role.lib
