@@ -193,7 +193,7 @@ Check
 Revision A1
 -----------
 
-Revision A1 is the ECO revision with a read-refresh flag for the firmware, wired from the spare cells in metal and via layers alone. It runs at 7.3 ns, and its cells, pins and outline are those of the ECO revision. It is not yet built or signed off, so no hand-off views of it exist (README, Status). Two registers change, and every other register and port behaves as in the ECO revision.
+Revision A1 is the ECO revision with a read-refresh flag for the firmware, wired from the spare cells in metal and via layers alone. It runs at 7.3 ns, and its cells, pins and outline are those of the ECO revision. It is built, and ``make handoff`` writes its views to ``build/handoff/a1``, but it is not signed off: it misses the slew limits and setup at the slow corner (README, Status), so its views are not for use in a chip. Two registers change, and every other register and port behaves as in the ECO revision.
 
 .. list-table::
    :header-rows: 1
