@@ -201,7 +201,27 @@ Both were also timed before routing, on the patched databases, with placement pa
      - 0
      - 5
 
-The trial did not bring the patch near its limits. Its worst path runs from the register side's ``request_write`` through ``u_reg_port/_489_``, an ``sg13g2_nand4_1`` that the patch loads with 0.33 pF across three groups (slew 5.9 ns), to ``refresh_level_copy[3]``.
+The same trial steps were also timed without any spare passed over, as a base with its spare pins reachable would allow, and on a copy of the timing revision's database with two ``sg13g2_buf_4`` added beside each group's buffer, cells that the base does not have, placed over other cells and tied like the spares, for this estimate only (same parasitics, scale 1.4, repeaters for nets over 350 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch, no spare passed over
+     - repeaters placed, nets left without one
+     - worst setup slack
+     - pins over slew
+   * - trial steps on the base as built
+     - 9, 20
+     - +0.25 ns
+     - 175
+   * - trial steps with two added ``sg13g2_buf_4`` a group
+     - 23, 3
+     - +0.67 ns
+     - 98, on 30 nets
+
+Passing over spares whose pins the router could not reach cost the patch about 3 ns of setup, by moving it into further groups. With the added buffers the slew misses left lie on nets of 200 to 670 um from size-1 spares and from small gates of ``reg_port`` that the patch loads (``sg13g2_buf_1``, ``sg13g2_nand4_1``, ``sg13g2_nand3_1``), which no metal change can make stronger. These are estimates of patched databases before routing and no layout was built from them.
+
+With the passes over spares that routing needed, the trial did not bring the patch near its limits. Its worst path runs from the register side's ``request_write`` through ``u_reg_port/_489_``, an ``sg13g2_nand4_1`` that the patch loads with 0.33 pF across three groups (slew 5.9 ns), to ``refresh_level_copy[3]``.
 
 Open
 ----
