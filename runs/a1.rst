@@ -233,4 +233,4 @@ A1 routes from the timing revision within the antenna rule, keeps every mask it 
 - Access. The base router runs other nets over spare pins, and each spare passed over moves the patch further out. Routing keep-outs over the spare pins in the base, taken away for an ECO, would leave them reachable.
 - Existing nets that the patch loads are routed again whole, on Metal2 and Metal3 only, which lengthens them and changes Metal4 and Metal5 where they had wires there.
 
-The next base should carry more drive and more flip-flops beside the register port within the spare budget, and keep-outs over spare pins; the patch stage then needs a choice of spares that keeps nets between groups few and short, buffers where a net leaves its group, and the fanout step above. None of this has been built.
+By the estimates of the trial, reachable spare pins are worth about 3 ns of setup and more buffers in each group halve the slew misses, while the small gates of the base that the patch loads stay a limit of their own. The next base should therefore keep other wires off the spare pins and carry more drive beside the register port within the spare budget, and the patch stage needs the trial's choice, fanout and repeater steps, repeaters on shorter nets, and a buffer beside each small base gate whose net it extends. None of this has been built.
