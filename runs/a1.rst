@@ -210,6 +210,10 @@ The same trial steps were also timed without any spare passed over, as a base wi
      - repeaters placed, nets left without one
      - worst setup slack
      - pins over slew
+   * - the stage's own choice, on the base as built
+     - none (9 nets over fanout, 2 over capacitance)
+     - -1.20 ns
+     - 233
    * - trial steps on the base as built
      - 9, 20
      - +0.25 ns
@@ -219,7 +223,7 @@ The same trial steps were also timed without any spare passed over, as a base wi
      - +0.67 ns
      - 98, on 30 nets
 
-Passing over spares whose pins the router could not reach cost the patch about 3 ns of setup, by moving it into further groups. With the added buffers the slew misses left lie on nets of 200 to 670 um from size-1 spares and from small gates of ``reg_port`` that the patch loads (``sg13g2_buf_1``, ``sg13g2_nand4_1``, ``sg13g2_nand3_1``), which no metal change can make stronger. These are estimates of patched databases before routing and no layout was built from them.
+Passing over spares whose pins the router could not reach cost the patch about 3 ns of setup, by moving it into further groups (-4.03 against -1.20 ns for the stage's choice, -3.01 against +0.25 ns for the trial's). With the added buffers the slew misses left lie on nets of 200 to 670 um from size-1 spares and from small gates of ``reg_port`` that the patch loads (``sg13g2_buf_1``, ``sg13g2_nand4_1``, ``sg13g2_nand3_1``), which no metal change can make stronger. These are estimates of patched databases before routing and no layout was built from them.
 
 With the passes over spares that routing needed, the trial did not bring the patch near its limits. Its worst path runs from the register side's ``request_write`` through ``u_reg_port/_489_``, an ``sg13g2_nand4_1`` that the patch loads with 0.33 pF across three groups (slew 5.9 ns), to ``refresh_level_copy[3]``.
 
