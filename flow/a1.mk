@@ -118,6 +118,7 @@ signoff-a1: a1-final
 	  | tee $(A1_POWER_LOG); echo $$? > $(A1_POWER_LOG).status
 	@test "$$(cat $(A1_ECO_LOG).status)" = 0 || { echo "signoff-a1: the patch checks failed, see $(A1_ECO_LOG)"; exit 1; }
 	@test "$$(cat $(A1_LOG).status)" = 0 || { echo "signoff-a1: the sign-off run failed, see $(A1_LOG)"; exit 1; }
+	@tail -n 1 $(A1_LOG) | grep -q '^SIGNOFF PASS' || { echo "signoff-a1: not signed off, $$(tail -n 1 $(A1_LOG))"; exit 1; }
 	@test "$$(cat $(A1_OWN_LOG).status)" = 0 || { echo "signoff-a1: the own checks failed, see $(A1_OWN_LOG)"; exit 1; }
 	@test "$$(cat $(A1_POWER_LOG).status)" = 0 || { echo "signoff-a1: the power or spare report failed, see $(A1_POWER_LOG)"; exit 1; }
 

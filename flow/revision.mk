@@ -72,6 +72,7 @@ signoff-rev: flow-rev-final
 	@set -o pipefail; $(MAKE) --no-print-directory own-power DB=$(REV_RESULTS)/6_final.odb POWER_RUN=$(REV_OUT) \
 	  OWN_OUT=build/ownchecks/eco 2>&1 | tee $(REV_POWER_LOG); echo $$? > $(REV_POWER_LOG).status
 	@test "$$(cat $(REV_LOG).status)" = 0 || { echo "signoff-rev: the sign-off run failed, see $(REV_LOG)"; exit 1; }
+	@tail -n 1 $(REV_LOG) | grep -q '^SIGNOFF PASS' || { echo "signoff-rev: not signed off, $$(tail -n 1 $(REV_LOG))"; exit 1; }
 	@test "$$(cat $(REV_OWN_LOG).status)" = 0 || { echo "signoff-rev: the own checks failed, see $(REV_OWN_LOG)"; exit 1; }
 	@test "$$(cat $(REV_FROZEN_LOG).status)" = 0 || { echo "signoff-rev: SRAM places or supply wiring changed, see $(REV_FROZEN_LOG)"; exit 1; }
 	@test "$$(cat $(REV_POWER_LOG).status)" = 0 || { echo "signoff-rev: the power report failed, see $(REV_POWER_LOG)"; exit 1; }

@@ -98,5 +98,6 @@ signoff-base: flow-eco-final
 	  && $(MAKE) --no-print-directory own-power-fault DB=$(ECO_RESULTS)/6_final.odb POWER_RUN=$(SIGNOFF_OUT) | tail -n 1; } 2>&1 \
 	  | tee $(POWER_LOG); echo $$? > $(POWER_LOG).status
 	@test "$$(cat $(SIGNOFF_LOG).status)" = 0 || { echo "signoff-base: the sign-off run failed, see $(SIGNOFF_LOG)"; exit 1; }
+	@tail -n 1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS' || { echo "signoff-base: not signed off, $$(tail -n 1 $(SIGNOFF_LOG))"; exit 1; }
 	@test "$$(cat $(OWN_LOG).status)" = 0 || { echo "signoff-base: the own checks failed, see $(OWN_LOG)"; exit 1; }
 	@test "$$(cat $(POWER_LOG).status)" = 0 || { echo "signoff-base: the power report failed, see $(POWER_LOG)"; exit 1; }
