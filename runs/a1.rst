@@ -139,7 +139,7 @@ The patch took 99 spares (21 flip-flops, 5 port buffers, 73 logic cells) from tw
    * - Cont, TopVia1, TopMetal1, TopVia2, TopMetal2
      - none
 
-Metal4, Metal5 and their vias change only by the removal of the wires of five existing nets that the patch loads and that were routed again whole. On that database the comparison first failed twice. It looked up the spare flip-flops renamed after their registers by their new names in the timing revision, and counted them as removed, which was its own fault. It also found seven nets changed that were not in the list it was given, the list of nets to route, which leaves out nets left with one pin: those nets had lost their wires, so that failure was a real change outside the list. It now reads the renames from the spare stage's list and every changed net from ``nets_all.txt``, and then passed.
+Metal4, Metal5 and their vias change only by the removal of the wires of five existing nets that the patch loads and that were routed again whole. On that database the comparison first failed twice. It looked up each instance of the timing revision under the same name in A1, where the spare flip-flops taken into use carry their registers' names, and counted those as removed, which was its own fault. It also found seven nets changed that were not in the list it was given, the list of nets to route, which leaves out nets left with one pin: those nets had lost their wires, so that failure was a real change outside the list. It now reads the renames from the spare stage's list and every changed net from ``nets_all.txt``, and then passed.
 
 Sign-off of the routed patch
 ----------------------------
@@ -167,7 +167,7 @@ The clean-checkout run of commit 5a8d1b3, with the locked folder beside it, buil
 
 The slew misses lie on 58 nets of the patch, with half perimeters of 180 to 1,300 um, driven by size-1 spares, spare flip-flops and the small gates of ``reg_port`` that the patch loads. Their routed lengths are longer still: the patch's 196 nets hold 61.9 mm of wire, 316 um a net, and the longest is ``u_reg_port/load_pending`` with 1,957 um. At the slow corner an ``sg13g2_inv_1`` reaches the slew limit at about 115 fF, some 400 um of this wire.
 
-The patch is spread by the spare base, not by its logic. A ``core_clk`` group holds two flip-flops and one multiplexer, so the 11 new ``core_clk`` flip-flops take at least six groups 245 um apart, and the nine enable multiplexers of the patch nine groups. The error count comes from ``stream_out``, some 700 um east of the register port, whose side of the patch sits in the two register-port groups. Each spare passed over for an unreachable pin moves the patch to a group further away. The 5 fanout misses come from database nets that already had 8 loads and gained the patch's.
+The patch is spread by the spare base, not by its logic. A ``core_clk`` group holds two flip-flops and one multiplexer, so the 11 new ``core_clk`` flip-flops take at least six groups 245 um apart, and the nine enable multiplexers of the patch nine groups. The error count comes from ``stream_out``, some 700 um east of the register port, whose side of the patch sits in the two register-port groups. Each spare passed over for an unreachable pin moves the patch to a group further away. The fanout misses lie on database nets, such as those of ``place20750`` and ``u_reg_port/load_pending``, that already had 8 loads and gained the patch's.
 
 Trial: a shorter choice of spares, fanout buffers and repeaters
 ---------------------------------------------------------------
@@ -190,12 +190,12 @@ Both were also timed before routing, on the patched databases, with placement pa
      - pins over slew
      - over fanout
      - over capacitance
-   * - as routed and signed above
+   * - as routed and signed above, after the passes over spares of its routing attempts
      - -4.03 ns
      - 273
      - 9
      - 4
-   * - with the three trial steps
+   * - with the three trial steps, after the passes over spares of its tenth attempt
      - -3.01 ns
      - 295
      - 0
