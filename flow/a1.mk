@@ -5,6 +5,8 @@ A1_START := $(REV_RESULTS)
 A1_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/jinsha_bch/$(A1_VARIANT)
 A1_PATCH_DIR := build/a1/patch
 A1_LAYER := Metal3
+# a patch net longer than this (half perimeter, um) gets a spare sg13g2_buf_8 near its driver
+A1_REPEAT_UM := 350
 A1_OUT := build/signoff/a1
 A1_LOG := build/signoff/a1.log
 A1_OWN_LOG := build/signoff/own_checks_a1.log
@@ -57,7 +59,7 @@ a1-apply: a1-patch
 	$(call a1_stage,apply,$(A1_APPLY_INPUTS),\
 	  rm -f $(A1_RESULTS)/6_1_fill.odb && \
 	  A1_DB=$(A1_START)/6_final.odb A1_PATCH=$(A1_PATCH_DIR)/patch.json A1_DIR=$(A1_PATCH_DIR) \
-	  A1_RESULT=$(A1_RESULTS)/6_1_fill.odb A1_LAYER=$(A1_LAYER) A1_THREADS=$(ECO_CORES) \
+	  A1_RESULT=$(A1_RESULTS)/6_1_fill.odb A1_LAYER=$(A1_LAYER) A1_REPEAT_UM=$(A1_REPEAT_UM) A1_THREADS=$(ECO_CORES) \
 	  A1_ROUTE_MAKE="$(A1_ROUTE_MAKE)" flow/a1_patch.sh && \
 	  cp $(A1_START)/6_1_fill.sdc $(A1_RESULTS)/6_1_fill.sdc,\
 	  $(A1_RESULTS)/6_1_fill.odb)

@@ -326,6 +326,162 @@ foreach pass {1 2} {
   }
 }
 
+# Improvement: a patch cell moves to another free spare of its type, or trades spares with a
+# patch cell of its type, wherever that shortens the patch's wires. A net costs its half
+# perimeter, and each micron past 300 um costs five, since a size-1 gate drives about that much
+# wire within the slew limit. A cell's inputs from database nets count as a wire to the nearest
+# pin of the net, and a spare flip-flop brings the chain pins of its Q net.
+set ::long_limit [expr {300 * $dbu}]
+proc span_cost {points} {
+  if {[llength $points] < 2} {
+    return 0
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > $::long_limit} {
+    set span [expr {$span + 4 * ($span - $::long_limit)}]
+  }
+  return $span
+}
+set ::center_cache {}
+proc spare_center {inst} {
+  set name [$inst getName]
+  if {![dict exists $::center_cache $name]} {
+    dict set ::center_cache $name [center $inst]
+  }
+  dict get $::center_cache $name
+}
+set ::chain_cache {}
+proc chain_points {inst} {
+  set name [$inst getName]
+  if {![dict exists $::chain_cache $name]} {
+    set points {}
+    if {[string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm Q] getNet]
+      if {$net ne "NULL"} {
+        foreach pin [$net getITerms] {
+          if {[$pin getInst] ne $inst} {
+            lappend points [center [$pin getInst]]
+          }
+        }
+      }
+    }
+    dict set ::chain_cache $name $points
+  }
+  dict get $::chain_cache $name
+}
+set ::net_points_cache {}
+proc source_points {name} {
+  if {![dict exists $::net_points_cache $name]} {
+    set points {}
+    foreach net [source_nets $name] {
+      lappend points {*}[pin_points $net]
+    }
+    dict set ::net_points_cache $name $points
+  }
+  dict get $::net_points_cache $name
+}
+proc out_cost {id} {
+  set inst [dict get $::assigned $id]
+  set points [list [spare_center $inst] {*}[chain_points $inst]]
+  if {[dict exists $::loads $id]} {
+    foreach load [dict get $::loads $id] {
+      lassign $load kind value
+      lappend points [expr {$kind eq "cell" ? [spare_center [dict get $::assigned $value]] : $value}]
+    }
+  }
+  span_cost $points
+}
+proc in_cost {id} {
+  lassign [spare_center [dict get $::assigned $id]] x y
+  set cost 0
+  dict for {pin source} [dict get $::cells $id inputs] {
+    if {[dict exists $source net]} {
+      lassign [nearest_point [source_points [dict get $source net]] $x $y] point distance
+      if {$point ne ""} {
+        set cost [expr {$cost + [span_cost [list [list $x $y] $point]]}]
+      }
+    }
+  }
+  return $cost
+}
+proc terms {ids} {
+  set result {}
+  foreach id $ids {
+    dict set result out:$id 1
+    dict set result in:$id 1
+    dict for {pin source} [dict get $::cells $id inputs] {
+      if {[dict exists $source cell]} {
+        dict set result out:[dict get $source cell] 1
+      }
+    }
+  }
+  dict keys $result
+}
+proc terms_cost {terms} {
+  set cost 0
+  foreach term $terms {
+    lassign [split $term :] kind id
+    set cost [expr {$cost + ($kind eq "out" ? [out_cost $id] : [in_cost $id])}]
+  }
+  return $cost
+}
+proc total_cost {} {
+  set cost 0
+  foreach id [dict keys $::cells] {
+    set cost [expr {$cost + [out_cost $id] + [in_cost $id]}]
+  }
+  return $cost
+}
+set reach [expr {800 * $dbu}]
+utl::info FLW 963 "A1 patch: spare choice costs [expr {[total_cost] / $dbu}] um before improvement."
+for {set round 1} {$round <= 20} {incr round} {
+  set moves 0
+  foreach id [lsort -dictionary [dict keys $cells]] {
+    set key [cell_key [dict get $cells $id]]
+    set inst [dict get $assigned $id]
+    lassign [spare_center $inst] x y
+    set best ""
+    set best_delta [expr {-1 * $dbu}]
+    foreach candidate [dict get $free $key] {
+      if {$candidate eq $inst} continue
+      lassign [spare_center $candidate] cx cy
+      if {abs($cx - $x) + abs($cy - $y) > $reach} continue
+      set other [expr {[dict exists $taken $candidate] ? [dict get $taken $candidate] : ""}]
+      set affected [terms [expr {$other eq "" ? [list $id] : [list $id $other]}]]
+      set before [terms_cost $affected]
+      dict set assigned $id $candidate
+      if {$other ne ""} {
+        dict set assigned $other $inst
+      }
+      set delta [expr {[terms_cost $affected] - $before}]
+      dict set assigned $id $inst
+      if {$other ne ""} {
+        dict set assigned $other $candidate
+      }
+      if {$delta < $best_delta} {
+        set best $candidate
+        set best_delta $delta
+      }
+    }
+    if {$best ne ""} {
+      set other [expr {[dict exists $taken $best] ? [dict get $taken $best] : ""}]
+      dict set assigned $id $best
+      dict set taken $best $id
+      if {$other ne ""} {
+        dict set assigned $other $inst
+        dict set taken $inst $other
+      } else {
+        dict unset taken $inst
+      }
+      incr moves
+    }
+  }
+  if {!$moves} break
+}
+utl::info FLW 964 "A1 patch: spare choice costs [expr {[total_cost] / $dbu}] um after improvement, $round rounds."
+
 # rewiring
 dict for {id inst} $assigned {
   $inst setDoNotTouch 0
@@ -475,6 +631,181 @@ foreach rewire [dict get $patch rewires] {
     fail "rewire of [dict get $rewire instance] to a constant"
   }
   connect $pin $net
+}
+
+# A database net that the patch loads past the fanout limit hands the patch's loads to a free
+# spare sg13g2_buf_8 nearest them, and then its own loads nearest the buffer until it is within
+# the limit.
+set max_fanout 8
+set in_use {}
+dict for {id inst} $assigned {
+  dict set in_use [$inst getName] 1
+}
+proc input_pins {net} {
+  set pins {}
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getIoType] eq "INPUT" && [$pin getSigType] ni {POWER GROUND}} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set fanout_buffers 0
+foreach name [lsort [dict keys $changed]] {
+  set net [dict get $changed $name]
+  if {[is_tie $net] || [llength [input_pins $net]] <= $max_fanout} continue
+  set moved {}
+  set x 0
+  set y 0
+  foreach pin [input_pins $net] {
+    if {[dict exists $in_use [[$pin getInst] getName]]} {
+      lappend moved $pin
+      lassign [center [$pin getInst]] px py
+      incr x $px
+      incr y $py
+    }
+  }
+  if {![llength $moved]} {
+    fail "net $name has [llength [input_pins $net]] loads, none of them the patch's"
+  }
+  set x [expr {$x / [llength $moved]}]
+  set y [expr {$y / [llength $moved]}]
+  set best ""
+  set best_distance 0
+  foreach inst [dict get $free sg13g2_buf_8] {
+    if {[dict exists $taken $inst]} continue
+    lassign [center $inst] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    fail "no free sg13g2_buf_8 for the loads of $name"
+  }
+  incr fanout_buffers
+  set id fb$fanout_buffers
+  dict set taken $best $id
+  dict set assigned $id $best
+  dict set cells $id [dict create id $id type sg13g2_buf_8 inputs [dict create A [dict create net $name]] output X]
+  dict set in_use [$best getName] 1
+  $best setDoNotTouch 0
+  set out [odb::dbNet_create $block a1_$id]
+  [$best findITerm X] connect $out
+  touch $out
+  connect [$best findITerm A] $net
+  foreach pin $moved {
+    connect $pin $out
+  }
+  lassign [center $best] bx by
+  while {[llength [input_pins $net]] > $max_fanout} {
+    set nearest ""
+    set nearest_distance 0
+    foreach pin [input_pins $net] {
+      if {[$pin getInst] eq $best} continue
+      lassign [center [$pin getInst]] px py
+      set distance [expr {abs($px - $bx) + abs($py - $by)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $pin
+        set nearest_distance $distance
+      }
+    }
+    connect $nearest $out
+  }
+  if {[llength [input_pins $out]] > $max_fanout} {
+    fail "the buffer for $name has [llength [input_pins $out]] loads"
+  }
+  set spare_name($id) [$best getName]
+  utl::info FLW 965 "A1 patch: $name had more than $max_fanout loads; [$best getName] takes [llength [input_pins $out]] of them."
+}
+
+# A net of the patch longer than a size-1 gate drives within the slew limit is cut by a free
+# spare that passes its input through: an sg13g2_buf_8, or an XOR2 or MUX2 whose other inputs stay
+# on their tie-low (B = 0, and S = A1 = 0). The repeater is the one that leaves the longer of the
+# two parts shortest, and a part still too long is cut again, while free spares within reach last.
+set repeat_limit [expr {$::env(A1_REPEAT_UM) * $dbu}]
+set repeater_pins {sg13g2_buf_8 {A X} sg13g2_xor2_1 {A X} sg13g2_mux2_1 {A0 X}}
+proc net_span {net} {
+  set points [pin_points $net]
+  if {[llength $points] < 2} {
+    return 0
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+proc net_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getIoType] eq "OUTPUT"} {
+      return $pin
+    }
+  }
+  return ""
+}
+proc plain_span {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+set repeaters 0
+set queue {}
+foreach name [dict keys $changed] {
+  lappend queue $name
+}
+while {[llength $queue]} {
+  set name [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set net [dict get $changed $name]
+  if {[is_tie $net] || [llength [$net getBTerms]]} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_8"} continue
+  set span [net_span $net]
+  if {$span <= $repeat_limit} continue
+  lassign [center [$driver getInst]] dx dy
+  set loads [input_pins $net]
+  set points [lmap pin $loads {center [$pin getInst]}]
+  set best ""
+  set best_cost 0
+  dict for {type pins} $repeater_pins {
+    if {![dict exists $free $type]} continue
+    foreach inst [dict get $free $type] {
+      if {[dict exists $taken $inst]} continue
+      lassign [center $inst] bx by
+      set near [expr {abs($bx - $dx) + abs($by - $dy)}]
+      if {$near > $repeat_limit} continue
+      # a buffer drives a long part; a size-1 repeater must leave both parts short
+      set far [plain_span [list [list $bx $by] {*}$points]]
+      set cost [expr {$type eq "sg13g2_buf_8" ? $near + $far / 10 : max($near, $far)}]
+      if {$type ne "sg13g2_buf_8" && $cost > 0.8 * $span} continue
+      if {$best eq "" || $cost < $best_cost} {
+        set best $inst
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 966 "A1 patch: $name spans [expr {$span / $dbu}] um, and no free repeater lies within [expr {$repeat_limit / $dbu}] um of its driver."
+    continue
+  }
+  incr repeaters
+  set id rb$repeaters
+  set type [[$best getMaster] getName]
+  lassign [dict get $repeater_pins $type] in_pin out_pin
+  dict set taken $best $id
+  dict set assigned $id $best
+  dict set cells $id [dict create id $id type $type inputs [dict create $in_pin [dict create net $name]] output $out_pin]
+  $best setDoNotTouch 0
+  set out [odb::dbNet_create $block a1_$id]
+  [$best findITerm $out_pin] connect $out
+  touch $out
+  foreach pin $loads {
+    connect $pin $out
+  }
+  connect [$best findITerm $in_pin] $net
+  set spare_name($id) [$best getName]
+  utl::info FLW 967 "A1 patch: $name spans [expr {$span / $dbu}] um; [$best getName] repeats it to [llength $loads] loads, [expr {[net_span $out] / $dbu}] um."
+  lappend queue [$out getName]
 }
 
 # spares keep their protection

@@ -30,7 +30,7 @@ for attempt in $(seq 1 "$attempts"); do
   elif grep 'FLW-0878' "$A1_DIR/route_$attempt.log"; then
     # a long new wire on a spare's input breaks the antenna rule: that spare is passed over
     antennas=$(grep -o 'see [^ ]*antennas.log' "$A1_DIR/route_$attempt.log" | cut -d' ' -f2)
-    python3 scripts/a1_banned.py --antennas "$antennas" "$A1_DIR/assigned.txt" "$banned" || exit 1
+    python3 scripts/a1_banned.py --antennas "$antennas" "$A1_DIR/assigned.txt" "$banned" "$A1_DIR/pins.txt" || exit 1
   else
     tail -n 20 "$A1_DIR/route_$attempt.log"; echo "a1: patch routing stopped"; exit 1
   fi

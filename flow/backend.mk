@@ -29,6 +29,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # detailed route
 # The router takes Metal2 to Metal5 from the layer range that global routing stored in the database.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 
 # fill
 # Decap cells break Metal1 spacing (M1.b) beside routed wires, so only plain fill is used.

@@ -59,3 +59,7 @@ check_placement -verbose
 # global routing therefore aims at half of each slew and capacitance limit.
 set ::env(SLEW_MARGIN) 50
 set ::env(CAP_MARGIN) 50
+
+# keep-outs over the spare gates' outputs, released after detailed routing
+source [file join [file dirname [info script]] keepouts.tcl]
+spare_keepouts_create

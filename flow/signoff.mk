@@ -17,8 +17,8 @@ REV_RELEASE_LOG := build/signoff/release_eco.log
 SIGNOFF_FLAGS ?=
 
 CTS_INPUTS = flow/backend.mk flow/cts.tcl flow/post_cts.tcl
-GRT_INPUTS = flow/backend.mk flow/route.tcl flow/fastroute.tcl
-ROUTE_INPUTS = flow/backend.mk
+GRT_INPUTS = flow/backend.mk flow/route.tcl flow/fastroute.tcl flow/keepouts.tcl
+ROUTE_INPUTS = flow/backend.mk flow/keepouts.tcl flow/post_route.tcl
 FINAL_INPUTS = flow/backend.mk flow/final.tcl
 
 include flow/eco.mk

@@ -14,6 +14,12 @@ set ::logic_mix {
 set core_flops 2
 set reg_flops 8
 set reg_groups 2
+# The register port holds the core side of every register too (the copies of CTRL, the flags and
+# the counters), so a change to the register map needs core_clk flip-flops there as well as reg_clk
+# ones. Two core_clk groups of eight flip-flops sit beside the two reg_clk groups; without them a
+# five-bit field and its core copy took flip-flops from six grid groups up to 500 um apart.
+set port_flops 8
+set port_groups 2
 set core_groups 45
 set ::tie_fanout 8
 set halo [ord::microns_to_dbu 20]
@@ -180,7 +186,7 @@ foreach point $points {
   incr index
 }
 
-# register-port groups beside the reg_clk flip-flops
+# register-port groups beside the reg_clk flip-flops, reg_clk and core_clk
 set sum_x 0
 set sum_y 0
 set count 0
@@ -200,6 +206,10 @@ for {set i 0} {$i < $reg_groups} {incr i} {
   set offset [ord::microns_to_dbu [expr {$i == 0 ? -30 : 30}]]
   make_group spare_reg_$i reg_clk $reg_flops [expr {$reg_x + $offset}] $reg_y
 }
+for {set i 0} {$i < $port_groups} {incr i} {
+  set offset [ord::microns_to_dbu [expr {$i == 0 ? -30 : 30}]]
+  make_group spare_port_$i core_clk $port_flops [expr {$reg_x + $offset}] [expr {$reg_y - [ord::microns_to_dbu 20]}]
+}
 
 global_connect
 
@@ -212,4 +222,4 @@ foreach inst $::spare_cells {
     $inst setDoNotTouch 1
   }
 }
-utl::info FLW 944 "[llength $::spare_cells] spare cells in [expr {$index + $reg_groups}] groups: $by_master"
+utl::info FLW 944 "[llength $::spare_cells] spare cells in [expr {$index + $reg_groups + $port_groups}] groups: $by_master"

@@ -4,19 +4,30 @@ import re
 import sys
 
 
-def antennas(log_path, assigned_path, banned_path):
+def antennas(log_path, assigned_path, banned_path, pins_path=None):
     spare_of = {}
     for line in open(assigned_path):
         fields = line.split()
         spare_of[fields[1].replace('\\', '')] = fields[2]
-    # only the pins with a layer marked as violated
+    # only the pins with a layer marked as violated, and their nets
     pins = []
-    for block in re.split(r'^\s+Pin:', open(log_path).read(), flags=re.M)[1:]:
-        if '(VIOLATED)' in block:
-            pins.append(block.split()[0].rsplit('/', 1)[0])
+    nets = set()
+    for net_block in re.split(r'^Net:', open(log_path).read(), flags=re.M)[1:]:
+        net = net_block.split()[0].replace('\\', '')
+        for block in re.split(r'^\s+Pin:', net_block, flags=re.M)[1:]:
+            if '(VIOLATED)' in block:
+                pins.append(block.split()[0].rsplit('/', 1)[0])
+                nets.add(net)
     if not pins:
         sys.exit(f'a1_banned: {log_path} names no pin')
     banned = sorted({spare_of[pin.replace('\\', '')] for pin in pins if pin.replace('\\', '') in spare_of})
+    if not banned and pins_path:
+        # the gate over the rule is not the patch's: the spares on its net are passed over
+        on_net = {}
+        for line in open(pins_path):
+            spare, net = line.split()
+            on_net.setdefault(net.replace('\\', ''), set()).add(spare)
+        banned = sorted({spare for net in nets for spare in on_net.get(net, ())})
     if not banned:
         sys.exit(f'a1_banned: no antenna violation of {log_path} lies on a spare of the patch')
     with open(banned_path, 'a') as stream:
@@ -27,7 +38,7 @@ def antennas(log_path, assigned_path, banned_path):
 
 def main():
     if sys.argv[1] == '--antennas':
-        antennas(*sys.argv[2:5])
+        antennas(*sys.argv[2:6])
         return
     report, assigned_path, banned_path = sys.argv[1:4]
     on_net = {}
@@ -61,10 +72,10 @@ def main():
         # the spare whose pins the violation touches, within a micron of its outline
         near = [spare for spare, x1, y1, x2, y2 in boxes if x1 - 1 <= x <= x2 + 1 and y1 - 1 <= y <= y2 + 1]
         # a tie net routed again after a spare left it: the group's spares in the patch
-        groups = re.findall(r'net:(spare_(?:reg_)?\d+)_(?:tie)?(?:lo|hi)_\d+', sources)
+        groups = re.findall(r'net:(spare_(?:reg_|port_)?\d+)_(?:tie)?(?:lo|hi)_\d+', sources)
         grouped = [spare for spare, *_ in boxes for group in groups if spare.startswith(group + '_')]
         # the chain net of a spare flip-flop in the patch, routed again with its new loads
-        flops = [f'{group}_flop_{index}' for group, index in re.findall(r'net:(spare_(?:reg_)?\d+)_flop_(\d+)_q', sources)]
+        flops = [f'{group}_flop_{index}' for group, index in re.findall(r'net:(spare_(?:reg_|port_)?\d+)_flop_(\d+)_q', sources)]
         flops = [spare for spare in flops if any(spare == box[0] for box in boxes)]
         # a net that the patch loads, routed again: the spares on it
         loading = sorted({spare for net in re.findall(r'net:(\S+)', sources) for spare in on_net.get(net, ())})
