@@ -603,44 +603,44 @@ The TopMetal1 straps are 2.2 um wide, with a pair every 75.6 um (20 rows). The M
 Spare cells
 -----------
 
-The base carries spare cells so that a functional change found after its base masks are made can be wired in metal and via layers alone. They are sized at about 1 to 2% of the synthesized cells, with at least 64 spare flip-flops on ``core_clk`` and 16 on ``reg_clk``. The spares are grouped, and every group holds the same logic cells. A group on ``core_clk`` holds two flip-flops and a group beside the register port eight flip-flops on ``reg_clk``.
+The base carries spare cells so that a functional change found after its base masks are made can be wired in metal and via layers alone. They are sized at about 2% of the synthesized cells, with at least 64 spare flip-flops on ``core_clk`` and 16 on ``reg_clk``. The spares are grouped in two mixes. A grid group on ``core_clk`` holds one gate of each kind, two strong buffers and two flip-flops. Beside the register port, two groups hold eight flip-flops each on ``reg_clk`` and two more eight each on ``core_clk``, with three times the gates and six strong buffers each: the register port holds the core side of every register too (the copies of CTRL, the flags and the counters), so a change to the register map needs flip-flops of both clocks there, and it lands there whole.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 14 16 46
 
    * - cell
-     - ``core_clk`` group
-     - ``reg_clk`` group
+     - grid group (``core_clk``)
+     - register-port group (``reg_clk`` or ``core_clk``)
      - use in a patch
    * - ``sg13g2_inv_1``
-     - 2
-     - 2
+     - 1
+     - 6
      - inversion
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
-     - 2 each
-     - 2 each
+     - 1 each
+     - 6 each
      - decoding
    * - ``sg13g2_nand3_1``
      - 1
-     - 1
+     - 3
      - decoding of three terms
    * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
      - 1 each
-     - 1 each
+     - 3 each
      - compares
    * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
      - 1 each
-     - 1 each
+     - 3 each
      - selects, and set and clear terms
    * - ``sg13g2_mux2_1``
      - 1
-     - 1
+     - 3
      - selects
    * - ``sg13g2_buf_8``
-     - 1
-     - 1
-     - a long or heavily loaded net
+     - 2
+     - 6
+     - a long or heavily loaded net, and a buffer between a small gate of the base and the loads that a patch adds to it
    * - ``sg13g2_sdfrbpq_1``
      - 2
      - 8
@@ -651,18 +651,18 @@ The base carries spare cells so that a functional change found after its base ma
      - clock gate of the group's flip-flops
    * - ``sg13g2_tielo``
      - 4
-     - 5
+     - 12
      - constant 0 for at most 8 inputs each
    * - ``sg13g2_tiehi``
      - 1
      - 1
      - constant 1 for the flip-flops' ``RESET_B``
    * - cells per group
-     - 21
-     - 28
+     - 19
+     - 64
      -
 
-The mix follows from what a small patch is built from. Inverters, NAND and NOR gates decode, XOR and XNOR gates compare, and the AOI and OAI gates and the multiplexer select. The strong buffer drives a net that a patch has to carry far or to many loads. New state needs flip-flops with a reset, and scan flip-flops keep the block fully scanned. The tie cells hold the spare inputs at constants, and a patch can also take 0 and 1 from them.
+The mix follows from what a patch is built from. Inverters, NAND and NOR gates decode, XOR and XNOR gates compare, and the AOI and OAI gates and the multiplexer select. The strong buffers drive a net that a patch has to carry far or to many loads, and take a patch's loads off a small gate of the base. New state needs flip-flops with a reset, and scan flip-flops keep the block fully scanned. The tie cells hold the spare inputs at constants, and a patch can also take 0 and 1 from them. A grid group away from the register port mostly carries signals across the block, so it holds two strong buffers and one gate of each kind. The register-port groups are sized from revision A1's patch (record Revision A1): it took 73 gates, most of them from groups 250 um and more away while each group held one or two gates of a kind, and its long nets and the small gates of the register port that it loads asked for some 30 buffers.
 
 .. list-table::
    :header-rows: 1
@@ -671,23 +671,25 @@ The mix follows from what a small patch is built from. Inverters, NAND and NOR g
    * - item
      - base
    * - groups on ``core_clk``
-     - 47
+     - 47 on the grid, 2 beside the register port
    * - groups on ``reg_clk``
-     - 2
+     - 2, beside the register port
    * - spare cells
-     - 1,043, about 1.9% of the 55,030 synthesized cells
+     - 1,149, 2.1% of the 55,030 synthesized cells
    * - spare flip-flops
-     - 94 on ``core_clk``, 16 on ``reg_clk``
+     - 110 on ``core_clk`` (16 of them beside the register port), 16 on ``reg_clk``
    * - cell area
-     - 17,046 um2
+     - 20,254 um2
 
 Every input of the spare logic cells is tied low and every output is left open. The flip-flops have ``D`` tied low and ``RESET_B`` tied high, and are clocked through their group's clock gate, whose test enable is ``scan_en`` and whose ``GATE`` is driven by the group's first flip-flop. That flip-flop loads its tied 0 at the first clock edge and closes the gate for good, so in functional operation the spares draw leakage only, and they are clocked again only in scan test. A tie on ``GATE`` would hold the gate off as well, but static timing would then see no clock on the spare flip-flops in functional mode and leave the scan path out of them and the chain outputs behind them unconstrained. The flip-flops are stitched into the scan chains of their clock with the others (chains 0 to 6 for ``core_clk``, chain 7 for ``reg_clk``), so a flip-flop that an ECO takes into use is already scanned.
 
 To take a spare flip-flop into use, an ECO ties its group's ``GATE`` to 1 in place of the first flip-flop's output and connects ``D`` and ``RESET_B``. The other flip-flops of the group are then clocked too and keep loading 0. The ``Q`` net keeps its connection to the chain and gains the new loads, so the scan order does not change.
 
-The ``core_clk`` groups lie on a square grid over the standard-cell rows. The grid starts half a pitch from the southwest corner of the core, and a grid point takes a group if a row covers it with 25 um to either side and no SRAM lies within 20 um. The pitch is the largest, in steps of 5 um down from 400 um, at which the grid holds at least 45 groups. On the block's outline this is 245 um, with 47 groups. The two ``reg_clk`` groups are placed 30 um to the west and to the east of the mean position of the register port's flip-flops. The cells of a group are set side by side along the rows at their point.
+The ``core_clk`` groups lie on a square grid over the standard-cell rows. The grid starts half a pitch from the southwest corner of the core, and a grid point takes a group if a row covers it with 25 um to either side and no SRAM lies within 20 um. The pitch is the largest, in steps of 5 um down from 400 um, at which the grid holds at least 45 groups. On the block's outline this is 245 um, with 47 groups. The two ``reg_clk`` groups are placed 30 um to the west and to the east of the mean position of the register port's flip-flops, and the two register-port ``core_clk`` groups 30 um south of them. The cells of a group are set side by side along the rows at their point.
 
-The spares are added after global placement, before the scan chains are stitched, and are legalized with the other cells by detailed placement. From then on they are held in place (``FIRM``), so later legalization moves other cells around them. Every spare is marked ``dont_touch``, except the flip-flops and their clock gates, because the clock tree builder must reach them and stops on a ``dont_touch`` sink. The tie nets are left without ``dont_touch``, because the router leaves such nets unrouted. They carry no timing, so no repair changes them. Because the spares are not in the synthesized netlist, the outline, the utilization at floorplan and the counts of sections Sizing and Clock gating leave them out.
+The spares are added after global placement, before the scan chains are stitched, and are legalized with the other cells by detailed placement. From then on they are held in place (``FIRM``), so later legalization moves other cells around them. Every spare is marked ``dont_touch``, except the flip-flops and their clock gates, because the clock tree builder must reach them and stops on a ``dont_touch`` sink. Marking them once the tree was built, ahead of the repairs after it, stopped the repair (RSZ-3009, a buffer with no loads to take on a net whose loads include a spare flip-flop's scan input), so they stay unmarked, and a repair may resize one (record Spare cells). The tie nets are left without ``dont_touch``, because the router leaves such nets unrouted. They carry no timing, so no repair changes them. Because the spares are not in the synthesized netlist, the outline, the utilization at floorplan and the counts of sections Sizing and Clock gating leave them out.
+
+A spare gate's output is open in the base, so nothing keeps the router from running Metal2 over it, and a metal-only change that holds every other wire could then not reach the pin. Before global routing each spare gate therefore gets a routing obstruction on Metal2 over the largest part of its output pin that lies 0.36 um clear of its input pins, the Metal2 spacing beside a via pad on an input (``flow/keepouts.tcl``). They are released after detailed routing, so the routed database holds none of them, and a change can drop a via onto the pin. Metal3 is left free: with obstructions on Metal3 over the outputs as well, a tie net jogged around one on Metal3 came out of sign-off's extraction in two parts. Repairs after routing (the timing ECO) route a few nets without the keep-outs.
 
 ``make own-spares`` lists the spares of a database by type, with those in use, and fails on a spare input left open or a spare flip-flop outside the scan chains.
 

@@ -6,7 +6,7 @@ A1_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/jinsha_bch/$(A1_VARIANT)
 A1_PATCH_DIR := build/a1/patch
 A1_LAYER := Metal3
 # a patch net longer than this (half perimeter, um) gets a spare sg13g2_buf_8 near its driver
-A1_REPEAT_UM := 350
+A1_REPEAT_UM := 200
 A1_OUT := build/signoff/a1
 A1_LOG := build/signoff/a1.log
 A1_OWN_LOG := build/signoff/own_checks_a1.log

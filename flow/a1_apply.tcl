@@ -514,7 +514,9 @@ proc source_net {source x y} {
   foreach net [source_nets [dict get $source net]] {
     lassign [nearest_point [pin_points $net] $x $y] point distance
     if {$point eq ""} continue
-    set cost [expr {$distance + [wire_length $net] + ([high_layers $net] ? $::high_layer_cost : 0)}]
+    # a net already at the fanout limit costs as much as a far one
+    set full [expr {[llength [$net getITerms]] > 8 ? 200 * $::dbu : 0}]
+    set cost [expr {$distance + [wire_length $net] + ([high_layers $net] ? $::high_layer_cost : 0) + $full}]
     if {$best eq "" || $cost < $best_cost} {
       set best $net
       set best_cost $cost
@@ -531,12 +533,12 @@ proc source_net {source x y} {
 proc tie_net {inst value} {
   set kind [expr {$value ? "hi" : "lo"}]
   set pin_name [expr {$value ? "L_HI" : "L_LO"}]
-  regexp {^(spare_(?:reg_)?[0-9]+)_} [$inst getName] -> group
+  regexp {^(spare_(?:reg_|port_)?[0-9]+)_} [$inst getName] -> group
   lassign [center $inst] x y
   set best ""
   set best_distance 0
   foreach tie [$::block getInsts] {
-    if {![regexp "^(spare_(?:reg_)?\[0-9\]+)_tie${kind}_" [$tie getName] -> tie_group]} continue
+    if {![regexp "^(spare_(?:reg_|port_)?\[0-9\]+)_tie${kind}_" [$tie getName] -> tie_group]} continue
     set net [[$tie findITerm $pin_name] getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] > 8} continue
     lassign [center $tie] tie_x tie_y
@@ -600,7 +602,7 @@ dict for {id inst} $assigned {
 set gates {}
 dict for {id inst} $assigned {
   if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} continue
-  regexp {^(spare_(?:reg_)?[0-9]+)_} [$inst getName] -> group
+  regexp {^(spare_(?:reg_|port_)?[0-9]+)_} [$inst getName] -> group
   dict set gates $group 1
 }
 foreach group [dict keys $gates] {
@@ -637,6 +639,7 @@ foreach rewire [dict get $patch rewires] {
 # spare sg13g2_buf_8 nearest them, and then its own loads nearest the buffer until it is within
 # the limit.
 set max_fanout 8
+set ::buffer_pins {sg13g2_buf_8 {A X} sg13g2_xor2_1 {A X} sg13g2_mux2_1 {A0 X}}
 set in_use {}
 dict for {id inst} $assigned {
   dict set in_use [$inst getName] 1
@@ -650,6 +653,106 @@ proc input_pins {net} {
   }
   return $pins
 }
+proc points_span {points} {
+  if {[llength $points] < 2} {
+    return 0
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# The nearest free spare that passes its input through, within reach of a point: an
+# sg13g2_buf_8, or else an XOR2 or MUX2 on its tie-low, which counts 100 um more.
+proc free_buffer {x y reach} {
+  set best ""
+  set best_distance 0
+  dict for {type pins} $::buffer_pins {
+    if {![dict exists $::free $type]} continue
+    foreach inst [dict get $::free $type] {
+      if {[dict exists $::taken $inst]} continue
+      lassign [center $inst] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$distance > $reach} continue
+      set distance [expr {$distance + ($type eq "sg13g2_buf_8" ? 0 : 100 * $::dbu)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# Takes a free spare as a buffer on net: its input on the net, and the given pins on its output.
+proc insert_buffer {id inst net pins} {
+  set type [[$inst getMaster] getName]
+  lassign [dict get $::buffer_pins $type] in_pin out_pin
+  dict set ::taken $inst $id
+  dict set ::assigned $id $inst
+  dict set ::cells $id [dict create id $id type $type inputs [dict create $in_pin [dict create net [$net getName]]] output $out_pin]
+  dict set ::in_use [$inst getName] 1
+  $inst setDoNotTouch 0
+  set out [odb::dbNet_create $::block a1_$id]
+  [$inst findITerm $out_pin] connect $out
+  touch $out
+  connect [$inst findITerm $in_pin] $net
+  foreach pin $pins {
+    connect $pin $out
+  }
+  set ::spare_name($id) [$inst getName]
+  return $out
+}
+
+# A database net whose driver the patch's loads would pull out by more than 100 um, or whose
+# driver is of size 1 or 2 and gains two loads or more or 40 um of reach, hands them to a free spare buffer beside
+# the driver, within 150 um of it, so that the base driver keeps about its own wire and load and
+# the buffer drives the patch's.
+set isolated 0
+set candidates {}
+foreach name [lsort [dict keys $changed]] {
+  set net [dict get $changed $name]
+  if {[string match a1_* $name] || [is_tie $net] || [llength [$net getBTerms]]} continue
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getIoType] eq "OUTPUT"} {
+      set driver $pin
+    }
+  }
+  if {$driver eq "" || [dict exists $in_use [[$driver getInst] getName]]} continue
+  set patch_pins {}
+  set own_points [list [center [$driver getInst]]]
+  foreach pin [input_pins $net] {
+    if {[dict exists $in_use [[$pin getInst] getName]]} {
+      lappend patch_pins $pin
+    } else {
+      lappend own_points [center [$pin getInst]]
+    }
+  }
+  if {![llength $patch_pins]} continue
+  set grown [expr {[points_span [pin_points $net]] - [points_span $own_points]}]
+  # a driver of size 1 or 2 also hands over two loads or more, or one that stretches its net
+  set strength 1
+  regexp {_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> strength
+  set weak [expr {$strength <= 2 && ([llength $patch_pins] >= 2 || $grown > 40 * $dbu)}]
+  if {$grown <= 100 * $dbu && !$weak} continue
+  lappend candidates [list [expr {[llength $patch_pins] * (1 + $grown / (100.0 * $dbu))}] $name $driver $patch_pins $grown $strength]
+}
+# the nets that the patch loads most get the buffers nearest their drivers first
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+  lassign $candidate weight name driver patch_pins grown strength
+  set net [dict get $changed $name]
+  lassign [center [$driver getInst]] dx dy
+  set best [free_buffer $dx $dy [expr {150 * $dbu}]]
+  if {$best eq ""} {
+    utl::warn FLW 968 "A1 patch: the patch's [llength $patch_pins] loads stretch $name by [expr {$grown / $dbu}] um (driver of size $strength), and no free spare buffer lies within 150 um of its driver."
+    continue
+  }
+  incr isolated
+  set out [insert_buffer ib$isolated $best $net $patch_pins]
+  utl::info FLW 969 "A1 patch: $name, stretched [expr {$grown / $dbu}] um by the patch, hands [llength $patch_pins] loads to [$best getName]."
+}
+
 set fanout_buffers 0
 foreach name [lsort [dict keys $changed]] {
   set net [dict get $changed $name]
@@ -670,31 +773,38 @@ foreach name [lsort [dict keys $changed]] {
   }
   set x [expr {$x / [llength $moved]}]
   set y [expr {$y / [llength $moved]}]
+  # The buffer is a free sg13g2_buf_8 near the loads, or else a spare that passes its input
+  # through (an XOR2 or MUX2 with its other inputs on their tie-low), which counts 100 um more.
   set best ""
   set best_distance 0
-  foreach inst [dict get $free sg13g2_buf_8] {
-    if {[dict exists $taken $inst]} continue
-    lassign [center $inst] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+  dict for {type pins} $::buffer_pins {
+    if {![dict exists $free $type]} continue
+    foreach inst [dict get $free $type] {
+      if {[dict exists $taken $inst]} continue
+      lassign [center $inst] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y) + ($type eq "sg13g2_buf_8" ? 0 : 100 * $dbu)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
     }
   }
   if {$best eq ""} {
-    fail "no free sg13g2_buf_8 for the loads of $name"
+    fail "no free buffer for the loads of $name"
   }
+  set type [[$best getMaster] getName]
+  lassign [dict get $::buffer_pins $type] in_pin out_pin
   incr fanout_buffers
   set id fb$fanout_buffers
   dict set taken $best $id
   dict set assigned $id $best
-  dict set cells $id [dict create id $id type sg13g2_buf_8 inputs [dict create A [dict create net $name]] output X]
+  dict set cells $id [dict create id $id type $type inputs [dict create $in_pin [dict create net $name]] output $out_pin]
   dict set in_use [$best getName] 1
   $best setDoNotTouch 0
   set out [odb::dbNet_create $block a1_$id]
-  [$best findITerm X] connect $out
+  [$best findITerm $out_pin] connect $out
   touch $out
-  connect [$best findITerm A] $net
+  connect [$best findITerm $in_pin] $net
   foreach pin $moved {
     connect $pin $out
   }
@@ -720,11 +830,15 @@ foreach name [lsort [dict keys $changed]] {
   utl::info FLW 965 "A1 patch: $name had more than $max_fanout loads; [$best getName] takes [llength [input_pins $out]] of them."
 }
 
-# A net of the patch longer than a size-1 gate drives within the slew limit is cut by a free
-# spare that passes its input through: an sg13g2_buf_8, or an XOR2 or MUX2 whose other inputs stay
-# on their tie-low (B = 0, and S = A1 = 0). The repeater is the one that leaves the longer of the
-# two parts shortest, and a part still too long is cut again, while free spares within reach last.
+# A net that the patch changed, longer than a size-1 gate drives within the slew limit and not
+# driven by a strong buffer, is cut by a free spare within 250 um of its driver that passes its
+# input through: an sg13g2_buf_8, or an XOR2 or MUX2 whose other inputs stay on their tie-low
+# (B = 0, and S = A1 = 0). The repeater takes all the net's loads, on a net of the base too, whose
+# driver then drives the short wire to it. It is the one that leaves the longer of the two parts
+# shortest, and a part still too long is cut again, while free spares within reach last.
 set repeat_limit [expr {$::env(A1_REPEAT_UM) * $dbu}]
+# a repeater further from the driver leaves the driver a long wire of its own
+set repeat_near [expr {250 * $dbu}]
 set repeater_pins {sg13g2_buf_8 {A X} sg13g2_xor2_1 {A X} sg13g2_mux2_1 {A0 X}}
 proc net_span {net} {
   set points [pin_points $net]
@@ -773,7 +887,7 @@ while {[llength $queue]} {
       if {[dict exists $taken $inst]} continue
       lassign [center $inst] bx by
       set near [expr {abs($bx - $dx) + abs($by - $dy)}]
-      if {$near > $repeat_limit} continue
+      if {$near > $repeat_near} continue
       # a buffer drives a long part; a size-1 repeater must leave both parts short
       set far [plain_span [list [list $bx $by] {*}$points]]
       set cost [expr {$type eq "sg13g2_buf_8" ? $near + $far / 10 : max($near, $far)}]
@@ -785,7 +899,7 @@ while {[llength $queue]} {
     }
   }
   if {$best eq ""} {
-    utl::warn FLW 966 "A1 patch: $name spans [expr {$span / $dbu}] um, and no free repeater lies within [expr {$repeat_limit / $dbu}] um of its driver."
+    utl::warn FLW 966 "A1 patch: $name spans [expr {$span / $dbu}] um, and no free repeater lies within [expr {$repeat_near / $dbu}] um of its driver."
     continue
   }
   incr repeaters

@@ -4,9 +4,11 @@
 # earlier base passed over such spares and took ones further away, which cost about 3 ns of setup
 # slack (record Revision A1). Before global routing, each spare gate gets a Metal2 obstruction over
 # the largest part of its output pin that lies 0.36 um clear of its input pins (Metal2 spacing
-# beside a via pad on an input), and a Metal3 obstruction over the output pin, half a micron wider
-# each way, so that a change can drop a via to the pin and leave it on Metal3. They are released after detailed routing
-# (flow/post_route.tcl), so the routed database holds none of them.
+# beside a via pad on an input), so that a change can always drop a via onto the pin. Metal3 is
+# left free: with Metal3 obstructions over the outputs as well, a tie net jogged around one on
+# Metal3 came out of extraction in two parts, its branches meeting at a point that the DEF's order
+# leaves unjoined. The keep-outs are released after detailed routing (flow/post_route.tcl), so
+# the routed database holds none of them.
 
 proc spare_keepout_cells {} {
   set cells {}
@@ -76,8 +78,6 @@ proc spare_keepouts_create {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set metal2 [$tech findLayer Metal2]
-  set metal3 [$tech findLayer Metal3]
-  set wide [ord::microns_to_dbu 0.5]
   set columns 0
   set tops 0
   foreach inst [spare_keepout_cells] {
@@ -89,16 +89,13 @@ proc spare_keepouts_create {} {
         odb::dbObstruction_create $block $metal2 {*}$piece
         incr columns
       }
-      set box [$out getBBox]
-      odb::dbObstruction_create $block $metal3 [expr {[$box xMin] - $wide}] [expr {[$box yMin] - $wide}] \
-        [expr {[$box xMax] + $wide}] [expr {[$box yMax] + $wide}]
       incr tops
     }
   }
   if {!$tops} {
     utl::error FLW 970 "No spare gate found for the routing keep-outs."
   }
-  utl::info FLW 971 "Spare keep-outs: $columns Metal2 pads and $tops Metal3 pads over spare outputs."
+  utl::info FLW 971 "Spare keep-outs: Metal2 pads over $columns of $tops spare outputs."
 }
 
 # Every keep-out lies within a micron of its spare; the notch's obstructions and any other stay.
@@ -115,7 +112,7 @@ proc spare_keepouts_release {} {
   foreach obstruction [$block getObstructions] {
     if {[$obstruction isSystemReserved]} continue
     set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] ni {Metal2 Metal3}} continue
+    if {[[$box getTechLayer] getName] ne "Metal2"} continue
     foreach area $boxes {
       lassign $area x1 y1 x2 y2
       if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {

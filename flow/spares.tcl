@@ -4,12 +4,23 @@ set block $::block
 
 # group mix
 # Each group holds the gates that a small patch is built from: inverters, NAND and NOR for
-# decoding, XOR and XNOR for compares, AOI, OAI and a mux for selects, a strong buffer for a long
-# or heavy net, and scan flip-flops with reset behind a clock gate of their own. The tie cells
-# keep every input at a constant and are spares as well.
-set ::logic_mix {
-  sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_nand3_1 1 sg13g2_xor2_1 1
-  sg13g2_xnor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_buf_8 1
+# decoding, XOR and XNOR for compares, AOI, OAI and a mux for selects, strong buffers for long or
+# heavy nets, and scan flip-flops with reset behind a clock gate of their own. The tie cells keep
+# every input at a constant and are spares as well.
+# A grid group away from the register port mostly carries signals across the block, so it holds
+# two strong buffers and one gate of each kind. The groups beside the register port hold three
+# times the gates of the first mix and six strong buffers, since a change of the register map (a
+# field, its copy to the core, its read-back select and flags) lands there whole and loads the
+# port's own small gates: revision A1's patch took 73 logic cells, most of them from groups 250 um
+# and more away when a group held one gate of a kind, and its long nets and loaded base nets asked
+# for some 30 buffers (record Revision A1).
+set ::grid_mix {
+  sg13g2_inv_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_nand3_1 1 sg13g2_xor2_1 1
+  sg13g2_xnor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_buf_8 2
+}
+set ::port_mix {
+  sg13g2_inv_1 6 sg13g2_nand2_1 6 sg13g2_nor2_1 6 sg13g2_nand3_1 3 sg13g2_xor2_1 3
+  sg13g2_xnor2_1 3 sg13g2_a21oi_1 3 sg13g2_o21ai_1 3 sg13g2_mux2_1 3 sg13g2_buf_8 6
 }
 set core_flops 2
 set reg_flops 8
@@ -122,8 +133,8 @@ proc spare_cell {group master name} {
   return $inst
 }
 
-proc make_group {group clock flops x y} {
-  foreach {master count} $::logic_mix {
+proc make_group {group clock flops x y mix} {
+  foreach {master count} $mix {
     for {set i 0} {$i < $count} {incr i} {
       set inst [spare_cell $group $master [string map {sg13g2_ ""} $master]_$i]
       foreach pin [$inst getITerms] {
@@ -182,7 +193,7 @@ set ::spare_cells {}
 set index 0
 foreach point $points {
   lassign $point x y
-  make_group spare_[format %02d $index] core_clk $core_flops $x $y
+  make_group spare_[format %02d $index] core_clk $core_flops $x $y $::grid_mix
   incr index
 }
 
@@ -204,11 +215,11 @@ set reg_x [expr {$sum_x / $count}]
 set reg_y [expr {$sum_y / $count}]
 for {set i 0} {$i < $reg_groups} {incr i} {
   set offset [ord::microns_to_dbu [expr {$i == 0 ? -30 : 30}]]
-  make_group spare_reg_$i reg_clk $reg_flops [expr {$reg_x + $offset}] $reg_y
+  make_group spare_reg_$i reg_clk $reg_flops [expr {$reg_x + $offset}] $reg_y $::port_mix
 }
 for {set i 0} {$i < $port_groups} {incr i} {
   set offset [ord::microns_to_dbu [expr {$i == 0 ? -30 : 30}]]
-  make_group spare_port_$i core_clk $port_flops [expr {$reg_x + $offset}] [expr {$reg_y - [ord::microns_to_dbu 20]}]
+  make_group spare_port_$i core_clk $port_flops [expr {$reg_x + $offset}] [expr {$reg_y - [ord::microns_to_dbu 30]}] $::port_mix
 }
 
 global_connect
