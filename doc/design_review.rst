@@ -217,4 +217,4 @@ Revision A1 was reviewed by a reviewer who had no part in it and was given the r
      - The patch runs on size-1 spare gates taken from groups 245 um apart and on long new wires, and a metal-only change cannot add hold buffers, so setup, hold and transitions of the patch are not known until its layout is timed.
      - low
      - None in the patch stage. A violation would be mended in metal with spares.
-     - ``slack`` and ``electrical`` of A1's sign-off run. On the routed A1 of the scratch runs both fail: setup -3.084 ns at the slow corner and 223 pins over the slew limit, with capacitance and fanout misses (record Revision A1, section Sign-off of the routed patch). The finding stands and is open.
+     - ``slack`` and ``electrical`` of A1's sign-off run. On the routed A1 of the scratch runs both fail: setup -3.084 ns at the slow corner and 223 pins over the slew limit, with capacitance and fanout misses (record Revision A1, section Sign-off of the routed patch). On the base with register-port groups the estimates before routing leave about 33 pins over the slew limit, and that patch has no routed sign-off yet (record Revision A1, section Patch on the register-port base). The finding stands and is open.

@@ -689,7 +689,7 @@ The ``core_clk`` groups lie on a square grid over the standard-cell rows. The gr
 
 The spares are added after global placement, before the scan chains are stitched, and are legalized with the other cells by detailed placement. From then on they are held in place (``FIRM``), so later legalization moves other cells around them. Every spare is marked ``dont_touch``, except the flip-flops and their clock gates, because the clock tree builder must reach them and stops on a ``dont_touch`` sink. Marking them once the tree was built, ahead of the repairs after it, stopped the repair (RSZ-3009, a buffer with no loads to take on a net whose loads include a spare flip-flop's scan input), so they stay unmarked, and a repair may resize one (record Spare cells). The tie nets are left without ``dont_touch``, because the router leaves such nets unrouted. They carry no timing, so no repair changes them. Because the spares are not in the synthesized netlist, the outline, the utilization at floorplan and the counts of sections Sizing and Clock gating leave them out.
 
-A spare gate's output is open in the base, so nothing keeps the router from running Metal2 over it, and a metal-only change that holds every other wire could then not reach the pin. Before global routing each spare gate therefore gets a routing obstruction on Metal2 over the largest part of its output pin that lies 0.36 um clear of its input pins, the Metal2 spacing beside a via pad on an input (``flow/keepouts.tcl``). They are released after detailed routing, so the routed database holds none of them, and a change can drop a via onto the pin. Metal3 is left free: with obstructions on Metal3 over the outputs as well, a tie net jogged around one on Metal3 came out of sign-off's extraction in two parts. Repairs after routing (the timing ECO) route a few nets without the keep-outs.
+A spare gate's output is open in the base, so nothing keeps the router from running Metal2 over it, and a metal-only change that holds every other wire could then not reach the pin. Before global routing each spare gate therefore gets a routing obstruction on Metal2 over the largest part of its output pin that lies 0.36 um clear of its input pins, the Metal2 spacing beside a via pad on an input (``flow/keepouts.tcl``). They are released after detailed routing, so the routed database holds none of them, and a change can drop a via onto the pin. Metal3 is left free: with obstructions on Metal3 over the outputs as well, a tie net jogged around one on Metal3 came out of sign-off's extraction in two parts. The post-route ECO rounds of the base and the timing revision (``flow/eco.tcl``) set the same keep-outs while they route their changes and release them after.
 
 ``make own-spares`` lists the spares of a database by type, with those in use, and fails on a spare input left open or a spare flip-flop outside the scan chains.
 

@@ -514,7 +514,7 @@ proc source_net {source x y} {
   foreach net [source_nets [dict get $source net]] {
     lassign [nearest_point [pin_points $net] $x $y] point distance
     if {$point eq ""} continue
-    # a net already at the fanout limit costs as much as a far one
+    # a net already at the fanout limit counts 200 um more, so that an equal net with room wins
     set full [expr {[llength [$net getITerms]] > 8 ? 200 * $::dbu : 0}]
     set cost [expr {$distance + [wire_length $net] + ([high_layers $net] ? $::high_layer_cost : 0) + $full}]
     if {$best eq "" || $cost < $best_cost} {
@@ -636,8 +636,8 @@ foreach rewire [dict get $patch rewires] {
 }
 
 # A database net that the patch loads past the fanout limit hands the patch's loads to a free
-# spare sg13g2_buf_8 nearest them, and then its own loads nearest the buffer until it is within
-# the limit.
+# spare buffer nearest them (an sg13g2_buf_8, or else an XOR2 or MUX2 on its tie-low, counted
+# 100 um further), and then its own loads nearest the buffer until it is within the limit.
 set max_fanout 8
 set ::buffer_pins {sg13g2_buf_8 {A X} sg13g2_xor2_1 {A X} sg13g2_mux2_1 {A0 X}}
 set in_use {}

@@ -28,7 +28,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   WORK_HOME=$(CURDIR)/$(ECO_WORK) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=$(ECO_VARIANT)
 
 ECO_SPEFS = $(addprefix $(ECO_PARASITICS)/parasitics/,slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef)
-ECO_INPUTS = flow/eco.tcl flow/eco.mk flow/config.mk flow/fastroute.tcl $(sort $(ECO_SDC) $(wildcard constraints/*)) \
+ECO_INPUTS = flow/eco.tcl flow/keepouts.tcl flow/eco.mk flow/config.mk flow/fastroute.tcl $(sort $(ECO_SDC) $(wildcard constraints/*)) \
   $(ECO_BASE)/6_final.odb $(ECO_PARASITICS)/spef.digest
 ECO_FINAL_INPUTS = flow/backend.mk flow/final.tcl $(ECO_RESULTS)/eco.hash
 

@@ -286,6 +286,11 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
 } else {
   lappend route_args -verbose 1
 }
+# The ECO's nets keep off the spare gates' outputs as the base's did (flow/keepouts.tcl): a
+# revision routed without the keep-outs ran new nets over spare pins that revision A1 then could not
+# reach.
+source [file join [file dirname [info script]] keepouts.tcl]
+spare_keepouts_create
 log_cmd detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
@@ -293,6 +298,7 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   log_cmd detailed_route {*}$route_args
   incr rounds
 }
+spare_keepouts_release
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
   utl::error FLW 845 "The detailed router left $violations violations, see $::env(REPORTS_DIR)/eco_route_drc.rpt."

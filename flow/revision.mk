@@ -19,7 +19,7 @@ REV_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   WORK_HOME=$(CURDIR)/$(ECO_WORK) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=$(REV_VARIANT)
 
 REV_SPEFS = $(addprefix $(REV_PARASITICS)/parasitics/,slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef)
-REV_INPUTS = flow/eco.tcl flow/revision.mk flow/config.mk flow/fastroute.tcl $(REV_SDC) $(sort $(wildcard constraints/*)) \
+REV_INPUTS = flow/eco.tcl flow/keepouts.tcl flow/revision.mk flow/config.mk flow/fastroute.tcl $(REV_SDC) $(sort $(wildcard constraints/*)) \
   $(REV_START)/6_final.odb $(REV_PARASITICS)/spef.digest
 REV_FINAL_INPUTS = flow/backend.mk flow/final.tcl $(REV_RESULTS)/eco.hash
 

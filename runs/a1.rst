@@ -14,7 +14,7 @@ Revision A1 adds the read-refresh flag (Interface, section Revision A1) to the t
    * - patch
      - ``scripts/eco_patch.py`` cuts the timing revision's final netlist and A1's netlist at the flip-flops, SRAM outputs, clock gate outputs and ports, matches the flip-flops by name, and finds the endpoints that differ by simulation, with every input combination where a cone has 22 inputs or fewer and random patterns elsewhere. From each such endpoint it walks A1's cone back to the first nets that have an equal net in the database, maps the logic between them onto the spare cell types with Yosys and ABC on a reduced Liberty, gives each input port that the database leaves unread a spare buffer, and checks the database with the patch against A1's netlist on fresh patterns.
    * - spares and routing
-     - ``flow/a1_apply.tcl`` places each patch cell at the mean of its drivers and loads, takes the nearest free spare of its type (the flip-flops of the right clock first), rewires it, renames the spare flip-flops after their registers, ties the enable of each group gate whose flip-flops are taken to 1, and strips the wires of every net whose pins changed. ``flow/eco_route.tcl`` writes the database as DEF, turns every other net into special wiring with its own shapes, routes the changed nets on Metal2 and Metal3 and copies their wires back. ``flow/a1_patch.sh`` passes over the spares whose pins the router could not reach, and those on a net over the antenna rule, and takes the patch again, up to ten times.
+     - ``flow/a1_apply.tcl`` places each patch cell at the mean of its drivers and loads, takes the nearest free spare of its type (the flip-flops of the right clock first), moves or trades spares where that shortens the patch's wires, rewires it, puts free spare buffers beside base drivers that the patch stretches or overloads, on nets over the fanout limit and as repeaters on long nets, renames the spare flip-flops after their registers, ties the enable of each group gate whose flip-flops are taken to 1, and strips the wires of every net whose pins changed. ``flow/eco_route.tcl`` writes the database as DEF, turns every other net into special wiring with its own shapes, routes the changed nets on Metal2 and Metal3 and copies their wires back. ``flow/a1_patch.sh`` passes over the spares whose pins the router could not reach, and those on a net over the antenna rule, and takes the patch again, up to ten times.
    * - final
      - The flow's final report and GDS stream of the patched database, as variant ``a1``.
 
@@ -227,14 +227,43 @@ Passing over spares whose pins the router could not reach cost the patch about 3
 
 With the passes over spares that routing needed, the trial did not bring the patch near its limits. Its worst path runs from the register side's ``request_write`` through ``u_reg_port/_489_``, an ``sg13g2_nand4_1`` that the patch loads with 0.33 pF across three groups (slew 5.9 ns), to ``refresh_level_copy[3]``.
 
+Patch on the register-port base
+-------------------------------
+
+The findings above changed the spare base and the patch stage (Specification, Spare cells). These runs are of a development build in the working checkout, with the flow's own stages from placement on; no clean-checkout run has been made of them.
+
+- Beside the register port, two groups of eight ``core_clk`` flip-flops joined the two ``reg_clk`` groups, and all four hold three times the gates of the first mix and six strong buffers. Grid groups hold one gate of each kind and two strong buffers. The base has 1,149 spares, 2.1% of the synthesized cells.
+- A Metal2 keep-out over each spare gate's output pin keeps the base's wires off it (``flow/keepouts.tcl``). It is set before global routing and released after detailed routing, and the post-route ECO rounds set it again while they route.
+- The patch stage gained four steps after the nearest-first choice of spares: the choice improvement of the trial; a buffer from a free spare beside each base driver whose net the patch stretches by more than 100 um, or whose driver is of size 1 or 2 and gains two loads or 40 um of reach; the fanout buffers of the trial, from the nearest free buffer or pass-through gate; and repeaters within 250 um of the driver of each changed net over 200 um that no strong buffer drives.
+
+The first keep-out base, with register-port ``core_clk`` groups but the first mix, and keep-outs on Metal3 over the outputs as well, routed clean but failed sign-off's ``parasitics`` check on one tie net, ``spare_20_lo_1``: its route jogs on Metal3 around a keep-out, and extraction read it in two parts, whose branches meet at a point that the DEF's order leaves unjoined. Metal3 is now left free.
+
+Estimates before routing, with placement parasitics at the slow corner and wire resistance and capacitance scaled by 1.4 as in the trial, counted the pins over the slew limit that the patch adds to those of the unpatched database. On the first keep-out base the stage with the trial's steps added 112, and 89 with the driver buffers. The larger register-port groups were first tried on a copy of that routed base with the cells added over other cells and tied like the spares, for the estimate only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare base (estimate)
+     - new pins over slew, scale 1.4
+   * - first keep-out base, stage with driver buffers
+     - 89
+   * - three times the gates in the register-port groups
+     - 54
+   * - and a second strong buffer in each grid group, repeaters from 200 um
+     - 62
+   * - and six strong buffers in each register-port group
+     - 43 (24 on 5 nets at scale 1.1)
+
+On the rebuilt base itself, with the stage as committed, the estimate at scale 1.1 added 33 pins over slew on 9 nets and left the worst setup slack at +0.93 ns, the base's own. The longest were a patch NAND2 on a grid group near ``stream_out`` whose five loads lie in five groups (747 um), and a size-1 buffer of the base with eight loads (427 um).
+
+On that base ``make a1`` took 149 spares (21 flip-flops, 5 port buffers, 73 gates, and 50 buffers beside base drivers, for fanout and as repeaters) and changed 269 nets. Its first routing attempt left 12 violations: shorts on Metal2 between the patch's new nets and held nets named by a repair (``net25335``, ``net26088``), which suggested nets that the base's post-route ECO round had routed over spare pins without keep-outs, and spacing between tie nets of one group that the patch routed again. Two fixes followed. The ECO rounds now set the keep-outs while they route (``flow/eco.tcl``), and an attempt passes over only the one spare of a group or of a loaded net nearest each violation, where it had passed over every patch spare of the group: in the first series one spacing violation on a rerouted tie net of ``spare_port_0`` passed over 27 of its spares, which emptied the register-port group. The same violations came back, at the same places, after the base's ECO round was run again with the keep-outs, so that guess was wrong or not the whole cause; where on the pins the shorts lie, for instance outside the Metal2 keep-out, which is smaller than the pin, has not been looked at. The second series passed over 9, 9 and then fewer spares an attempt, with 12, 10 and 5 violations in its first three attempts, some nine minutes each. It had not routed when this record was written, so A1 on this base has no routed database and no sign-off run.
+
 Open
 ----
 
-A1 routes from the timing revision within the antenna rule, keeps every mask it must keep, is equivalent to its RTL, and passes DRC, LVS and the other layout checks, but it fails sign-off on slew, capacitance, fanout and setup. A violation in A1 must be mended in metal with spares, and the spare base does not hold what that takes:
+A1 routed from the timing revision of the first spare base within the antenna rule, keeps every mask it must keep, is equivalent to its RTL, and passed DRC, LVS and the other layout checks, but failed sign-off on slew, capacitance, fanout and setup (section Sign-off of the routed patch). On the register-port base the estimates before routing leave some 30 pins over the slew limit on about nine nets, and the patch has not yet routed:
 
-- Drive. Each group has one strong buffer, and the patch needs a strong driver at the start of each of some 30 to 60 nets that run between groups 245 um apart, several of them from the same group. The base's own small gates that the patch loads (such as ``u_reg_port/_489_``) cannot be resized in metal.
-- Density and mix near the register port. The change sits in the register port and reads the error count of ``stream_out`` about 700 um away. Two flip-flops and one multiplexer a group spread the new registers and their enable multiplexers over at least nine groups.
-- Access. The base router runs other nets over spare pins, and each spare passed over moves the patch further out. Routing keep-outs over the spare pins in the base, taken away for an ECO, would leave them reachable.
-- Existing nets that the patch loads are routed again whole, on Metal2 and Metal3 only, which lengthens them and changes Metal4 and Metal5 where they had wires there.
-
-By the estimates of the trial, reachable spare pins are worth about 3 ns of setup and more buffers in each group halve the slew misses, while the small gates of the base that the patch loads stay a limit of their own. The next base should therefore keep other wires off the spare pins and carry more drive beside the register port within the spare budget, and the patch stage needs the trial's choice, fanout and repeater steps, repeaters on shorter nets, and a buffer beside each small base gate whose net it extends. None of this has been built.
+- Drive at the far end. The change reads the error count of ``stream_out``, some 700 um from the register port. Whichever side the error-count registers sit on, five to seven nets cross that distance, and the grid groups near ``stream_out`` hold two strong buffers each, which the driver buffers and repeaters use up.
+- Small base gates. The register port's own decoders (``sg13g2_nand4_1``, ``sg13g2_nor2b_1``, ``sg13g2_buf_1``) that the patch loads need a buffer beside them; near the register port there are now 24 strong buffers, and the estimate still leaves a few of those nets over the limit.
+- Access. Pins that the held wires cover are passed over one at a time; each attempt takes about nine minutes, so a patch that needs many passes takes over an hour to route.
+- Existing nets that the patch loads are routed again whole, on Metal2 and Metal3 only.

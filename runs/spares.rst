@@ -1,7 +1,7 @@
 Spare cells
 ===========
 
-The base carries 1,043 spare cells for metal-only changes (Specification, Spare cells). They are added after global placement by ``flow/spares.tcl``, legalized with the rest and then held in place. The figures below are from ``make own-spares`` on the signed base of the clean-checkout run of commit 55b4a19 (record Sign-off of the routed database, section Spare base), with the power of that run's sign-off. The full report is ``runs/spares-report.txt``.
+The base carries 1,149 spare cells for metal-only changes (Specification, Spare cells). They are added after global placement by ``flow/spares.tcl``, legalized with the rest and then held in place. The figures below are from ``make own-spares`` on the routed base, before its post-route ECO round, of a development build of the flow's stages in the working checkout at commit b59caec, with the power of that build's base sign-off (``signoff run`` of the base after its ECO round: 29 checks passed, and ``record`` failed only because its setup slack of +1.162 ns differs from the recorded one). No clean-checkout run has been made of this base. The full report is ``runs/spares-report.txt``. The first spare base, with 1,043 cells in groups of one mix, was built and signed off in the clean-checkout runs of commits 55b4a19 and 5a8d1b3 (record Sign-off of the routed database, section Spare base).
 
 .. list-table::
    :header-rows: 1
@@ -10,15 +10,15 @@ The base carries 1,043 spare cells for metal-only changes (Specification, Spare 
    * - item
      - base
    * - groups
-     - 47 on ``core_clk`` on a 245 um grid, 2 on ``reg_clk`` beside the register port
+     - 47 on ``core_clk`` on a 245 um grid; beside the register port 2 on ``reg_clk`` and 2 on ``core_clk``
    * - spare cells
-     - 1,043, about 1.9% of the 55,030 synthesized cells
+     - 1,149, 2.1% of the 55,030 synthesized cells
    * - spare flip-flops
-     - 94 on ``core_clk``, 16 on ``reg_clk``
+     - 110 on ``core_clk`` (16 beside the register port), 16 on ``reg_clk``
    * - cell area
-     - 17,052 um2, 1.5% of the standard-cell area
+     - 20,254 um2, 1.7% of the standard-cell area
    * - power on the workload, typical corner
-     - 0.101 mW of the block's 38.2 mW: 0.093 mW in the 49 clock gates, whose clock pins toggle in every cycle, 0.008 mW in the flip-flops, and leakage of 0.2 uW in all
+     - 0.106 mW of the block's 38.1 mW (not split by cell here; in the first spare base 0.093 of its 0.101 mW were in the clock gates, whose clock pins toggle in every cycle)
    * - in use
      - none
 
@@ -31,44 +31,46 @@ The base carries 1,043 spare cells for metal-only changes (Specification, Spare 
      - worst (um)
      - flip-flop spare, 95th percentile and worst (um)
    * - ``bm_solver``
-     - 192 to 211
-     - 228 to 251
-     - 199, 230
+     - 195 to 212
+     - 234 to 244
+     - 200, 229
    * - ``chien_search``
-     - 198 to 216
+     - 201 to 219
      - 312 to 353
-     - 208, 322
+     - 209, 322
    * - ``error_list``
-     - 190 to 210
-     - 222 to 243
-     - 198, 228
+     - 194 to 211
+     - 224 to 243
+     - 199, 228
    * - ``reg_port``
-     - 152 to 181
-     - 182 to 218
-     - 158, 188
+     - 150 to 174
+     - 174 to 200
+     - 156, 181
    * - ``sector_buffers``
-     - 408 to 432
-     - 435 to 462
-     - 415, 444
+     - 409 to 434
+     - 437 to 463
+     - 414, 445
    * - ``stream_in``
-     - 202 to 231
-     - 228 to 246
-     - 202, 228
+     - 207 to 240
+     - 224 to 253
+     - 201, 231
    * - ``stream_out``
-     - 205 to 235
-     - 267 to 300
-     - 205, 267
+     - 210 to 244
+     - 264 to 310
+     - 204, 267
    * - ``syndrome_unit``
-     - 191 to 213
-     - 265 to 309
-     - 198, 284
+     - 189 to 207
+     - 261 to 296
+     - 197, 280
    * - reset synchronizers
-     - 37 to 116
-     - 37 to 116
+     - 37 to 86
+     - 37 to 86
      - 60 to 71
+
+The register port's flip-flops spread over some 300 um, so its 95th percentile stays near 150 um although four groups lie at the mean of their positions.
 
 The registers of ``sector_buffers`` lie beside the SRAM bank, which no group may come within 20 um of, so their nearest spares are about twice as far as those of the other units.
 
-Three of the 110 spare flip-flops came out of the repairs as ``sg13g2_sdfrbpq_2``. The flip-flops and their clock gates stay without ``dont_touch`` until the tree is built, and the repairs after the tree resized those three, on the scan path. They remain free and usable spares, but the rule that no repair touches a spare does not yet hold for them.
+Four of the 126 spare flip-flops came out of the repairs as ``sg13g2_sdfrbpq_2`` (three of 110 in the first spare base). The flip-flops and their clock gates stay without ``dont_touch``, since the tree builder stops on a ``dont_touch`` sink, and the repairs after the tree resized those four, on the scan path. Marking them after the tree stopped the repair with RSZ-3009, an insertion with no loads to take on a net whose loads include a spare flip-flop's scan input. They remain free and usable spares, but the rule that no repair touches a spare does not hold for them.
 
-The spares' clock gates draw power in every cycle, because their clock pins follow ``core_clk`` or ``reg_clk`` even while the gate is closed. They are 0.25% of the block's power.
+The spares' clock gates draw power in every cycle, because their clock pins follow ``core_clk`` or ``reg_clk`` even while the gate is closed. They are 0.28% of the block's power.

@@ -79,7 +79,14 @@ def main():
         flops = [spare for spare in flops if any(spare == box[0] for box in boxes)]
         # a net that the patch loads, routed again: the spares on it
         loading = sorted({spare for net in re.findall(r'net:(\S+)', sources) for spare in on_net.get(net, ())})
-        found = [spare for spare in spares if spare in near] or near or spares or grouped or flops or loading
+        # Of a group's spares or a loaded net's, only the one nearest the violation is passed over,
+        # so that one violation on a rerouted tie net does not empty a whole group.
+        def nearest(candidates):
+            placed = [(abs((x1 + x2) / 2 - x) + abs((y1 + y2) / 2 - y), spare)
+                      for spare, x1, y1, x2, y2 in boxes if spare in candidates]
+            return [min(placed)[1]] if placed else []
+        found = ([spare for spare in spares if spare in near] or near or spares or nearest(set(grouped))
+                 or flops or nearest(set(loading)))
         if not found:
             sys.exit(f'a1_banned: {kind} at ({x:.2f}, {y:.2f}) between {sources} lies at no spare of the patch')
         banned.update(found)
