@@ -847,10 +847,10 @@ The patch adds these registers.
 
 ``request_refresh_level`` is loaded in every transfer, while the handshake is idle, and the core reads it only at the edge that takes a CTRL transfer. It crosses under the same bound as the rest of the payload. It must have no reset, for the reason given in Interface, section Crossing to the core, so the spare flip-flops that hold it keep ``RESET_B`` tied high. The other new flip-flops take the reset of their own domain.
 
-The change needs 21 flip-flops, 10 on ``reg_clk`` and 11 on ``core_clk``. The ``reg_clk`` flip-flops are more than one register-port group holds, so both of those groups are taken into use.
+The change needs 21 flip-flops, 10 on ``reg_clk`` and 11 on ``core_clk``. The ``reg_clk`` flip-flops are more than one register-port group holds, so both of those groups are taken into use, and the ``core_clk`` ones come from the register-port ``core_clk`` groups and the grid groups near ``stream_out``, whose error count the patch reads.
 
 ``rp_wdata[12:8]`` are read by no register in the base, so they have no input buffer there. In A1 each of them gets a spare ``sg13g2_buf_8`` as its buffer, the free one nearest its pin, like every other input that switches. The buffer's gate is also three times that of a size-1 gate, which keeps the wire from the pin, which nothing in the block drives, within the antenna rule.
 
-The patch's nets are routed on Metal2 and Metal3 alone. Each new net then joins its driver on the layer of its longest wire, so no long wire hangs on a gate alone while the metal above it is etched, which is what broke the antenna rule when the patch could use Metal4. An existing net that the patch loads is routed again whole on those layers too, so where it had Metal4 or Metal5 wires, those masks change by the removal of its wires.
+On the first spare base the patch's nets were routed on Metal2 and Metal3 alone, so that each new net joins its driver on the layer of its longest wire and no long wire hangs on a gate alone while the metal above it is etched, which is what broke the antenna rule on the unbuffered input ports when the patch could use Metal4. With the port buffers and the larger patch of the register-port base, Metal2 and Metal3 alone left the crowded register port without room for the nets that the patch routes again, so the patch is routed on Metal2 to Metal4, and a spare on a net over the antenna rule is passed over (record Revision A1). An existing net that the patch loads is routed again whole on those layers too, so where it had Metal5 wires, that mask changes by the removal of its wires.
 
 A1 has its own sign-off configuration, ``jinsha_bch-a1``, with the locked limits and a period goal of 7.3 ns, and is held to every target of the ECO revision. Its frozen table compares A1 with the final database of the ECO revision and requires the base layers, the pins, their order, the outline and the two top metals with their vias to be unchanged. A1 is not equivalent to the frozen netlist, so its equivalence is proved against the synthesized netlist of its own RTL.

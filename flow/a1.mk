@@ -4,7 +4,13 @@ A1_CONFIG := signoff/jinsha_bch_a1.toml
 A1_START := $(REV_RESULTS)
 A1_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/jinsha_bch/$(A1_VARIANT)
 A1_PATCH_DIR := build/a1/patch
-A1_LAYER := Metal3
+# The patch's top routing layer. On the base with register-port groups, routing on Metal2 and
+# Metal3 alone left shorts of the rerouted register-port nets in the crowded register port, more
+# with each attempt; up to Metal4 the attempts came down to tie-net spacing inside groups and
+# antennas, which passing over spares cures (record Revision A1).
+A1_LAYER := Metal4
+# routing attempts, each passing over the spares at the last one's violations
+A1_ATTEMPTS := 15
 # a patch net longer than this (half perimeter, um) gets a spare sg13g2_buf_8 near its driver
 A1_REPEAT_UM := 200
 A1_OUT := build/signoff/a1
@@ -59,7 +65,7 @@ a1-apply: a1-patch
 	$(call a1_stage,apply,$(A1_APPLY_INPUTS),\
 	  rm -f $(A1_RESULTS)/6_1_fill.odb && \
 	  A1_DB=$(A1_START)/6_final.odb A1_PATCH=$(A1_PATCH_DIR)/patch.json A1_DIR=$(A1_PATCH_DIR) \
-	  A1_RESULT=$(A1_RESULTS)/6_1_fill.odb A1_LAYER=$(A1_LAYER) A1_REPEAT_UM=$(A1_REPEAT_UM) A1_THREADS=$(ECO_CORES) \
+	  A1_RESULT=$(A1_RESULTS)/6_1_fill.odb A1_LAYER=$(A1_LAYER) A1_REPEAT_UM=$(A1_REPEAT_UM) A1_THREADS=$(ECO_CORES) A1_ATTEMPTS=$(A1_ATTEMPTS) \
 	  A1_ROUTE_MAKE="$(A1_ROUTE_MAKE)" flow/a1_patch.sh && \
 	  cp $(A1_START)/6_1_fill.sdc $(A1_RESULTS)/6_1_fill.sdc,\
 	  $(A1_RESULTS)/6_1_fill.odb)

@@ -256,7 +256,16 @@ Estimates before routing, with placement parasitics at the slow corner and wire 
 
 On the rebuilt base itself, with the stage as committed, the estimate at scale 1.1 added 33 pins over slew on 9 nets and left the worst setup slack at +0.93 ns, the base's own. The longest were a patch NAND2 on a grid group near ``stream_out`` whose five loads lie in five groups (747 um), and a size-1 buffer of the base with eight loads (427 um).
 
-On that base ``make a1`` took 149 spares (21 flip-flops, 5 port buffers, 73 gates, and 50 buffers beside base drivers, for fanout and as repeaters) and changed 269 nets. Its first routing attempt left 12 violations: shorts on Metal2 between the patch's new nets and held nets named by a repair (``net25335``, ``net26088``), which suggested nets that the base's post-route ECO round had routed over spare pins without keep-outs, and spacing between tie nets of one group that the patch routed again. Two fixes followed. The ECO rounds now set the keep-outs while they route (``flow/eco.tcl``), and an attempt passes over only the one spare of a group or of a loaded net nearest each violation, where it had passed over every patch spare of the group: in the first series one spacing violation on a rerouted tie net of ``spare_port_0`` passed over 27 of its spares, which emptied the register-port group. The same violations came back, at the same places, after the base's ECO round was run again with the keep-outs, so that guess was wrong or not the whole cause; where on the pins the shorts lie, for instance outside the Metal2 keep-out, which is smaller than the pin, has not been looked at. The second series passed over 9, 9 and then fewer spares an attempt, with 12, 10 and 5 violations in its first three attempts, some nine minutes each. It had not routed when this record was written, so A1 on this base has no routed database and no sign-off run.
+On that base ``make a1`` took 149 spares (21 flip-flops, 5 port buffers, 73 gates, and 50 buffers beside base drivers, for fanout and as repeaters) and changed 269 nets. Its first routing attempt left 12 violations: shorts on Metal2 between the patch's new nets and held nets named by a repair (``net25335``, ``net26088``), which suggested nets that the base's post-route ECO round had routed over spare pins without keep-outs, and spacing between tie nets of one group that the patch routed again. Two fixes followed. The ECO rounds now set the keep-outs while they route (``flow/eco.tcl``), and an attempt passes over only the one spare of a group or of a loaded net nearest each violation, where it had passed over every patch spare of the group: in the first series one spacing violation on a rerouted tie net of ``spare_port_0`` passed over 27 of its spares, which emptied the register-port group. The same violations came back, at the same places, after the base's ECO round was run again with the keep-outs, so that guess was wrong or not the whole cause; where on the pins the shorts lie, for instance outside the Metal2 keep-out, which is smaller than the pin, has not been looked at. The second series, on the rebuilt base and timing revision with the ECO keep-outs, passed over 7, 9, 1 and 13 spares at 12, 10, 5 and 25 violations in its first four attempts, some nine minutes each, and was stopped there: from the fourth attempt the violations were shorts of register-port nets that the patch loads and that were routed again whole, in the crowded register port, on Metal2 and Metal3 alone. A third series routed the patch up to Metal4 (same database, ``make a1 A1_LAYER=Metal4``), some five minutes an attempt:
+
+.. code-block:: text
+
+   attempt  1 to  5: 10, 5, 5, 5, 3 violations
+   attempt  6 to  9: 1 violation each, spacing between two tie nets of one group or a tie net and a held net
+   attempt 10: no router violation, 3 changed nets over the antenna rule, 2 spares passed over
+   a1: the patch did not route in 10 attempts
+
+The tie-net spacing violations sat at the same places in groups ``spare_31``, ``spare_32`` and ``spare_36`` until the patch left those groups one spare at a time. The stage now routes up to Metal4 with 15 attempts. Whether that routes has not been run, so A1 on this base has no routed database and no sign-off run.
 
 Open
 ----
@@ -265,5 +274,5 @@ A1 routed from the timing revision of the first spare base within the antenna ru
 
 - Drive at the far end. The change reads the error count of ``stream_out``, some 700 um from the register port. Whichever side the error-count registers sit on, five to seven nets cross that distance, and the grid groups near ``stream_out`` hold two strong buffers each, which the driver buffers and repeaters use up.
 - Small base gates. The register port's own decoders (``sg13g2_nand4_1``, ``sg13g2_nor2b_1``, ``sg13g2_buf_1``) that the patch loads need a buffer beside them; near the register port there are now 24 strong buffers, and the estimate still leaves a few of those nets over the limit.
-- Access. Pins that the held wires cover are passed over one at a time; each attempt takes about nine minutes, so a patch that needs many passes takes over an hour to route.
-- Existing nets that the patch loads are routed again whole, on Metal2 and Metal3 only.
+- Routing. Spares are passed over one a violation, and a tie net that the patch routes again inside a group can break spacing at a fixed place until the patch leaves the group; on Metal2 and Metal3 alone the register port is too crowded for the nets that the patch routes again. Up to Metal4 the third series came within one antenna repair of routing in ten attempts.
+- Existing nets that the patch loads are routed again whole, on Metal2 to Metal4 now, so Metal4 and Via3 change as well.
