@@ -637,7 +637,8 @@ foreach rewire [dict get $patch rewires] {
 
 # A database net that the patch loads past the fanout limit hands the patch's loads to a free
 # spare buffer nearest them (an sg13g2_buf_8, or else an XOR2 or MUX2 on its tie-low, counted
-# 100 um further), and then its own loads nearest the buffer until it is within the limit.
+# 100 um further), and then its own loads nearest the buffer until it is within the limit, with
+# no buffer over the limit either.
 set max_fanout 8
 set ::buffer_pins {sg13g2_buf_8 {A X} sg13g2_xor2_1 {A X} sg13g2_mux2_1 {A0 X}}
 set in_use {}
@@ -757,77 +758,91 @@ set fanout_buffers 0
 foreach name [lsort [dict keys $changed]] {
   set net [dict get $changed $name]
   if {[is_tie $net] || [llength [input_pins $net]] <= $max_fanout} continue
-  set moved {}
-  set x 0
-  set y 0
+  set patch_loads 0
   foreach pin [input_pins $net] {
     if {[dict exists $in_use [[$pin getInst] getName]]} {
-      lappend moved $pin
-      lassign [center [$pin getInst]] px py
-      incr x $px
-      incr y $py
+      incr patch_loads
     }
   }
-  if {![llength $moved]} {
+  if {!$patch_loads} {
     fail "net $name has [llength [input_pins $net]] loads, none of them the patch's"
   }
-  set x [expr {$x / [llength $moved]}]
-  set y [expr {$y / [llength $moved]}]
-  # The buffer is a free sg13g2_buf_8 near the loads, or else a spare that passes its input
-  # through (an XOR2 or MUX2 with its other inputs on their tie-low), which counts 100 um more.
-  set best ""
-  set best_distance 0
-  dict for {type pins} $::buffer_pins {
-    if {![dict exists $free $type]} continue
-    foreach inst [dict get $free $type] {
-      if {[dict exists $taken $inst]} continue
-      lassign [center $inst] bx by
-      set distance [expr {abs($bx - $x) + abs($by - $y) + ($type eq "sg13g2_buf_8" ? 0 : 100 * $dbu)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $inst
-        set best_distance $distance
-      }
-    }
-  }
-  if {$best eq ""} {
-    fail "no free buffer for the loads of $name"
-  }
-  set type [[$best getMaster] getName]
-  lassign [dict get $::buffer_pins $type] in_pin out_pin
-  incr fanout_buffers
-  set id fb$fanout_buffers
-  dict set taken $best $id
-  dict set assigned $id $best
-  dict set cells $id [dict create id $id type $type inputs [dict create $in_pin [dict create net $name]] output $out_pin]
-  dict set in_use [$best getName] 1
-  $best setDoNotTouch 0
-  set out [odb::dbNet_create $block a1_$id]
-  [$best findITerm $out_pin] connect $out
-  touch $out
-  connect [$best findITerm $in_pin] $net
-  foreach pin $moved {
-    connect $pin $out
-  }
-  lassign [center $best] bx by
+  # Each buffer takes at most the limit: the patch's loads first, then the net's own loads
+  # nearest it, and another buffer follows while the net is still over the limit.
   while {[llength [input_pins $net]] > $max_fanout} {
-    set nearest ""
-    set nearest_distance 0
+    set moved {}
+    set x 0
+    set y 0
     foreach pin [input_pins $net] {
-      if {[$pin getInst] eq $best} continue
-      lassign [center [$pin getInst]] px py
-      set distance [expr {abs($px - $bx) + abs($py - $by)}]
-      if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest $pin
-        set nearest_distance $distance
+      if {[dict exists $in_use [[$pin getInst] getName]] && [llength $moved] < $max_fanout} {
+        lappend moved $pin
+        lassign [center [$pin getInst]] px py
+        incr x $px
+        incr y $py
       }
     }
-    connect $nearest $out
+    if {[llength $moved]} {
+      set x [expr {$x / [llength $moved]}]
+      set y [expr {$y / [llength $moved]}]
+    } else {
+      lassign [center [[lindex [input_pins $net] 0] getInst]] x y
+    }
+    # The buffer is a free sg13g2_buf_8 near the loads, or else a spare that passes its input
+    # through (an XOR2 or MUX2 with its other inputs on their tie-low), which counts 100 um more.
+    set best ""
+    set best_distance 0
+    dict for {type pins} $::buffer_pins {
+      if {![dict exists $free $type]} continue
+      foreach inst [dict get $free $type] {
+        if {[dict exists $taken $inst]} continue
+        lassign [center $inst] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y) + ($type eq "sg13g2_buf_8" ? 0 : 100 * $dbu)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $inst
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      fail "no free buffer for the loads of $name"
+    }
+    set type [[$best getMaster] getName]
+    lassign [dict get $::buffer_pins $type] in_pin out_pin
+    incr fanout_buffers
+    set id fb$fanout_buffers
+    dict set taken $best $id
+    dict set assigned $id $best
+    dict set cells $id [dict create id $id type $type inputs [dict create $in_pin [dict create net $name]] output $out_pin]
+    dict set in_use [$best getName] 1
+    $best setDoNotTouch 0
+    set out [odb::dbNet_create $block a1_$id]
+    [$best findITerm $out_pin] connect $out
+    touch $out
+    connect [$best findITerm $in_pin] $net
+    foreach pin $moved {
+      connect $pin $out
+    }
+    lassign [center $best] bx by
+    while {[llength [input_pins $net]] > $max_fanout && [llength [input_pins $out]] < $max_fanout} {
+      set nearest ""
+      set nearest_distance 0
+      foreach pin [input_pins $net] {
+        if {[$pin getInst] eq $best} continue
+        lassign [center [$pin getInst]] px py
+        set distance [expr {abs($px - $bx) + abs($py - $by)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $pin
+          set nearest_distance $distance
+        }
+      }
+      connect $nearest $out
+    }
+    if {[llength [input_pins $out]] > $max_fanout} {
+      fail "the buffer for $name has [llength [input_pins $out]] loads"
+    }
+    set spare_name($id) [$best getName]
+    utl::info FLW 965 "A1 patch: $name had more than $max_fanout loads; [$best getName] takes [llength [input_pins $out]] of them."
   }
-  if {[llength [input_pins $out]] > $max_fanout} {
-    fail "the buffer for $name has [llength [input_pins $out]] loads"
-  }
-  set spare_name($id) [$best getName]
-  utl::info FLW 965 "A1 patch: $name had more than $max_fanout loads; [$best getName] takes [llength [input_pins $out]] of them."
 }
 
 # A net that the patch changed, longer than a size-1 gate drives within the slew limit and not
