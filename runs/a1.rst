@@ -265,7 +265,16 @@ On that base ``make a1`` took 149 spares (21 flip-flops, 5 port buffers, 73 gate
    attempt 10: no router violation, 3 changed nets over the antenna rule, 2 spares passed over
    a1: the patch did not route in 10 attempts
 
-The tie-net spacing violations sat at the same places in groups ``spare_31``, ``spare_32`` and ``spare_36`` until the patch left those groups one spare at a time. The stage now routes up to Metal4 with 15 attempts. Whether that routes has not been run, so A1 on this base has no routed database and no sign-off run.
+The tie-net spacing violations sat at the same places in groups ``spare_31``, ``spare_32`` and ``spare_36`` until the patch left those groups one spare at a time. The stage now routes up to Metal4 with 15 attempts. Its run from scratch has not been made; the third series was continued instead from the 28 spares it had passed over (``flow/a1_patch.sh`` with ``A1_BANNED_START``), which stands for attempts 11 to 15 of the stage if the router repeats itself at a fixed thread count, as it has so far. Attempt 11 first stopped on the stage's own check, a fanout buffer given nine loads (fixed: a net gets as many buffers as it needs). Then:
+
+.. code-block:: text
+
+   attempt 11: no router violation, 3 nets over the antenna rule (a1_c68, a1_rb11, u_stream_out/_0423_, _0426_)
+   attempt 12: no router violation, 4 nets over the antenna rule
+   attempt 13 to 15: 2, 3, 2 violations
+   a1: the patch did not route in 5 attempts
+
+So A1 on this base has no routed database and no sign-off run. The nets over the antenna rule are the long ones between ``stream_out`` and the register port, now partly on Metal4, with size-1 gates at their ends, and each pass over a spare moves the patch, which brings new violations elsewhere.
 
 Open
 ----
@@ -274,5 +283,5 @@ A1 routed from the timing revision of the first spare base within the antenna ru
 
 - Drive at the far end. The change reads the error count of ``stream_out``, some 700 um from the register port. Whichever side the error-count registers sit on, five to seven nets cross that distance, and the grid groups near ``stream_out`` hold two strong buffers each, which the driver buffers and repeaters use up.
 - Small base gates. The register port's own decoders (``sg13g2_nand4_1``, ``sg13g2_nor2b_1``, ``sg13g2_buf_1``) that the patch loads need a buffer beside them; near the register port there are now 24 strong buffers, and the estimate still leaves a few of those nets over the limit.
-- Routing. Spares are passed over one a violation, and a tie net that the patch routes again inside a group can break spacing at a fixed place until the patch leaves the group; on Metal2 and Metal3 alone the register port is too crowded for the nets that the patch routes again. Up to Metal4 the third series came within one antenna repair of routing in ten attempts.
+- Routing. Spares are passed over one a violation, and a tie net that the patch routes again inside a group can break spacing at a fixed place until the patch leaves the group; on Metal2 and Metal3 alone the register port is too crowded for the nets that the patch routes again. Up to Metal4 the third series left no router violation at its tenth to twelfth attempts but nets over the antenna rule, and did not route in fifteen.
 - Existing nets that the patch loads are routed again whole, on Metal2 to Metal4 now, so Metal4 and Via3 change as well.
