@@ -6,9 +6,11 @@ A1_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/jinsha_bch/$(A1_VARIANT)
 A1_PATCH_DIR := build/a1/patch
 # The patch's top routing layer. On the base with register-port groups, routing on Metal2 and
 # Metal3 alone left shorts of the rerouted register-port nets in the crowded register port, more
-# with each attempt; up to Metal4 the attempts came down to tie-net spacing inside groups and
-# antennas, which passing over spares cures (record Revision A1).
-A1_LAYER := Metal4
+# with each attempt; up to Metal4 the attempts came down to tie-net spacing inside groups and long
+# nets over the antenna rule, and did not route in fifteen (record Revision A1). A long run on a
+# lower layer into a small gate is mended by a jumper to the layer above near the gate, and near
+# the SRAM bank Metal4 is taken by the SRAMs' supply pins, so the patch routes up to Metal5.
+A1_LAYER := Metal5
 # routing attempts, each passing over the spares at the last one's violations
 A1_ATTEMPTS := 15
 # a patch net longer than this (half perimeter, um) gets a spare sg13g2_buf_8 near its driver

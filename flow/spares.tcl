@@ -8,7 +8,9 @@ set block $::block
 # heavy nets, and scan flip-flops with reset behind a clock gate of their own. The tie cells keep
 # every input at a constant and are spares as well.
 # A grid group away from the register port mostly carries signals across the block, so it holds
-# two strong buffers and one gate of each kind. The groups beside the register port hold three
+# four strong buffers and one gate of each kind: with two, revision A1's patch used every strong
+# buffer of the groups around the unit that sends sectors to the host and left some ten nets of
+# size-1 drivers over the slew limit for want of one within reach (record Revision A1). The groups beside the register port hold three
 # times the gates of the first mix and six strong buffers, since a change of the register map (a
 # field, its copy to the core, its read-back select and flags) lands there whole and loads the
 # port's own small gates: revision A1's patch took 73 logic cells, most of them from groups 250 um
@@ -16,7 +18,7 @@ set block $::block
 # for some 30 buffers (record Revision A1).
 set ::grid_mix {
   sg13g2_inv_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_nand3_1 1 sg13g2_xor2_1 1
-  sg13g2_xnor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_buf_8 2
+  sg13g2_xnor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_buf_8 4
 }
 set ::port_mix {
   sg13g2_inv_1 6 sg13g2_nand2_1 6 sg13g2_nor2_1 6 sg13g2_nand3_1 3 sg13g2_xor2_1 3
@@ -102,12 +104,14 @@ if {$::scan_enable in {"" NULL} || $::gate_enable in {"" NULL}} {
   utl::error FLW 942 "No scan enable found on the flip-flops and clock gates."
 }
 
-# One tie cell serves at most the Liberty fanout limit. The tie nets stay free of dont_touch,
-# which the router would leave unrouted.
-proc tie_source {group kind} {
+# One tie cell serves at most the Liberty fanout limit, and all the tied inputs of one gate come
+# from one tie cell: where a gate's inputs lay on two tie nets, a patch that routes those tie
+# nets again left spacing violations between them at the gate's own pins (record Revision A1).
+# The tie nets stay free of dont_touch, which the router would leave unrouted.
+proc tie_source {group kind {pins 1}} {
   set key $group,$kind
-  if {[info exists ::tie_net($key)] && $::tie_load($key) < $::tie_fanout} {
-    incr ::tie_load($key)
+  if {[info exists ::tie_net($key)] && $::tie_load($key) + $pins <= $::tie_fanout} {
+    incr ::tie_load($key) $pins
     return $::tie_net($key)
   }
   if {![info exists ::tie_count($key)]} {
@@ -123,7 +127,7 @@ proc tie_source {group kind} {
   lappend ::spare_cells $tie
   incr ::tie_count($key)
   set ::tie_net($key) $net
-  set ::tie_load($key) 1
+  set ::tie_load($key) $pins
   return $net
 }
 
@@ -137,10 +141,15 @@ proc make_group {group clock flops x y mix} {
   foreach {master count} $mix {
     for {set i 0} {$i < $count} {incr i} {
       set inst [spare_cell $group $master [string map {sg13g2_ ""} $master]_$i]
+      set inputs {}
       foreach pin [$inst getITerms] {
         if {[[$pin getMTerm] getIoType] eq "INPUT" && [$pin getSigType] ni {POWER GROUND}} {
-          $pin connect [tie_source $group lo]
+          lappend inputs $pin
         }
+      }
+      set tie [tie_source $group lo [llength $inputs]]
+      foreach pin $inputs {
+        $pin connect $tie
       }
     }
   }
