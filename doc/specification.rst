@@ -603,7 +603,7 @@ The TopMetal1 straps are 2.2 um wide, with a pair every 75.6 um (20 rows). The M
 Spare cells
 -----------
 
-The base carries spare cells so that a functional change found after its base masks are made can be wired in metal and via layers alone. They are sized at about 2% of the synthesized cells, with at least 64 spare flip-flops on ``core_clk`` and 16 on ``reg_clk``. The spares are grouped in two mixes. A grid group on ``core_clk`` holds one gate of each kind, two strong buffers and two flip-flops. Beside the register port, two groups hold eight flip-flops each on ``reg_clk`` and two more eight each on ``core_clk``, with three times the gates and six strong buffers each: the register port holds the core side of every register too (the copies of CTRL, the flags and the counters), so a change to the register map needs flip-flops of both clocks there, and it lands there whole.
+The base carries spare cells so that a functional change found after its base masks are made can be wired in metal and via layers alone. They are sized at about 2% of the synthesized cells, with at least 64 spare flip-flops on ``core_clk`` and 16 on ``reg_clk``. The spares are grouped in two mixes. A grid group on ``core_clk`` holds one gate of each kind, four strong buffers and two flip-flops. Beside the register port, two groups hold eight flip-flops each on ``reg_clk`` and two more eight each on ``core_clk``, with three times the gates and six strong buffers each: the register port holds the core side of every register too (the copies of CTRL, the flags and the counters), so a change to the register map needs flip-flops of both clocks there, and it lands there whole.
 
 .. list-table::
    :header-rows: 1
@@ -638,7 +638,7 @@ The base carries spare cells so that a functional change found after its base ma
      - 3
      - selects
    * - ``sg13g2_buf_8``
-     - 2
+     - 4
      - 6
      - a long or heavily loaded net, and a buffer between a small gate of the base and the loads that a patch adds to it
    * - ``sg13g2_sdfrbpq_1``
@@ -651,18 +651,18 @@ The base carries spare cells so that a functional change found after its base ma
      - clock gate of the group's flip-flops
    * - ``sg13g2_tielo``
      - 4
-     - 12
-     - constant 0 for at most 8 inputs each
+     - 14
+     - constant 0 for at most 8 inputs each, all the inputs of one gate on one
    * - ``sg13g2_tiehi``
      - 1
      - 1
      - constant 1 for the flip-flops' ``RESET_B``
    * - cells per group
-     - 19
-     - 64
+     - 21
+     - 66
      -
 
-The mix follows from what a patch is built from. Inverters, NAND and NOR gates decode, XOR and XNOR gates compare, and the AOI and OAI gates and the multiplexer select. The strong buffers drive a net that a patch has to carry far or to many loads, and take a patch's loads off a small gate of the base. New state needs flip-flops with a reset, and scan flip-flops keep the block fully scanned. The tie cells hold the spare inputs at constants, and a patch can also take 0 and 1 from them. A grid group away from the register port mostly carries signals across the block, so it holds two strong buffers and one gate of each kind. The register-port groups are sized from revision A1's patch (record Revision A1): it took 73 gates, most of them from groups 250 um and more away while each group held one or two gates of a kind, and its long nets and the small gates of the register port that it loads asked for some 30 buffers.
+The mix follows from what a patch is built from. Inverters, NAND and NOR gates decode, XOR and XNOR gates compare, and the AOI and OAI gates and the multiplexer select. The strong buffers drive a net that a patch has to carry far or to many loads, and take a patch's loads off a small gate of the base. New state needs flip-flops with a reset, and scan flip-flops keep the block fully scanned. The tie cells hold the spare inputs at constants, and a patch can also take 0 and 1 from them. A grid group away from the register port mostly carries signals across the block, so it holds four strong buffers and one gate of each kind: with two, revision A1's patch used every strong buffer of the groups around ``stream_out`` and left some ten nets of size-1 drivers over the slew limit for want of one within reach (record Revision A1). The register-port groups are sized from revision A1's patch (record Revision A1): it took 73 gates, most of them from groups 250 um and more away while each group held one or two gates of a kind, and its long nets and the small gates of the register port that it loads asked for some 30 buffers.
 
 .. list-table::
    :header-rows: 1
@@ -675,13 +675,13 @@ The mix follows from what a patch is built from. Inverters, NAND and NOR gates d
    * - groups on ``reg_clk``
      - 2, beside the register port
    * - spare cells
-     - 1,149, 2.1% of the 55,030 synthesized cells
+     - 1,251, 2.3% of the 55,030 synthesized cells (905 gates, buffers and flip-flops, 1.6%, with 295 tie cells and 51 clock gates)
    * - spare flip-flops
      - 110 on ``core_clk`` (16 of them beside the register port), 16 on ``reg_clk``
    * - cell area
-     - 20,254 um2
+     - 22,529 um2
 
-Every input of the spare logic cells is tied low and every output is left open. The flip-flops have ``D`` tied low and ``RESET_B`` tied high, and are clocked through their group's clock gate, whose test enable is ``scan_en`` and whose ``GATE`` is driven by the group's first flip-flop. That flip-flop loads its tied 0 at the first clock edge and closes the gate for good, so in functional operation the spares draw leakage only, and they are clocked again only in scan test. A tie on ``GATE`` would hold the gate off as well, but static timing would then see no clock on the spare flip-flops in functional mode and leave the scan path out of them and the chain outputs behind them unconstrained. The flip-flops are stitched into the scan chains of their clock with the others (chains 0 to 6 for ``core_clk``, chain 7 for ``reg_clk``), so a flip-flop that an ECO takes into use is already scanned.
+Every input of the spare logic cells is tied low and every output is left open. All the inputs of one gate hang on one tie net: where a gate's inputs lay on two, a patch that routed both tie nets again left spacing violations between them at the gate's own pins (record Revision A1). The flip-flops have ``D`` tied low and ``RESET_B`` tied high, and are clocked through their group's clock gate, whose test enable is ``scan_en`` and whose ``GATE`` is driven by the group's first flip-flop. That flip-flop loads its tied 0 at the first clock edge and closes the gate for good, so in functional operation the spares draw leakage only, and they are clocked again only in scan test. A tie on ``GATE`` would hold the gate off as well, but static timing would then see no clock on the spare flip-flops in functional mode and leave the scan path out of them and the chain outputs behind them unconstrained. The flip-flops are stitched into the scan chains of their clock with the others (chains 0 to 6 for ``core_clk``, chain 7 for ``reg_clk``), so a flip-flop that an ECO takes into use is already scanned.
 
 To take a spare flip-flop into use, an ECO ties its group's ``GATE`` to 1 in place of the first flip-flop's output and connects ``D`` and ``RESET_B``. The other flip-flops of the group are then clocked too and keep loading 0. The ``Q`` net keeps its connection to the chain and gains the new loads, so the scan order does not change.
 
