@@ -122,12 +122,17 @@ proc nearest_point {points x y} {
   return [list $best $best_distance]
 }
 
-# Spares that an earlier routing attempt could not reach are passed over.
+# Spares that an earlier routing attempt could not reach are passed over, and so are database
+# nets (listed as net:NAME) that the router could not route again at their own pins, wherever the
+# patch has an equal net to take instead.
 set banned {}
+set ::banned_nets {}
 if {[info exists ::env(A1_BANNED)] && [file readable $::env(A1_BANNED)]} {
   set file [open $::env(A1_BANNED)]
   foreach name [split [read $file] \n] {
-    if {$name ne ""} {
+    if {[string match net:* $name]} {
+      dict set ::banned_nets [string range $name 4 end] 1
+    } elseif {$name ne ""} {
       dict set banned $name 1
     }
   }
@@ -177,6 +182,15 @@ proc source_nets {name} {
   set names [list $name]
   if {[dict exists $::alternatives $name]} {
     lappend names {*}[dict get $::alternatives $name]
+  }
+  set allowed {}
+  foreach candidate $names {
+    if {![dict exists $::banned_nets $candidate]} {
+      lappend allowed $candidate
+    }
+  }
+  if {[llength $allowed]} {
+    set names $allowed
   }
   return [lmap candidate $names {find_net $candidate}]
 }
@@ -554,9 +568,16 @@ proc tie_net {inst value} {
   return $best
 }
 
+# the spares whose pins leave or join each tie net, which the router then routes again
+set ::tie_changes {}
 proc connect {pin net} {
   [$pin getInst] setDoNotTouch 0
   set old [$pin getNet]
+  foreach tie [list $old $net] {
+    if {$tie ne "NULL" && [is_tie $tie] && [string match spare_* [[$pin getInst] getName]]} {
+      dict set ::tie_changes [$tie getName] [[$pin getInst] getName] 1
+    }
+  }
   if {$old ne "NULL"} {
     if {$old eq $net} {
       return
@@ -990,6 +1011,15 @@ dict for {id inst} $assigned {
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 close $file
+if {[info exists ::env(A1_TIES)] && $::env(A1_TIES) ne ""} {
+  set file [open $::env(A1_TIES) w]
+  dict for {tie spares} $::tie_changes {
+    foreach spare [dict keys $spares] {
+      puts $file "$tie $spare"
+    }
+  }
+  close $file
+}
 # nets on the pins of each spare in use, by the spare's own name
 if {[info exists ::env(A1_PINS)] && $::env(A1_PINS) ne ""} {
   set file [open $::env(A1_PINS) w]

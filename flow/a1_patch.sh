@@ -10,7 +10,7 @@ if [ -n "${A1_BANNED_START:-}" ]; then cp "$A1_BANNED_START" "$banned"; else : >
 for attempt in $(seq 1 "$attempts"); do
   echo "attempt $attempt"
   A1_BANNED=$banned A1_RESULT=$A1_DIR/patched.odb A1_NETS=$A1_DIR/nets.txt A1_REPORT=$A1_DIR/spares.txt \
-    A1_ASSIGNED=$A1_DIR/assigned.txt A1_PINS=$A1_DIR/pins.txt \
+    A1_ASSIGNED=$A1_DIR/assigned.txt A1_PINS=$A1_DIR/pins.txt A1_TIES=$A1_DIR/ties.txt \
     openroad -no_init -no_splash -threads "${A1_THREADS:-4}" -exit flow/a1_apply.tcl > "$A1_DIR/apply_$attempt.log" 2>&1 \
     || { tail -n 20 "$A1_DIR/apply_$attempt.log"; echo "a1: the patch could not take its spares"; exit 1; }
   grep 'FLW-0962' "$A1_DIR/apply_$attempt.log"
@@ -26,7 +26,8 @@ for attempt in $(seq 1 "$attempts"); do
     exit 0
   fi
   if grep 'FLW-0877' "$A1_DIR/route_$attempt.log"; then
-    python3 scripts/a1_banned.py "$report" "$A1_DIR/assigned.txt" "$banned" "$A1_DIR/pins.txt" || exit 1
+    python3 scripts/a1_banned.py "$report" "$A1_DIR/assigned.txt" "$banned" "$A1_DIR/pins.txt" \
+      "$A1_DIR/ties.txt" "$A1_PATCH" || exit 1
   elif grep 'FLW-0878' "$A1_DIR/route_$attempt.log"; then
     # a long new wire on a spare's input breaks the antenna rule: that spare is passed over
     antennas=$(grep -o 'see [^ ]*antennas.log' "$A1_DIR/route_$attempt.log" | cut -d' ' -f2)

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 """Spares to pass over after a patch routing attempt, from the router's violations."""
+import json
+import os
 import re
 import sys
 
@@ -45,7 +47,18 @@ def main():
     if len(sys.argv) > 4:
         for line in open(sys.argv[4]):
             spare, net = line.split()
-            on_net.setdefault(net, set()).add(spare)
+            on_net.setdefault(net.replace('\\', ''), set()).add(spare)
+    # the spares whose pins left or joined each tie net
+    on_tie = {}
+    if len(sys.argv) > 5:
+        for line in open(sys.argv[5]):
+            tie, spare = line.split()
+            on_tie.setdefault(tie.replace('\\', ''), set()).add(spare)
+    # the database nets that have an equal net for the patch to take instead
+    alternatives = set()
+    if len(sys.argv) > 6:
+        alternatives = {name.replace('\\', '') for name in json.load(open(sys.argv[6]))['alternatives']}
+    already = {line.strip() for line in open(banned_path)} if os.path.exists(banned_path) else set()
     assigned = {}
     boxes = []
     for line in open(assigned_path):
@@ -64,6 +77,7 @@ def main():
         sys.exit(f'a1_banned: {report} lists no violation')
 
     banned = set()
+    banned_nets = set()
     for kind, sources, *box in violations:
         x = (float(box[0]) + float(box[2])) / 2
         y = (float(box[1]) + float(box[3])) / 2
@@ -85,7 +99,21 @@ def main():
             placed = [(abs((x1 + x2) / 2 - x) + abs((y1 + y2) / 2 - y), spare)
                       for spare, x1, y1, x2, y2 in boxes if spare in candidates]
             return [min(placed)[1]] if placed else []
-        found = ([spare for spare in spares if spare in near] or near or spares or nearest(set(grouped))
+        # A tie net routed again because patch spares left it or joined it: those spares are
+        # passed over, so that the tie net keeps its wire.
+        tied = sorted({spare for net in re.findall(r'net:(\S+)', sources)
+                       for spare in on_tie.get(net.replace('\\', ''), ())
+                       if spare in assigned.values()})
+        # A net of the database that the patch loads, routed again, with the violation at none of
+        # the patch's spares: its own pins could not be reached among the held wires, so the
+        # patch takes an equal net instead where it has one.
+        reloaded = sorted({net.replace('\\', '') for net in re.findall(r'net:(\S+)', sources)
+                           if net.replace('\\', '') in on_net and net.replace('\\', '') in alternatives
+                           and 'net:' + net.replace('\\', '') not in already})
+        if not near and not spares and reloaded:
+            banned_nets.update(reloaded)
+            continue
+        found = ([spare for spare in spares if spare in near] or near or spares or tied or nearest(set(grouped))
                  or flops or nearest(set(loading)))
         if not found:
             sys.exit(f'a1_banned: {kind} at ({x:.2f}, {y:.2f}) between {sources} lies at no spare of the patch')
@@ -94,7 +122,10 @@ def main():
     with open(banned_path, 'a') as stream:
         for spare in sorted(banned):
             stream.write(spare + '\n')
-    print(f'{len(violations)} violations, {len(banned)} spares passed over: {" ".join(sorted(banned))}')
+        for net in sorted(banned_nets):
+            stream.write('net:' + net + '\n')
+    print(f'{len(violations)} violations, {len(banned)} spares passed over: {" ".join(sorted(banned))}'
+          + (f'; nets passed over for equal ones: {" ".join(sorted(banned_nets))}' if banned_nets else ''))
 
 
 main()
