@@ -12,7 +12,7 @@ A1_PATCH_DIR := build/a1/patch
 # the SRAM bank Metal4 is taken by the SRAMs' supply pins, so the patch routes up to Metal5.
 A1_LAYER := Metal5
 # routing attempts, each passing over the spares at the last one's violations
-A1_ATTEMPTS := 15
+A1_ATTEMPTS := 20
 # a patch net longer than this (half perimeter, um) gets a spare sg13g2_buf_8 near its driver
 A1_REPEAT_UM := 200
 A1_OUT := build/signoff/a1

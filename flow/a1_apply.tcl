@@ -753,10 +753,12 @@ foreach name [lsort [dict keys $changed]] {
   }
   if {![llength $patch_pins]} continue
   set grown [expr {[points_span [pin_points $net]] - [points_span $own_points]}]
-  # a driver of size 1 or 2 also hands over two loads or more, or one that stretches its net
+  # a driver of size 1 or 2 also hands over three loads or more, or two that stretch its net;
+  # one load within 100 um it drives itself, and the strong buffers near the register port are
+  # kept for the nets that need them
   set strength 1
   regexp {_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> strength
-  set weak [expr {$strength <= 2 && ([llength $patch_pins] >= 2 || $grown > 40 * $dbu)}]
+  set weak [expr {$strength <= 2 && ([llength $patch_pins] >= 3 || ([llength $patch_pins] >= 2 && $grown > 40 * $dbu))}]
   if {$grown <= 100 * $dbu && !$weak} continue
   lappend candidates [list [expr {[llength $patch_pins] * (1 + $grown / (100.0 * $dbu))}] $name $driver $patch_pins $grown $strength]
 }
@@ -767,8 +769,24 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
   lassign [center [$driver getInst]] dx dy
   set best [free_buffer $dx $dy [expr {150 * $dbu}]]
   if {$best eq ""} {
-    utl::warn FLW 968 "A1 patch: the patch's [llength $patch_pins] loads stretch $name by [expr {$grown / $dbu}] um (driver of size $strength), and no free spare buffer lies within 150 um of its driver."
-    continue
+    # Without a buffer beside the driver, one within 100 um of the middle of the patch's loads
+    # takes them, so that the driver sees one wire and one pin where it saw the patch's tree.
+    set px 0
+    set py 0
+    foreach pin $patch_pins {
+      lassign [center [$pin getInst]] lx ly
+      incr px $lx
+      incr py $ly
+    }
+    set px [expr {$px / [llength $patch_pins]}]
+    set py [expr {$py / [llength $patch_pins]}]
+    if {[llength $patch_pins] >= 2} {
+      set best [free_buffer $px $py [expr {100 * $dbu}]]
+    }
+    if {$best eq ""} {
+      utl::warn FLW 968 "A1 patch: the patch's [llength $patch_pins] loads stretch $name by [expr {$grown / $dbu}] um (driver of size $strength), and no free spare buffer lies within 150 um of its driver or 100 um of the loads."
+      continue
+    }
   }
   incr isolated
   set out [insert_buffer ib$isolated $best $net $patch_pins]

@@ -100,7 +100,8 @@ def main():
                       for spare, x1, y1, x2, y2 in boxes if spare in candidates]
             return [min(placed)[1]] if placed else []
         # A tie net routed again because patch spares left it or joined it: those spares are
-        # passed over, so that the tie net keeps its wire.
+        # passed over, so that the tie net keeps its wire. Passing over only the one nearest the
+        # violation took an attempt for each spare on the net, at the same violation.
         tied = sorted({spare for net in re.findall(r'net:(\S+)', sources)
                        for spare in on_tie.get(net.replace('\\', ''), ())
                        if spare in assigned.values()})
