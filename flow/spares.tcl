@@ -11,18 +11,20 @@ set block $::block
 # four strong buffers and one gate of each kind: with two, revision A1's patch used every strong
 # buffer of the groups around the unit that sends sectors to the host and left some ten nets of
 # size-1 drivers over the slew limit for want of one within reach (record Revision A1). The groups beside the register port hold three
-# times the gates of the first mix and six strong buffers, since a change of the register map (a
+# times the gates of the first mix and twelve strong buffers, since a change of the register map (a
 # field, its copy to the core, its read-back select and flags) lands there whole and loads the
 # port's own small gates: revision A1's patch took 73 logic cells, most of them from groups 250 um
-# and more away when a group held one gate of a kind, and its long nets and loaded base nets asked
-# for some 30 buffers (record Revision A1).
+# and more away when a group held one gate of a kind, and with six strong buffers a group its
+# buffers for the port's input pins, for the small base gates that it loads and for its long nets
+# used up every strong buffer within 150 um of the register port, and a size-1 decoder of the
+# port that it loads five times came out at 1.02 ns of slew (record Revision A1).
 set ::grid_mix {
   sg13g2_inv_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_nand3_1 1 sg13g2_xor2_1 1
   sg13g2_xnor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_buf_8 4
 }
 set ::port_mix {
   sg13g2_inv_1 6 sg13g2_nand2_1 6 sg13g2_nor2_1 6 sg13g2_nand3_1 3 sg13g2_xor2_1 3
-  sg13g2_xnor2_1 3 sg13g2_a21oi_1 3 sg13g2_o21ai_1 3 sg13g2_mux2_1 3 sg13g2_buf_8 6
+  sg13g2_xnor2_1 3 sg13g2_a21oi_1 3 sg13g2_o21ai_1 3 sg13g2_mux2_1 3 sg13g2_buf_8 12
 }
 set core_flops 2
 set reg_flops 8
