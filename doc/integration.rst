@@ -78,7 +78,7 @@ Scan
 Spare cells
 -----------
 
-The base carries 1,251 spare cells in 51 groups, 47 spread over the standard-cell area on a grid of 245 um pitch and 4 beside the register port, so that a later functional change can be made in metal and via layers alone (Specification, Spare cells). Their 126 flip-flops are on the scan chains, 110 on chains 0 to 6 and 16 on chain 7, and are clocked only in scan shift until an ECO takes them into use.
+The base carries 1,275 spare cells in 51 groups, 47 spread over the standard-cell area on a grid of 245 um pitch and 4 beside the register port, so that a later functional change can be made in metal and via layers alone (Specification, Spare cells). Their 126 flip-flops are on the scan chains, 110 on chains 0 to 6 and 16 on chain 7, and are clocked only in scan shift until an ECO takes them into use.
 
 Power
 -----

@@ -603,7 +603,7 @@ The TopMetal1 straps are 2.2 um wide, with a pair every 75.6 um (20 rows). The M
 Spare cells
 -----------
 
-The base carries spare cells so that a functional change found after its base masks are made can be wired in metal and via layers alone. They are sized at about 2% of the synthesized cells, with at least 64 spare flip-flops on ``core_clk`` and 16 on ``reg_clk``. The spares are grouped in two mixes. A grid group on ``core_clk`` holds one gate of each kind, four strong buffers and two flip-flops. Beside the register port, two groups hold eight flip-flops each on ``reg_clk`` and two more eight each on ``core_clk``, with three times the gates and six strong buffers each: the register port holds the core side of every register too (the copies of CTRL, the flags and the counters), so a change to the register map needs flip-flops of both clocks there, and it lands there whole.
+The base carries spare cells so that a functional change found after its base masks are made can be wired in metal and via layers alone. They are sized at about 2% of the synthesized cells, with at least 64 spare flip-flops on ``core_clk`` and 16 on ``reg_clk``. The spares are grouped in two mixes. A grid group on ``core_clk`` holds one gate of each kind, four strong buffers and two flip-flops. Beside the register port, two groups hold eight flip-flops each on ``reg_clk`` and two more eight each on ``core_clk``, with three times the gates and twelve strong buffers each: the register port holds the core side of every register too (the copies of CTRL, the flags and the counters), so a change to the register map needs flip-flops of both clocks there, and it lands there whole.
 
 .. list-table::
    :header-rows: 1
@@ -639,7 +639,7 @@ The base carries spare cells so that a functional change found after its base ma
      - selects
    * - ``sg13g2_buf_8``
      - 4
-     - 6
+     - 12
      - a long or heavily loaded net, and a buffer between a small gate of the base and the loads that a patch adds to it
    * - ``sg13g2_sdfrbpq_1``
      - 2
@@ -659,10 +659,10 @@ The base carries spare cells so that a functional change found after its base ma
      - constant 1 for the flip-flops' ``RESET_B``
    * - cells per group
      - 21
-     - 66
+     - 72
      -
 
-The mix follows from what a patch is built from. Inverters, NAND and NOR gates decode, XOR and XNOR gates compare, and the AOI and OAI gates and the multiplexer select. The strong buffers drive a net that a patch has to carry far or to many loads, and take a patch's loads off a small gate of the base. New state needs flip-flops with a reset, and scan flip-flops keep the block fully scanned. The tie cells hold the spare inputs at constants, and a patch can also take 0 and 1 from them. A grid group away from the register port mostly carries signals across the block, so it holds four strong buffers and one gate of each kind: with two, revision A1's patch used every strong buffer of the groups around ``stream_out`` and left some ten nets of size-1 drivers over the slew limit for want of one within reach (record Revision A1). The register-port groups are sized from revision A1's patch (record Revision A1): it took 73 gates, most of them from groups 250 um and more away while each group held one or two gates of a kind, and its long nets and the small gates of the register port that it loads asked for some 30 buffers.
+The mix follows from what a patch is built from. Inverters, NAND and NOR gates decode, XOR and XNOR gates compare, and the AOI and OAI gates and the multiplexer select. The strong buffers drive a net that a patch has to carry far or to many loads, and take a patch's loads off a small gate of the base. New state needs flip-flops with a reset, and scan flip-flops keep the block fully scanned. The tie cells hold the spare inputs at constants, and a patch can also take 0 and 1 from them. A grid group away from the register port mostly carries signals across the block, so it holds four strong buffers and one gate of each kind: with two, revision A1's patch used every strong buffer of the groups around ``stream_out`` and left some ten nets of size-1 drivers over the slew limit for want of one within reach (record Revision A1). The register-port groups are sized from revision A1's patch (record Revision A1): it took 73 gates, most of them from groups 250 um and more away while each group held one or two gates of a kind, and with six strong buffers a group its buffers for the port's input pins, for the port's small gates that it loads and for its long nets used up every strong buffer within 150 um of the port and left a size-1 decoder of the port over the slew limit.
 
 .. list-table::
    :header-rows: 1
@@ -675,11 +675,11 @@ The mix follows from what a patch is built from. Inverters, NAND and NOR gates d
    * - groups on ``reg_clk``
      - 2, beside the register port
    * - spare cells
-     - 1,251, 2.3% of the 55,030 synthesized cells (905 gates, buffers and flip-flops, 1.6%, with 295 tie cells and 51 clock gates)
+     - 1,275, 2.3% of the 55,030 synthesized cells (929 gates, buffers and flip-flops, 1.7%, with 295 tie cells and 51 clock gates)
    * - spare flip-flops
      - 110 on ``core_clk`` (16 of them beside the register port), 16 on ``reg_clk``
    * - cell area
-     - 22,529 um2
+     - 23,096 um2
 
 Every input of the spare logic cells is tied low and every output is left open. All the inputs of one gate hang on one tie net: where a gate's inputs lay on two, a patch that routed both tie nets again left spacing violations between them at the gate's own pins (record Revision A1). The flip-flops have ``D`` tied low and ``RESET_B`` tied high, and are clocked through their group's clock gate, whose test enable is ``scan_en`` and whose ``GATE`` is driven by the group's first flip-flop. That flip-flop loads its tied 0 at the first clock edge and closes the gate for good, so in functional operation the spares draw leakage only, and they are clocked again only in scan test. A tie on ``GATE`` would hold the gate off as well, but static timing would then see no clock on the spare flip-flops in functional mode and leave the scan path out of them and the chain outputs behind them unconstrained. The flip-flops are stitched into the scan chains of their clock with the others (chains 0 to 6 for ``core_clk``, chain 7 for ``reg_clk``), so a flip-flop that an ECO takes into use is already scanned.
 
@@ -851,6 +851,6 @@ The change needs 21 flip-flops, 10 on ``reg_clk`` and 11 on ``core_clk``. The ``
 
 ``rp_wdata[12:8]`` are read by no register in the base, so they have no input buffer there. In A1 each of them gets a spare ``sg13g2_buf_8`` as its buffer, the free one nearest its pin, like every other input that switches. The buffer's gate is also three times that of a size-1 gate, which keeps the wire from the pin, which nothing in the block drives, within the antenna rule.
 
-On the first spare base the patch's nets were routed on Metal2 and Metal3 alone, so that each new net joins its driver on the layer of its longest wire and no long wire hangs on a gate alone while the metal above it is etched, which is what broke the antenna rule on the unbuffered input ports when the patch could use Metal4. With the port buffers and the larger patch of the register-port base, Metal2 and Metal3 alone left the crowded register port without room for the nets that the patch routes again, so the patch is routed on Metal2 to Metal4, and a spare on a net over the antenna rule is passed over (record Revision A1). An existing net that the patch loads is routed again whole on those layers too, so where it had Metal5 wires, that mask changes by the removal of its wires.
+On the first spare base the patch's nets were routed on Metal2 and Metal3 alone, so that each new net joins its driver on the layer of its longest wire and no long wire hangs on a gate alone while the metal above it is etched, which is what broke the antenna rule on the unbuffered input ports when the patch could use Metal4. With the port buffers and the larger patch of the register-port base, Metal2 and Metal3 alone left the crowded register port without room for the nets that the patch routes again, so the patch was routed on Metal2 to Metal4; there long nets into small gates stayed over the antenna rule, since near the SRAM bank Metal4 is taken by the SRAMs' supply pins and a jumper to the layer above had no room, and fifteen attempts did not route. The patch is therefore routed on Metal2 to Metal5, and a spare on a net over the antenna rule is passed over (record Revision A1). An existing net that the patch loads is routed again whole on those layers too. Cont and the layers from TopVia1 up stay unchanged.
 
 A1 has its own sign-off configuration, ``jinsha_bch-a1``, with the locked limits and a period goal of 7.3 ns, and is held to every target of the ECO revision. Its frozen table compares A1 with the final database of the ECO revision and requires the base layers, the pins, their order, the outline and the two top metals with their vias to be unchanged. A1 is not equivalent to the frozen netlist, so its equivalence is proved against the synthesized netlist of its own RTL.

@@ -14,7 +14,7 @@ Revision A1 adds the read-refresh flag (Interface, section Revision A1) to the t
    * - patch
      - ``scripts/eco_patch.py`` cuts the timing revision's final netlist and A1's netlist at the flip-flops, SRAM outputs, clock gate outputs and ports, matches the flip-flops by name, and finds the endpoints that differ by simulation, with every input combination where a cone has 22 inputs or fewer and random patterns elsewhere. From each such endpoint it walks A1's cone back to the first nets that have an equal net in the database, maps the logic between them onto the spare cell types with Yosys and ABC on a reduced Liberty, gives each input port that the database leaves unread a spare buffer, and checks the database with the patch against A1's netlist on fresh patterns.
    * - spares and routing
-     - ``flow/a1_apply.tcl`` places each patch cell at the mean of its drivers and loads, takes the nearest free spare of its type (the flip-flops of the right clock first), moves or trades spares where that shortens the patch's wires, rewires it, puts free spare buffers beside base drivers that the patch stretches or overloads, on nets over the fanout limit and as repeaters on long nets, renames the spare flip-flops after their registers, ties the enable of each group gate whose flip-flops are taken to 1, and strips the wires of every net whose pins changed. ``flow/eco_route.tcl`` writes the database as DEF, turns every other net into special wiring with its own shapes, routes the changed nets on Metal2 and Metal3 and copies their wires back. ``flow/a1_patch.sh`` passes over the spares whose pins the router could not reach, and those on a net over the antenna rule, and takes the patch again, up to ten times.
+     - ``flow/a1_apply.tcl`` places each patch cell at the mean of its drivers and loads, takes the nearest free spare of its type (the flip-flops of the right clock first), moves or trades spares where that shortens the patch's wires, rewires it, puts free spare buffers beside base drivers that the patch stretches or overloads, on nets over the fanout limit and as repeaters on long nets, renames the spare flip-flops after their registers, ties the enable of each group gate whose flip-flops are taken to 1, and strips the wires of every net whose pins changed. ``flow/eco_route.tcl`` writes the database as DEF, turns every other net into special wiring with its own shapes, routes the changed nets on Metal2 to Metal5 and copies their wires back. ``flow/a1_patch.sh`` passes over the spares whose pins the router could not reach, the patch spares on a tie net that it could not route again, those on a net over the antenna rule, and a loaded database net whose own pins it could not reach (for a proven equal net), and takes the patch again, up to twenty times.
    * - final
      - The flow's final report and GDS stream of the patched database, as variant ``a1``.
 
@@ -276,12 +276,26 @@ The tie-net spacing violations sat at the same places in groups ``spare_31``, ``
 
 So A1 on this base has no routed database and no sign-off run. The nets over the antenna rule are the long ones between ``stream_out`` and the register port, now partly on Metal4, with size-1 gates at their ends, and each pass over a spare moves the patch, which brings new violations elsewhere.
 
+Patch up to Metal5, with more spare buffers
+-------------------------------------------
+
+These runs are of development builds in the working checkout; no clean-checkout run has been made of them.
+
+Routing up to Metal5. On the register-port base above, the stage with its top layer at Metal5 and 30 router iterations left 9, 4 and 3 violations in its first three attempts and no more than one net over the antenna rule, where up to Metal4 it had left long nets over the rule. The violations that stayed were of two kinds: Metal2 spacing between the two tie nets of one spare ``sg13g2_o21ai_1`` (``B1`` on one tie net, ``A1`` and ``A2`` on the next, 0.24 um apart), which the patch routes again whenever it takes another spare off either tie net; and shorts at spare pins between a patch net and a held net of the base routed along the pin's edge. Iterations 11 to 30 took the first attempt from 10 violations to 9. The base now puts all the inputs of one gate on one tie net, and the stage routes up to Metal5 with ten iterations (``flow/a1.mk``).
+
+Strong buffers. On that base the estimate before routing (placement parasitics, wires scaled by 1.1) counted 26 pins over slew on about ten nets, most of them size-1 patch gates near ``stream_out`` with no free strong buffer within reach, since the ten groups around it had given their two each to repeaters and driver buffers. With four in each grid group (base of commit 7fb3d25, 1,251 spares) the same estimate counted 5 pins, all at 0.75 ns, on one net of the register port.
+
+Passing over spares. On that base the stage of commit 7fb3d25 left 17, 10, 5, 3 and 3 violations in five attempts and was stopped: two violations came back at the same places, a spacing and a short at the pin of ``u_stream_out/_0430_``, a database net that the patch loads and routes again whole, where held wires leave its own pin no legal access, and a tie net of ``spare_port_1`` against a held chain net. The stage of commit ad69481 passes over such a loaded net for its proven equal net (``u_stream_out/net21682``), and over every patch spare on a failing tie net. It routed the patch at its sixth attempt (17, 4, 1 and 3 violations, then two nets over the antenna rule, then none), with 149 spares (21 flip-flops, 79 logic cells and 49 ``sg13g2_buf_8``) and 272 nets changed, on Metal1 to Metal5 and Via1 to Via4 (33 nets on Metal5; Cont and TopVia1 to TopMetal2 unchanged, ``route_compare`` passed).
+
+Its sign-off run passed 26 checks, ``lock``, ``equiv``, ``frozen``, ``routing``, ``antenna``, ``lvs``, ``gatesim``, ``power``, ``ir`` and ``mutants`` among them, and ``slack`` failed only on the pending row of A1's setup, which no longer failed: setup slack +0.756 ns at 7.3 ns at the slow corner, hold +0.034 ns at the fast corner, 40.0 mW on the workload. ``drc`` had not ended when the run was stopped. ``electrical`` stayed open on one net: ``u_reg_port/_134_``, driven by an ``sg13g2_nor2b_1`` with two loads of its own, which the patch loads five times 150 to 210 um away, 8 pins at 1.017 ns of slew against 0.75. The stage had found no free strong buffer within 150 um of that driver: the register port's buffers had gone to its input pins, to single loads 42 to 158 um from their drivers and to repeaters, and five of ``spare_reg_1``'s six to one tie net that could not be routed again. The same net read 0.76 ns in the estimate at scale 1.4, so in the crowded register port the estimate reads low.
+
+Two changes followed: the stage hands a base driver's loads to a buffer only for three loads, or two that stretch its net, or more than 100 um of stretch, and to one within 100 um of the loads where none lies beside the driver (commit 8f90512); and each register-port group holds twelve strong buffers in place of six (commit 8c9a206). A run of the stage with the first change and a tie-net rule that passed over one spare at a time, on the base of commit 7fb3d25, left 19, 5, 1, 1, 1 violations, one net over the antenna rule, then 2, 1, 1 and 1 violation, each at a tie net of ``spare_reg_1`` or ``spare_port_1`` whose spares it passed over one an attempt, and was stopped at its eleventh attempt; the rule passes over all of them at once again. Its estimate before routing at scale 1.4 still counted a register-port gate (``u_reg_port/_479_``) at 0.86 ns.
+
 Open
 ----
 
-A1 routed from the timing revision of the first spare base within the antenna rule, keeps every mask it must keep, is equivalent to its RTL, and passed DRC, LVS and the other layout checks, but failed sign-off on slew, capacitance, fanout and setup (section Sign-off of the routed patch). On the register-port base the estimates before routing leave some 30 pins over the slew limit on about nine nets, and the patch has not yet routed:
+A1 on the base with four strong buffers a grid group and six a register-port group routed, kept every mask it must keep, and passed every check of its sign-off run that ended except ``electrical``, which one net of the register port misses by 0.27 ns of slew (section Patch up to Metal5, with more spare buffers). The base with twelve strong buffers a register-port group and the stage of commit 8f90512 have not yet given a sign-off figure for A1 at the time of writing. No clean-checkout run has been made of A1 on either base.
 
-- Drive at the far end. The change reads the error count of ``stream_out``, some 700 um from the register port. Whichever side the error-count registers sit on, five to seven nets cross that distance, and the grid groups near ``stream_out`` hold two strong buffers each, which the driver buffers and repeaters use up.
-- Small base gates. The register port's own decoders (``sg13g2_nand4_1``, ``sg13g2_nor2b_1``, ``sg13g2_buf_1``) that the patch loads need a buffer beside them; near the register port there are now 24 strong buffers, and the estimate still leaves a few of those nets over the limit.
-- Routing. Spares are passed over one a violation, and a tie net that the patch routes again inside a group can break spacing at a fixed place until the patch leaves the group; on Metal2 and Metal3 alone the register port is too crowded for the nets that the patch routes again. Up to Metal4 the third series left no router violation at its tenth to twelfth attempts but nets over the antenna rule, and did not route in fifteen.
-- Existing nets that the patch loads are routed again whole, on Metal2 to Metal4 now, so Metal4 and Via3 change as well.
+- Small base gates. The register port's own decoders (``sg13g2_nor2b_1``, ``sg13g2_nand4_1``, ``sg13g2_buf_1``) that the patch loads need a strong buffer beside them or beside the loads; the estimate before routing reads low there, so a net near the limit in the estimate can miss it after routing.
+- Routing. A tie net that the patch routes again can break spacing at a fixed place until the patch leaves every spare on it; a database net that the patch loads is routed again whole, and its own pins can lose their access among held wires.
+- Masks. The patch now changes Metal1 to Metal5 and Via1 to Via4, two masks more than a patch held to Metal4 would, since up to Metal4 it did not route.

@@ -1,7 +1,7 @@
 Spare cells
 ===========
 
-The base carries 1,149 spare cells for metal-only changes (Specification, Spare cells). They are added after global placement by ``flow/spares.tcl``, legalized with the rest and then held in place. The figures below are from ``make own-spares`` on the routed base, before its post-route ECO round, of a development build of the flow's stages in the working checkout at commit b59caec, with the power of that build's base sign-off (``signoff run`` of the base after its ECO round: 29 checks passed, and ``record`` failed only because its setup slack of +1.162 ns differs from the recorded one). No clean-checkout run has been made of this base. The full report is ``runs/spares-report.txt``. The first spare base, with 1,043 cells in groups of one mix, was built and signed off in the clean-checkout runs of commits 55b4a19 and 5a8d1b3 (record Sign-off of the routed database, section Spare base).
+The base on main carries 1,275 spare cells for metal-only changes (Specification, Spare cells), 23,096 um2, by ``make own-spares`` on the placed base of a development build with the spares of commit 8c9a206, whose register-port groups hold twelve strong buffers each. The figures below are of the base before that change, with six, 1,251 spare cells. They are added after global placement by ``flow/spares.tcl``, legalized with the rest and then held in place. The figures below are from ``make own-spares`` on the routed base, before its post-route ECO round, of a development build of the flow's stages in the working checkout with ``flow/spares.tcl`` of commit 7fb3d25, with the power of that build's base sign-off run (the run was stopped after 28 checks had passed, ``power`` among them, to free the machine; ``mutants``, ``drc``, ``gatesim`` and ``record`` had not ended). The full report is ``runs/spares-report.txt``. Earlier bases: the first spare base, with 1,043 cells in groups of one mix, was built and signed off in the clean-checkout runs of commits 55b4a19 and 5a8d1b3 (record Sign-off of the routed database, section Spare base), and the base with two strong buffers a grid group and 1,149 spares was built only in the working checkout (record Revision A1, section Patch on the register-port base).
 
 .. list-table::
    :header-rows: 1
@@ -12,13 +12,15 @@ The base carries 1,149 spare cells for metal-only changes (Specification, Spare 
    * - groups
      - 47 on ``core_clk`` on a 245 um grid; beside the register port 2 on ``reg_clk`` and 2 on ``core_clk``
    * - spare cells
-     - 1,149, 2.1% of the 55,030 synthesized cells
+     - 1,251, 2.3% of the 55,030 synthesized cells; 905 of them gates, buffers and flip-flops (1.6%), with 295 tie cells and 51 clock gates
    * - spare flip-flops
      - 110 on ``core_clk`` (16 beside the register port), 16 on ``reg_clk``
+   * - strong buffers (``sg13g2_buf_8``)
+     - 212: four in each grid group, six in each register-port group
    * - cell area
-     - 20,254 um2, 1.7% of the standard-cell area
+     - 22,529 um2, 1.9% of the standard-cell area
    * - power on the workload, typical corner
-     - 0.106 mW of the block's 38.1 mW (not split by cell here; in the first spare base 0.093 of its 0.101 mW were in the clock gates, whose clock pins toggle in every cycle)
+     - 0.107 mW of the block's 38.2 mW (not split by cell here; in the first spare base 0.093 of its 0.101 mW were in the clock gates, whose clock pins toggle in every cycle)
    * - in use
      - none
 
@@ -31,40 +33,40 @@ The base carries 1,149 spare cells for metal-only changes (Specification, Spare 
      - worst (um)
      - flip-flop spare, 95th percentile and worst (um)
    * - ``bm_solver``
-     - 195 to 212
-     - 234 to 244
-     - 200, 229
+     - 191 to 211
+     - 226 to 250
+     - 202, 237
    * - ``chien_search``
-     - 201 to 219
-     - 312 to 353
-     - 209, 322
+     - 196 to 218
+     - 316 to 353
+     - 210, 334
    * - ``error_list``
-     - 194 to 211
-     - 224 to 243
-     - 199, 228
+     - 190 to 212
+     - 220 to 245
+     - 202, 236
    * - ``reg_port``
-     - 150 to 174
-     - 174 to 200
-     - 156, 181
+     - 144 to 177
+     - 174 to 201
+     - 158, 179
    * - ``sector_buffers``
-     - 409 to 434
-     - 437 to 463
-     - 414, 445
+     - 407 to 434
+     - 435 to 464
+     - 415, 447
    * - ``stream_in``
-     - 207 to 240
-     - 224 to 253
-     - 201, 231
+     - 198 to 237
+     - 220 to 244
+     - 212, 237
    * - ``stream_out``
-     - 210 to 244
-     - 264 to 310
-     - 204, 267
+     - 196 to 247
+     - 260 to 311
+     - 214, 280
    * - ``syndrome_unit``
-     - 189 to 207
-     - 261 to 296
-     - 197, 280
+     - 186 to 209
+     - 262 to 308
+     - 201, 274
    * - reset synchronizers
-     - 37 to 86
-     - 37 to 86
+     - 39 to 101
+     - 39 to 101
      - 60 to 71
 
 The register port's flip-flops spread over some 300 um, so its 95th percentile stays near 150 um although four groups lie at the mean of their positions.

@@ -23,8 +23,8 @@ figure = "period_core_clk_ns"
 max = 7.3
 
 # Only metal changes: every cell, fill included, stays as the timing revision placed it. The patch
-# is routed on Metal2 to Metal4, and existing nets that it loads are routed again whole and may
-# lose Metal5 wires, so the masks held whole here are those of the two top metals and their vias.
+# is routed on Metal2 to Metal5, and existing nets that it loads are routed again whole, so the
+# masks held whole here are those of the two top metals and their vias.
 # The patch stage's wire comparison lists the masks that did change.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/jinsha_bch/eco/6_final.odb"
