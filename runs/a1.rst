@@ -291,10 +291,24 @@ Its sign-off run passed 26 checks, ``lock``, ``equiv``, ``frozen``, ``routing``,
 
 Two changes followed: the stage hands a base driver's loads to a buffer only for three loads, or two that stretch its net, or more than 100 um of stretch, and to one within 100 um of the loads where none lies beside the driver (commit 8f90512); and each register-port group holds twelve strong buffers in place of six (commit 8c9a206). A run of the stage with the first change and a tie-net rule that passed over one spare at a time, on the base of commit 7fb3d25, left 19, 5, 1, 1, 1 violations, one net over the antenna rule, then 2, 1, 1 and 1 violation, each at a tie net of ``spare_reg_1`` or ``spare_port_1`` whose spares it passed over one an attempt, and was stopped at its eleventh attempt; the rule passes over all of them at once again. Its estimate before routing at scale 1.4 still counted a register-port gate (``u_reg_port/_479_``) at 0.86 ns.
 
+On the base with twelve strong buffers a register-port group (development build of commit 8c9a206, 1,275 spares) the stage of commit 8f90512 routed the patch at its tenth attempt: 1 and 2 violations at tie nets and spare pins in its first three attempts, then one or two nets over the antenna rule in each of the next five, each passing over the spare at the gate, and one violation at the ninth. It took 145 spares (21 flip-flops, 78 logic cells and 46 ``sg13g2_buf_8``), opened 8 clock gates and changed 269 nets, on Metal1 to Metal5 and Via1 to Via4 (26 nets on Metal5, 94 on Metal4; Cont and TopVia1 to TopMetal2 unchanged, ``route_compare`` passed). Its estimate before routing at wire scale 1.4 had counted some 25 pins of the patch over the limit.
+
+.. code-block:: text
+
+   sign-off of A1, development build of commit 8c9a206 (base) with the stage of commit 8f90512
+   setup, slow corner, 7.3 ns      +0.787 ns
+   hold, fast corner               +0.042 ns
+   electrical                      6 pins over slew at the slow corner, on two nets:
+     u_reg_port/_208_   sg13g2_nand4_1 -> base sg13g2_buf_1 beside it and the isolation buffer
+                        spare_port_0_buf_8_9 108 um away: 0.780 ns
+     net of u_reg_port/_522_, to spare_port_0_buf_8_10: 0.759 ns
+
+The two misses are base drivers of the register port whose isolation buffer the stage found about 100 um away, the nearest free strong buffer to them: a weak gate such as a NAND4 drives that wire at the limit. The same build's base passed its whole sign-off run (SIGNOFF PASS, 30 checks): setup +1.088 ns, hold +0.052 ns, 38.2 mW, 0.10% drop; ``core_clk`` skew 0.612 ns slow and 0.271 ns fast (``make own-clocks``).
+
 Open
 ----
 
-A1 on the base with four strong buffers a grid group and six a register-port group routed, kept every mask it must keep, and passed every check of its sign-off run that ended except ``electrical``, which one net of the register port misses by 0.27 ns of slew (section Patch up to Metal5, with more spare buffers). The base with twelve strong buffers a register-port group and the stage of commit 8f90512 have not yet given a sign-off figure for A1 at the time of writing. No clean-checkout run has been made of A1 on either base.
+A1 on the base on main routed, kept every mask it must keep, met setup and hold, and misses ``electrical`` on two nets of the register port by 0.03 and 0.01 ns of slew (above). No clean-checkout run has been made of A1 on this base, and the sign-off run above is of a development build.
 
 - Small base gates. The register port's own decoders (``sg13g2_nor2b_1``, ``sg13g2_nand4_1``, ``sg13g2_buf_1``) that the patch loads need a strong buffer beside them or beside the loads; the estimate before routing reads low there, so a net near the limit in the estimate can miss it after routing.
 - Routing. A tie net that the patch routes again can break spacing at a fixed place until the patch leaves every spare on it; a database net that the patch loads is routed again whole, and its own pins can lose their access among held wires.
