@@ -296,8 +296,13 @@ On the base with twelve strong buffers a register-port group (development build 
 .. code-block:: text
 
    sign-off of A1, development build of commit 8c9a206 (base) with the stage of commit 8f90512
+   verdict                         SIGNOFF FAIL: 29 passed (drc, lvs, equiv, frozen, routing,
+                                   antenna, gatesim, power, ir, mutants among them), electrical
+                                   open, record failed (its setup figure is that of the run of
+                                   commit 5a8d1b3, -3.084 ns)
    setup, slow corner, 7.3 ns      +0.787 ns
    hold, fast corner               +0.042 ns
+   power on the workload           40.0 mW
    electrical                      6 pins over slew at the slow corner, on two nets:
      u_reg_port/_208_   sg13g2_nand4_1 -> base sg13g2_buf_1 beside it and the isolation buffer
                         spare_port_0_buf_8_9 108 um away: 0.780 ns
