@@ -215,7 +215,7 @@ The verdict latency figure of the testbench counts rising edges from the edge th
 Host-side stream
 ----------------
 
-Each sector that is not discarded is sent as 256 words, in the order of the frames, with ``hs_tlast`` on word 255. A word is taken at a rising edge at which ``hs_tvalid`` and ``hs_tready`` are both 1. Once ``hs_tvalid`` is 1 it stays at 1, with the word unchanged, until the word is taken, except in a core reset.
+Each sector that is not discarded is sent as 256 words, in the order of the frames, with ``hs_tlast`` on word 255. A word is taken at a rising edge at which ``hs_tvalid`` and ``hs_tready`` are both 1. Once ``hs_tvalid`` is 1 it stays at 1, with the word unchanged, until the word is taken, except in a core reset. From a sector's first word to its last, ``hs_tvalid`` stays at 1 except in a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +237,7 @@ Each sector uses the CTRL value that the core held when the sector's first beat 
 Register port
 -------------
 
-The register port runs on ``reg_clk``. An access is requested by ``rp_req`` at 1 with ``rp_write``, ``rp_addr`` and ``rp_wdata`` valid, and the host holds them unchanged until it samples ``rp_ack`` at 1. ``rp_ack`` is 1 for exactly one cycle and completes the access, and for a read ``rp_rdata`` carries the data in that cycle. At the edge at which the host samples ``rp_ack`` it may leave ``rp_req`` at 1 and change the other inputs to start the next access. The port does not accept a request at the edge that ends an acknowledge cycle.
+The register port runs on ``reg_clk``. An access is requested by ``rp_req`` at 1 with ``rp_write``, ``rp_addr`` and ``rp_wdata`` valid, and the host holds them unchanged until it samples ``rp_ack`` at 1. ``rp_ack`` is 1 for exactly one cycle and completes the access, and for a read ``rp_rdata`` carries the data in that cycle, and for a write it is 0. At the edge at which the host samples ``rp_ack`` it may leave ``rp_req`` at 1 and change the other inputs to start the next access. The port does not accept a request at the edge that ends an acknowledge cycle.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +296,7 @@ The register port runs on ``reg_clk``. An access is requested by ``rp_req`` at 1
 
 In revision A1, CTRL and STATUS gain one field each, given in section Revision A1.
 
-The counters are 32 bits wide and stop at 0xFFFF_FFFF. SECTORS, DIRTY and FRAME_ERRORS count at the edge after the one that launches the verdict, which is the edge at which the flash side samples ``fs_verdict_valid`` at 1. For a fragment they count at the edge after the one that accepts its closing beat. ERROR_BITS and UNCORRECTABLE count at the second edge after the one at which the host takes the sector's last word. A counter counts an event only if the sector's latched COUNT_EN is 1. STATUS.FRAME_ERR is set regardless of COUNT_EN.
+The counters are 32 bits wide and stop at 0xFFFF_FFFF. SECTORS, DIRTY and FRAME_ERRORS count at the edge after the one that launches the verdict, which is the edge at which the flash side samples ``fs_verdict_valid`` at 1. For a fragment they count at the edge after the one that accepts its closing beat. ERROR_BITS and UNCORRECTABLE count at the second edge after the one at which the host takes the sector's last word. A counter counts an event only if the sector's latched COUNT_EN is 1. STATUS.FRAME_ERR is set at the edge at which FRAME_ERRORS counts the frame or fragment, regardless of COUNT_EN.
 
 Where requests meet on one register:
 
@@ -360,7 +360,7 @@ The instance names are those inside ``reg_port``. A payload word is loaded at th
 Latency
 ~~~~~~~
 
-Latency is counted in ``reg_clk`` cycles, from the edge that first samples ``rp_req`` at 1 to the edge at which the host samples ``rp_ack`` at 1. A request in the first cycle after ``reg_rst_n`` rises is first sampled while the register side is still held by its reset synchronizer, which releases it two edges later. The figures hold at the functional periods (``core_clk`` 7.6 ns, ``reg_clk`` 25 ns) and at any phase between the clocks.
+Latency is counted in ``reg_clk`` cycles, from the edge that first samples ``rp_req`` at 1 to the edge at which the host samples ``rp_ack`` at 1. A request in the first cycle after ``reg_rst_n`` rises is first sampled while the register side is still held by its reset synchronizer, which releases it two edges later. The figures hold at the functional periods (``core_clk`` 7.6 ns, ``reg_clk`` 25 ns) and at any phase between the clocks. The handshake's function does not depend on the ratio of the two periods, but the block is timed, and these figures hold, at the functional periods only.
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +381,9 @@ Latency is counted in ``reg_clk`` cycles, from the edge that first samples ``rp_
    * - the same, requested in the first cycle after ``core_rst_n`` is released
      - at most 17
 
-The core acts 4 or 5 ``core_clk`` cycles after it first samples the request, and the register side launches ``rp_ack`` 3 cycles after it first samples the acknowledge. A transfer occupies the handshake for at most 11 ``reg_clk`` cycles from its start to the start of the next, and each transfer ahead of an access adds at most that much. After either reset one CTRL transfer goes ahead of the first access. A transfer that waits for the core to leave reset completes, and any ``rp_ack`` for it is sampled, at most 9 ``core_clk`` cycles plus 5 ``reg_clk`` cycles after ``core_rst_n`` rises.
+The two figures after a reset hold for that reset alone. With both resets, the access completes by the rule below for a transfer that waits for the core.
+
+The core acts at the fourth ``core_clk`` edge after the edge at which its synchronizer first captures the request, or at the fifth where that capture is metastable and resolves to 0. The register side launches ``rp_ack`` at the third ``reg_clk`` edge after the edge at which its synchronizer first captures the acknowledge, or at the fourth where that capture is metastable and resolves to 0. A transfer occupies the handshake for at most 11 ``reg_clk`` cycles from its start to the start of the next, and each transfer ahead of an access adds at most that much. After either reset one CTRL transfer goes ahead of the first access. A transfer that waits for the core to leave reset completes, and any ``rp_ack`` for it is sampled, at most 9 ``core_clk`` cycles plus 5 ``reg_clk`` cycles after ``core_rst_n`` rises.
 
 Resets
 ------
@@ -390,9 +392,9 @@ Each reset is asserted asynchronously and released through a two-stage reset syn
 
 ``core_rst_n`` alone clears the core: every sector in flight is dropped with no further verdict or output word, the buffers are freed, the counters and STATUS return to 0, and the core copy of CTRL returns to its reset value. ``fs_tready``, ``hs_tvalid`` and ``fs_verdict_valid`` are 0 from the assertion until the synchronizer releases the core. After the release the register side sends its CTRL value to the core again. When the register side was idle during the reset, the copy holds that value at most 9 ``core_clk`` cycles after ``core_rst_n`` rises, and an access in progress delays it by one transfer. A sector whose first beat is accepted before then uses the reset value 0x0000_0003. A register access that waits on the core is completed once the core is out of reset.
 
-The core keeps no record of a frame that the reset cut, so the first beat accepted after the release starts a new frame. If the flash side goes on with the rest of the cut sector, that rest is a frame of its own and is framed by the rules of section Flash-side stream. Ending with ``fs_tlast``, it is a short frame: it gets a dirty verdict, it is sent with the uncorrectable flag, its beats as the first half-words and 0 after them, and it counts in SECTORS, DIRTY, FRAME_ERRORS and UNCORRECTABLE and sets STATUS.FRAME_ERR. A flash side that starts a whole sector after the reset sees no such frame.
+The core keeps no record of a frame that the reset cut, so the first beat accepted after the release starts a new frame. A core reset also ends the fragment rule, so the first frame after the release is never a fragment. If the flash side goes on with the rest of the cut sector, that rest is a frame of its own and is framed by the rules of section Flash-side stream. Ending with ``fs_tlast``, it is a short frame: it gets a dirty verdict, it is sent with the uncorrectable flag, its beats as the first half-words and 0 after them, and it counts in SECTORS, DIRTY, FRAME_ERRORS and UNCORRECTABLE and sets STATUS.FRAME_ERR. A flash side that starts a whole sector after the reset sees no such frame.
 
-``reg_rst_n`` alone clears the register side: CTRL returns to its reset value, an access in progress is dropped without ``rp_ack``, and ``rp_ack`` and ``rp_rdata`` stay 0 until the synchronizer releases the register side. At the first edge after the release the register side starts sending the CTRL reset value to the core. Sectors in flight are not disturbed and keep their latched CTRL value. A request that the host still holds at the release is taken as a new access after that transfer.
+``reg_rst_n`` alone clears the register side: CTRL returns to its reset value, an access in progress is dropped without ``rp_ack``, and ``rp_ack`` and ``rp_rdata`` stay 0 until the synchronizer releases the register side. At the first edge after the release the register side starts sending the CTRL reset value to the core. The core's copy holds that value at most 4 ``reg_clk`` cycles plus 6 ``core_clk`` cycles after ``reg_rst_n`` rises. A sector whose first beat is accepted before then may latch the value that the copy held before the reset. Sectors in flight are not disturbed and keep their latched CTRL value. A request that the host still holds at the release is taken as a new access after that transfer.
 
 An access may be requested in the first cycle after either reset is released, and it completes normally.
 

@@ -86,7 +86,7 @@ A stream of clean sectors runs at the input rate of 533 cycles per sector. In a 
 Keep-up limit
 ~~~~~~~~~~~~~
 
-The NAND part moves one byte per transfer, and a sector is 1,066 bytes (1,024 of data and 42 of parity). At 133 MT/s one transfer takes 7.5 ns, so the part can deliver a sector every 7,995 ns. That is 1,095 cycles of 7.3 ns, rounded down. A channel with errors in every sector therefore keeps up when 8192/P + h is at most 1,095 cycles. P = 7 would need 1,171 search cycles, so P must be 8 or more. At P = 8 the margin is 67 cycles. The limit applies to the ECO revision. At 7.6 ns the same sector time is 1,052 cycles, which P = 8 also meets.
+The NAND part moves one byte per transfer, and a sector is 1,066 bytes (1,024 of data and 42 of parity). At 133 MT/s one transfer takes 7.5 ns, so the part can deliver a sector every 7,995 ns. That is 1,095 cycles of 7.3 ns, rounded down. A channel with errors in every sector therefore keeps up when 8192/P + h is at most 1,095 cycles. P = 7 would need 1,171 search cycles, so P must be 8 or more. At P = 8 the margin is 67 cycles. The limit applies to the ECO revision. At 7.6 ns the same sector time is 1,052 cycles, which P = 8 also meets. A flash side that sends a sector every 1,095 cycles at 7.3 ns, or every 1,052 at 7.6 ns, with the host ready, never sees ``fs_tready`` fall between frames, whether every sector has errors or only some.
 
 Latency
 ~~~~~~~
