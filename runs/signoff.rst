@@ -516,3 +516,29 @@ A1's patch stage ran its routing attempts as in the scratch runs and routed at t
 
 ``make release`` in the same checkout gave SIGNOFF PASS with the release bars for the base (30 passed) and the timing revision (31 passed), with ``lock`` and ``record`` judged, and SIGNOFF FAIL for A1 (29 passed; failed: slack, electrical). ``make handoff`` wrote the views of all three. Its check passed on the base's and the timing revision's views and failed on A1's: it expected ``rp_wdata[12:8]`` to have no timing arc, as in the base, while A1 reads them into REFRESH_LEVEL. The check now takes the unread bits of each revision (``scripts/handoff/check.tcl``, ``HANDOFF_UNREAD_WDATA``); run by hand on that run's views afterwards, it passed on all three.
 
+
+Unread write-data bits
+----------------------
+
+The ``structure`` check fails on an input bit that the final netlist never reads unless an ``[[allow]]`` entry lists it, and the signoff command takes a bus's name as every bit of the bus. The shared design file (``signoff/jinsha_bch_design.toml``) held one such entry, ``rp_wdata``, so each configuration also waived the bits that its design reads: ``rp_wdata[1:0]`` (CTRL and the STATUS clear) in all three, and ``rp_wdata[12:8]`` (REFRESH_LEVEL) in revision A1. An unwired buffer of A1's patch on one of those bits, or an RTL edit that left one unread, would have passed.
+
+The entry now lives in each configuration and names single bits: ``rp_wdata[2]`` to ``rp_wdata[31]`` in the base and the timing revision, and ``rp_wdata[2]`` to ``rp_wdata[7]`` with ``rp_wdata[13]`` to ``rp_wdata[31]`` in A1. The shared file holds no ``[[allow]]`` entry, and no other configuration file had one.
+
+``signoff run CONFIG --only structure`` on the final databases of a development build from committed files, in a working checkout of commit b0245e7 (the flow's inputs are those of commit 213c4f2; A1's patch routed at its tenth attempt with 145 spares and 269 nets changed, as in the record Revision A1):
+
+.. code-block:: text
+
+   jinsha_bch      PASS  structure    7 of 7 items passed   note: unread inputs that are listed: 30
+   jinsha_bch-eco  PASS  structure    7 of 7 items passed   note: unread inputs that are listed: 30
+   jinsha_bch-a1   PASS  structure    7 of 7 items passed   note: unread inputs that are listed: 25
+
+Two probes, each with a throw-away copy of a configuration that pointed at another revision's database, show the narrowed entries failing where the bits they leave out are unread, or where they list a bit that is read:
+
+.. code-block:: text
+
+   A1's entry on the timing revision's database:
+     fail unread_input: 5 unread inputs not listed under [[allow]] what = "unread_input": rp_wdata[10], rp_wdata[11], rp_wdata[12], rp_wdata[8], rp_wdata[9]
+   the timing revision's entry on A1's database:
+     fail listed: 5 [[allow]] names that match no finding: unread_input rp_wdata[8], ..., unread_input rp_wdata[12]
+
+No layout was run for this change, and the other checks were not run on these databases.

@@ -39,3 +39,15 @@ workload = "test=workload +period_ns=7.3"
 scheme = "qualified"
 from = ["u_reg_port.request_refresh_level"]
 reason = "the REFRESH_LEVEL part of the request payload from reg_clk, loaded with the rest of the payload while the handshake is idle and read by core_clk only on the take"
+
+# the write data bits that no register of A1 holds (Interface, section Revision A1); the bits that
+# A1 reads, REFRESH_LEVEL's among them, stay under the check
+[[allow]]
+what = "unread_input"
+names = [
+  "rp_wdata[2]", "rp_wdata[3]", "rp_wdata[4]", "rp_wdata[5]", "rp_wdata[6]", "rp_wdata[7]", "rp_wdata[13]", "rp_wdata[14]",
+  "rp_wdata[15]", "rp_wdata[16]", "rp_wdata[17]", "rp_wdata[18]", "rp_wdata[19]", "rp_wdata[20]", "rp_wdata[21]", "rp_wdata[22]",
+  "rp_wdata[23]", "rp_wdata[24]", "rp_wdata[25]", "rp_wdata[26]", "rp_wdata[27]", "rp_wdata[28]", "rp_wdata[29]", "rp_wdata[30]",
+  "rp_wdata[31]",
+]
+reason = "no register holds bits 31:13 and 7:2 of a write, which A1's register map ignores; CTRL and the STATUS clear read bits 1:0, and REFRESH_LEVEL bits 12:8"

@@ -39,11 +39,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and functional operation holds scan_en and scan_mode at 0"
 
-[[allow]]
-what = "unread_input"
-names = ["rp_wdata"]
-reason = "CTRL and STATUS use the low bits of a write; the other bits are ignored as the register map states"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.request", "u_reg_port.ack", "u_reg_port.ctrl_loaded"]
