@@ -541,4 +541,4 @@ Two probes, each with a throw-away copy of a configuration that pointed at anoth
    the timing revision's entry on A1's database:
      fail listed: 5 [[allow]] names that match no finding: unread_input rp_wdata[8], ..., unread_input rp_wdata[12]
 
-No layout was run for this change, and the other checks were not run on these databases.
+No layout was run for this change. A whole sign-off run of the base with its new configuration, on the same database, gave ``SIGNOFF PASS jinsha_bch: 30 passed``; the timing revision's and A1's other checks were not run on these databases.
